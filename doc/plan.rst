@@ -1,0 +1,759 @@
+Global motion and zoom estimator: specification
+################################################
+
+The block estimates the translation between a reference and a current 64x64
+window of 8-bit luma by phase correlation, checks the four strongest
+candidates by block matching, and once per frame estimates rotation and scale
+from log-polar maps of the two magnitude spectra. It is one hard macro on
+ASAP7, clocked at 1.06 GHz (943 ps), and eight copies are stacked north to
+south on the chip, one per 2160p60 channel analysed at half resolution.
+
+This document is the specification. Everything that the testbench and the
+reference model need is given here once. The interface as seen from the
+ports, with the outcome wherever requests meet, is in the document
+*Global motion and zoom estimator: interface*. The numbers that verification
+checks are in sections 3 to 6.
+
+.. contents::
+   :depth: 2
+
+1. Data flow
+============
+
+A tile pair arrives on the AXI4-Stream port and is written into a free pixel
+slot. One FFT pipeline then makes six passes of 4,096 samples over the pair,
+one complex sample a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - reads
+     - through
+     - writes
+   * - 1 row, reference
+     - pixel slot, reference window
+     - Hann window, forward FFT
+     - spectrum pair R
+   * - 2 row, current
+     - pixel slot, current window
+     - Hann window, forward FFT
+     - spectrum pair C
+   * - 3 column, reference
+     - R, column by column
+     - forward FFT
+     - R in place
+   * - 4 column, current
+     - C, column by column
+     - forward FFT
+     - C in place
+   * - 5 inverse column
+     - R and C, column by column
+     - cross-power, inverse FFT
+     - C in place
+   * - 6 inverse row
+     - C, row by row
+     - inverse FFT
+     - nothing; the real part goes to the peak unit
+
+At the end of pass 6 the four strongest correlation samples and the pair's
+tag are copied into the verifier. The verifier block-matches each candidate
+on the pair's pixel slot while the next pair runs its passes 1 and 2, and
+its four result messages go to the result queue and from there onto the
+ring.
+
+For a selected pair, the log-polar unit runs between passes 4 and 5. It
+resamples both magnitude spectra into two 64x64 maps of 8-bit log2
+magnitude, written into the other pixel slot. The maps then run through
+passes 1 to 6 like a tile pair, and the strongest peak gives rotation and
+scale in one message.
+
+2. Ports
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - chip reset of the core, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - clk
+     - 16 pixels, pixel 0 in bits 7:0
+   * - ``s_axis_tuser``
+     - in
+     - 17
+     - clk
+     - on beat 0: tag in 15:0, rotation job select in 16
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - marks beat 511
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - registered, and low while ``rst_n`` is low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 64
+     - clk
+     - ring slot from the northern neighbour
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 64
+     - clk
+     - ring slot to the southern neighbour, registered
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     -
+   * - ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 32, 4
+     - pclk
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - ``apb_pready`` is low while either reset is low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     -
+     - scan chains; ``scan_out`` is tied low in the RTL and driven once the
+       chains are stitched
+
+The parameter ``LANES`` sets the number of verifier lanes, 3 to 9. APB4
+``PPROT`` is not implemented.
+
+3. Tile stream
+==============
+
+A pair is 512 beats. Beats 0 to 255 carry the reference window and beats
+256 to 511 the current window, four beats a row from row 0, so beat ``k``
+of a window holds row ``k/4``, pixels ``16*(k%4)`` to ``16*(k%4)+15``,
+pixel ``16*(k%4)+i`` in bits ``8i+7:8i``. ``s_axis_tuser`` is read on beat
+0 only: bits 15:0 are the tag echoed in every result of the pair, and bit
+16 selects the pair for the rotation and scale job.
+
+Beat 511 must carry ``s_axis_tlast``. A beat with ``s_axis_tlast`` before
+beat 511 ends the pair early, and a beat 511 without ``s_axis_tlast``
+starts a discard that ends with the next beat that has ``s_axis_tlast``. In
+both cases the pair is dropped, ``DROP_COUNT`` increments once, and the next
+beat after the ``s_axis_tlast`` is beat 0 of a new pair. A dropped pair
+leaves no result, and its slot stays free.
+
+``s_axis_tready`` is high exactly when all of these hold: ``rst_n`` is high
+and the core is out of reset, ``CONTROL.ENABLE`` is 1, no soft reset is
+requested or running, a pixel slot is free or the ingest is discarding, and
+no rotation job blocks the ingest (section 8). It is launched from a
+register and only the core reset gates it after that register.
+
+4. Arithmetic
+=============
+
+All values are two's complement integers. ``x >> n`` is an arithmetic shift
+(floor division by 2^n). ``round(v)`` means ``floor(v + 0.5)``. A complex
+sample is a pair (re, im) of 18-bit values.
+
+4.1 Window
+----------
+
+The Hann coefficients are, for ``n`` = 0 to 63,
+``w[n] = min(65535, round(65536 * 0.5 * (1 - cos(2*pi*n/64))))``, so
+``w[0] = 0`` and ``w[32] = 65535``. The window unit gives each pixel ``p``
+at column ``x`` and row ``y`` the real sample
+
+``wxy = (w[x]*w[y] + 32768) >> 16``
+
+``s = (p*wxy + 64) >> 7``
+
+with an imaginary part of 0. The largest sample is 130,556, so every sample
+fits 18 bits, and every spectrum sample stays below 2^17 in magnitude.
+
+4.2 FFT
+-------
+
+The FFT is a 64-point radix-2² decimation-in-frequency transform, made of
+three radix-2² stages and, between them, two twiddle multipliers. Each
+radix-2 butterfly halves and rounds half up:
+``half(v) = (v + 1) >> 1`` on the real and the imaginary part.
+
+The twiddles are 18-bit with 16 fraction bits:
+``c[e] = round(65536*cos(2*pi*e/64))``, ``d[e] = round(-65536*sin(2*pi*e/64))``,
+``W[e] = c[e] + j*d[e]``. A twiddle product ``(a + jb)(c + jd)`` is
+``re = (a*c - b*d + 32768) >> 16``, ``im = (a*d + b*c + 32768) >> 16``.
+For the inverse transform ``d[e]`` is negated and ``-j`` becomes ``+j``.
+The reference algorithm, on an array ``x`` of 64 samples in natural order:
+
+.. code-block:: text
+
+   for s in 0, 1, 2:
+       L = 64 >> (2*s)                      # 64, 16, 4
+       for each block starting at b = 0, L, 2L, ...:
+           for i in 0 .. L/2-1:             # BF2I
+               u, v = x[b+i], x[b+i+L/2]
+               x[b+i], x[b+i+L/2] = half(u + v), half(u - v)
+           for h in 0, 1:                   # BF2II
+               for i in 0 .. L/4-1:
+                   p = b + h*L/2 + i ; q = p + L/4
+                   u, v = x[p], x[q]
+                   if h == 1: v = v * (-j)   # (+j) for the inverse
+                   x[p], x[q] = half(u + v), half(u - v)
+           if s < 2:                        # twiddle
+               for h, k, i with h, k in 0, 1 and i in 0 .. L/4-1:
+                   m = b + h*L/2 + k*L/4 + i
+                   x[m] = x[m] * W[(64/L) * i * (h + 2*k)]
+
+``v * (-j)`` is (v.im, -v.re) and ``v * (+j)`` is (-v.im, v.re), exact.
+After the three stages, position ``p`` holds frequency ``bitrev6(p)``. The
+pipeline delivers the samples in that position order (bit-reversed output),
+and the stores write each to its natural frequency index. The pipeline is a
+single-path delay feedback design that computes exactly these values.
+
+The inverse transform also halves at every stage, so both the 2D forward and
+the 2D inverse transform divide by 4,096.
+
+4.3 Cross-power
+---------------
+
+For the current sample ``(a, b)`` and the reference sample ``(c, d)`` at one
+frequency:
+
+1. ``Qr = a*c + b*d`` and ``Qi = b*c - a*d`` (37-bit).
+2. If ``Qr = Qi = 0`` the result is (0, 0).
+3. ``n`` is the bit length of ``max(|Qr|, |Qi|)`` and ``s = n - 15``.
+   ``qr = Qr >> s`` and ``qi = Qi >> s`` when ``s >= 0``, else both are
+   shifted left by ``-s``. Both then fit 16 bits and the larger magnitude is
+   at least 2^14.
+4. ``m = qr^2 + qi^2``, in [2^28, 2^31]. If ``m < 2^30`` then
+   ``m2 = m << 2`` and ``e = 1``, else ``m2 = m`` and ``e = 0``.
+5. The table index is ``64 + m2[30:25]`` when ``m2[31]`` is set, else
+   ``m2[29:24]``. Entry ``k`` of the 128-entry, 16-bit table is
+   ``round(32768 / sqrt(y))`` at the centre of its bin,
+   ``y = 1 + (k + 0.5)/64`` for ``k < 64`` and
+   ``y = 2 + (2*(k - 64) + 1)/64`` for ``k >= 64``.
+6. ``Pr = (qr*T + 2^(13-e)) >> (14-e)`` and likewise ``Pi`` from ``qi``.
+
+The result has a magnitude of 65,536 within 0.5%, so an ideal correlation
+peak is 65,536 after the 2D inverse transform.
+
+4.4 Peak
+--------
+
+Pass 6 delivers the real part of the inverse transform for the spatial
+index ``y*64 + x``: row ``y`` is the pass's row and ``x = bitrev6(p)`` for
+stream position ``p`` within the row. The peak unit keeps the four largest
+values with their index. A sample ranks above another if its value is
+larger, or equal with a lower index. It takes one sample a cycle.
+Candidate 0 is the largest.
+
+The shift of a candidate is ``dx = x`` for ``x < 32``, else ``x - 64``, and
+``dy`` likewise from ``y``, each in -32 to 31. A current window that shows
+the reference content moved by (dx, dy), ``cur(x, y) = ref(x - dx, y - dy)``,
+peaks at that shift.
+
+4.5 Verifier
+------------
+
+A candidate with ``|dx| > 14`` or ``|dy| > 14`` is not verified. For the
+others the verifier computes, for each offset (ox, oy) with
+``ox = dx + i`` and ``oy = dy + j``, ``i`` and ``j`` in -2 to 2,
+
+``SAD(ox, oy) = sum over x, y in 16..47 of |cur(x, y) - ref(x - ox, y - oy)|``
+
+on the raw pixels of the pair's slot. The result is the smallest SAD and its
+offset. Of equal SADs the first in the order ``j`` from -2 to 2, then ``i``
+from -2 to 2, wins. A SAD fits 18 bits (at most 261,120).
+
+Each lane adds eight absolute differences a cycle. One candidate has
+25 x 1,024 differences, so a tile with four verified candidates takes
+102,400/(8 x ``LANES``) cycles of lane work, 2,560 at five lanes. Lanes
+share the row reads, so a row group of 20 eight-pixel segments takes
+``ceil(20/LANES)`` cycles, and the verifier needs
+``640 x ceil(20/LANES)`` cycles a verified candidate plus at most 64 cycles
+of start-up. That is the formula above for ``LANES`` = 4 and 5, and up to
+5% more for the other sizes. The verification of a tile must end within
+8,192 cycles, the time of the next pair's passes 1 and 2.
+
+4.6 Log-polar maps
+------------------
+
+Each map has 64 rows of log-radius ``r`` and 64 columns of angle ``a``.
+The bin (r, a) samples the spectrum at the frequency (u, v) with
+``rho = 2^(1 + r/16)`` (2 to 30.6) and ``theta = pi*a/64`` (0 to 177.2
+degrees):
+
+``RHO[r] = round(1024 * 2^(1 + r/16))``,
+``COS[a] = round(16384*cos(pi*a/64))``, ``SIN[a] = round(16384*sin(pi*a/64))``
+
+``uq = (RHO[r]*COS[a] + 2^19) >> 20``, ``vq = (RHO[r]*SIN[a] + 2^19) >> 20``
+
+``iu = uq >> 4``, ``fu = uq & 15``, and ``iv``, ``fv`` likewise.
+
+The four neighbours are the frequencies (iu, iv), (iu+1, iv), (iu, iv+1)
+and (iu+1, iv+1), stored at row ``v mod 64`` and column ``u mod 64``. Each
+neighbour's level is ``L = 0`` when ``m = re^2 + im^2`` is 0, else
+``L = min(255, 8*E + F)``, with ``E`` the position of the leading one of
+``m`` and ``F`` the three bits below it (zeros where ``E < 3``). The map
+value is
+
+``((16-fu)(16-fv)*L00 + fu(16-fv)*L10 + (16-fu)fv*L01 + fu*fv*L11 + 128) >> 8``
+
+with ``L10`` at (iu+1, iv) and ``L01`` at (iu, iv+1). The reference map is
+made from R and the current map from C. A map is stored like a window, row
+``r`` in words ``4r`` to ``4r+3`` and angle ``a`` as pixel ``a``.
+
+The maps then run as a pair. Their peak shift (dx, dy) is the angle and
+log-radius shift of the current map against the reference. A current
+window rotated by ``alpha`` against the reference gives
+``dx = alpha/(180/64 degrees)`` modulo 64 bins, and one scaled by ``k``
+(content enlarged) gives ``dy = -16*log2(k)``. One bin is 2.8125 degrees
+and 1/16 octave.
+
+5. Results
+==========
+
+Every message is 64 bits. The channel is ``CONTROL.CHANNEL``.
+
+Translation, one a candidate, in rank order 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - 01
+   * - 61:59
+     - channel
+   * - 58:43
+     - tag
+   * - 42:41
+     - rank (0 is the strongest peak)
+   * - 40
+     - verified
+   * - 39:34
+     - dx, 6-bit two's complement: the best offset ``ox`` if verified, else
+       the peak's shift
+   * - 33:28
+     - dy, likewise
+   * - 27:18
+     - peak value, bits 17:8
+   * - 17:0
+     - best SAD if verified, else 3FFFF
+
+Rotation and scale, one a selected pair, from map candidate 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - 10
+   * - 61:59
+     - channel
+   * - 58:43
+     - tag of the selected pair
+   * - 42:37
+     - angle shift ``dx`` in bins
+   * - 36:31
+     - log-radius shift ``dy`` in bins
+   * - 30:13
+     - peak value
+   * - 12:0
+     - 0
+
+Messages leave in the order in which they are made. A pair's four
+translation messages come before the rotation message of the same selected
+pair, and pairs leave in arrival order.
+
+6. Registers
+============
+
+The registers exist once, in the ``clk`` domain. The APB side reaches them
+through a four-phase handshake (section 9). Addresses are byte addresses;
+``apb_paddr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 000
+     - ID
+     - RO
+     - 474D4501
+     - block identifier and version
+   * - 004
+     - CONTROL
+     - RW
+     - 0
+     - 0 ENABLE (accept pairs); 10:8 CHANNEL
+   * - 008
+     - SOFT_RESET
+     - WO
+     -
+     - writing 1 to bit 0 (with ``apb_pstrb[0]``) starts a soft reset;
+       reads 0
+   * - 00C
+     - STATUS
+     - RO
+     -
+     - 0 slot 0 full; 1 slot 1 full; 2 FFT passes running; 3 verifier
+       busy; 4 rotation job pending; 8:5 queue count (0 to 8)
+   * - 010
+     - PAIR_COUNT
+     - RO
+     - 0
+     - pairs accepted whole, 32-bit, wraps
+   * - 014
+     - DROP_COUNT
+     - RO
+     - 0
+     - pairs dropped for framing, 32-bit, wraps
+   * - 018
+     - PARAMS
+     - RO
+     -
+     - 3:0 ``LANES``
+
+A write applies each byte whose ``apb_pstrb`` bit is set; bits that the
+table does not name are 0 on read and ignored on write. A write to a
+read-only register and any access to another address complete with
+``apb_pslverr`` high and change nothing; such a read returns 0. The
+counters are cleared by ``rst_n`` only.
+
+7. Memories
+===========
+
+The pixel store has four ``sram_256x128`` (P0 to P3), one window each, word
+``row*4 + column/16``. Slot 0 is P0 (reference) and P1 (current), slot 1 is
+P2 and P3. The spectrum store has four ``sram_2048x39`` (S0 to S3), one
+complex sample a word, real part in bits 35:18 and imaginary part in 17:0,
+bits 38:36 written 0. Pair R = {S0, S1} holds the reference spectrum and
+pair C = {S2, S3} the current spectrum and later the cross-power. Within a
+pair, sample (row, col) lies in bank ``row[2] ^ row[3]`` at address
+``{row[5:3], row[1:0], col[5:0]}``. Row is the first index in every pass:
+the frequency row after passes 1 to 4, the spatial row after pass 5.
+
+Every SRAM input and output has a pin register beside its pin, and bank
+steering has a whole cycle for the 167 um strip.
+
+8. Schedule
+===========
+
+The FFT latency is 88 cycles. The spectrum loop around it (read pin
+registers, SRAM, data pin register, steering, write pin registers) adds 16,
+so a pass that reads and writes one bank pair issues the write of stream
+position ``t`` in cycle ``t + D`` with ``D = 104``. The cross-power unit
+adds exactly 16 cycles, so pass 5 has ``D = 120``. Both are 8 modulo 16,
+which puts the read and the write of every cycle in different banks.
+Every pass starts on a multiple of 64 cycles of one free-running counter,
+so any gap is a multiple of 64.
+
+- Pass 1 starts when a pair is in a full slot and the pipeline is free.
+- Passes 2, 3 and 4 follow without a gap. Pass 5 follows pass 4 without a
+  gap, unless the pair is selected.
+- For a selected pair, the log-polar unit starts once pass 4's last write
+  is done and the other slot is free (its verification done). It reads
+  four neighbours a bin from R and C together, one read a cycle, 16,384
+  cycles for both maps. Pass 5 starts after it.
+- Pass 6 starts once pass 5's last write is done, the verifier is idle,
+  and no earlier rotation result waits in the peak unit. A pair whose
+  candidates cannot go anywhere is held before pass 6, so no result is
+  overwritten.
+- At the end of a tile pair's pass 6, its candidates and tag are copied
+  into the verifier, which starts at once on the pair's slot. The slot is
+  free when the verification ends.
+- For the maps, candidate 0 of pass 6 makes the rotation message. The
+  maps' slot is free at the end of their pass 2.
+- From the acceptance of a selected pair's beat 0 until its maps' pass 2
+  ends, the ingest accepts no new pair. That keeps the other slot for the
+  maps.
+- A full result queue holds the verifier. A busy verifier holds pass 6,
+  which holds the next pair's pass 1, the slots and so the ingest.
+
+With an empty ring and a ready stream a pair takes
+``5*4096 + 128 + 4096 = 24,704`` cycles: pass 6 starts on the first
+multiple of 64 after pass 5's last write. A selected pair adds the
+log-polar job (about 16,500 cycles) and one pair time for the maps,
+about 41,200 cycles once a frame.
+
+9. Clocks and resets
+====================
+
+``clk`` and ``pclk`` are asynchronous. The configuration registers live in
+the ``clk`` domain. An APB access raises a request level in ``pclk``, which
+``sync_2ff`` carries to ``clk``. The ``clk`` side performs the access,
+captures the read data, and raises an acknowledge level, which is carried
+back. The APB side then completes the transfer (``apb_pready`` high for
+one cycle) and lowers the request, and the ``clk`` side lowers the
+acknowledge. A new request waits until the acknowledge is seen low.
+
+Clock gates stop ``fft64``, ``cross_power``, ``verifier``, ``log_polar``
+and ``peak_top4`` while they are idle. Each gate's enable is the unit's
+activity OR its reset, so a synchronous reset always reaches the unit's
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - leaves
+     - minimum length
+   * - ``rst_n``
+     - the whole ``clk`` domain, the registers, counters and ring node
+       included, and the APB side's half of the crossing
+     - nothing
+     - 128 ``clk`` cycles and 4 ``pclk`` cycles
+   * - ``presetn``
+     - the APB side's half of the crossing
+     - the core, its registers and its traffic
+     - 4 ``pclk`` cycles
+   * - soft reset
+     - the job state, the slots, the ingest and its framing, the result
+       queue, the verifier, the log-polar unit and the peak unit
+     - the registers, the counters, the ``clk`` half of the crossing and
+       the ring node
+     - a pulse of 128 ``clk`` cycles made inside
+
+Both pins assert asynchronously and release through ``reset_sync``. Every
+other flop has a synchronous reset or none (datapath registers).
+``s_axis_tready`` is low while the core reset is asserted, and
+``apb_pready`` while either reset is asserted, because the APB side is held
+in reset by ``presetn`` and also by ``rst_n``. After ``rst_n`` alone, an APB
+access that was waiting is issued again once both sides are out of reset,
+and a write that had been acknowledged before ``rst_n`` fell but not yet
+completed on APB is performed again on the cleared registers. After
+``presetn`` alone, the APB side waits until it sees the acknowledge low
+before it issues a new request.
+
+The soft reset is requested by a write of 1 to ``SOFT_RESET``. From the
+cycle in which the ``clk`` side takes that request, ``s_axis_tready`` is
+low. The ``clk`` side acknowledges, and once the APB side has lowered its
+request and the handshake is complete, a counted pulse of 128 cycles
+clears the units in the table. ``s_axis_tready`` may rise again in the
+cycle after the pulse ends. A pair being received is lost, and every pair
+in the slots and their results not yet in the ring are lost. One write
+gives exactly one pulse.
+
+10. Test
+========
+
+Full scan with 16 chains, each in one clock domain, shifted at 100 MHz with
+``scan_en`` high. ``scan_en`` alone sets the test mode: it is the clock
+gates' test enable, so every gated flop is clocked while shifting. The
+reset synchronizers are not scanned and no chain ends on a synchronizer's
+first stage. The SDC has two modes: ``func`` and ``shift``, with both clocks
+at 10 ns in ``shift``.
+
+11. Units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_ingest``
+     - ``axis_ingest``
+     - framing, slot fill, ``s_axis_tready``
+   * - ``u_pixel``
+     - ``pixel_store``
+     - ``u_p0`` to ``u_p3`` (``sram_256x128``), pin registers, port steering
+   * - ``u_window``
+     - ``hann_window``
+     - one word of 16 pixels every 16 cycles, one real sample a cycle
+   * - ``u_fft``
+     - ``fft64``
+     - the FFT pipeline, 88 cycles
+   * - ``u_spectrum``
+     - ``spectrum_store``
+     - ``u_s0`` to ``u_s3`` (``sram_2048x39``), address generation, bank
+       steering, pin registers, the one-access-a-bank assertion
+   * - ``u_cross``
+     - ``cross_power``
+     - 16 cycles
+   * - ``u_peak``
+     - ``peak_top4``
+     - four largest samples, one a cycle
+   * - ``u_verifier``
+     - ``verifier``
+     - ``LANES`` instances of ``sad_lane``
+   * - ``u_logpolar``
+     - ``log_polar``
+     - map generation
+   * - ``u_sequencer``
+     - ``pass_sequencer``
+     - pass and job control, slot and spectrum ownership
+   * - ``u_queue``
+     - ``result_queue``
+     - eight messages
+   * - ``u_ring``
+     - ``ring_node``
+     - ring registers and slot insertion
+   * - ``u_apb``
+     - ``apb_regs``
+     - APB slave, crossing, registers, soft reset pulse
+   * - ``u_gate_*``
+     - ``clock_gate``
+     - one a gated unit
+   * - ``u_rst_core``
+     - ``reset_sync``
+     - ``rst_n`` in ``clk``
+
+The wrappers are ``sram_2048x39`` and ``sram_256x128`` (the kit's
+``fakeram7_2048x39`` and ``fakeram_256x128`` as ``u_ram``), ``clock_gate``
+(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``), ``sync_2ff`` and
+``reset_sync``.
+
+11.1 Unit interfaces
+--------------------
+
+The interfaces between units that are written apart are fixed here. All
+signals are in ``clk`` unless named otherwise, active high, and ``rst`` is
+a synchronous reset.
+
+``fft64``: ``clk``, ``rst``; in ``in_valid``, ``in_index[5:0]``,
+``in_inverse``, ``in_re[17:0]``, ``in_im[17:0]``, ``in_tag[3:0]``; out
+``out_valid``, ``out_index[5:0]``, ``out_inverse``, ``out_re[17:0]``,
+``out_im[17:0]``, ``out_tag[3:0]``, ``busy``. ``in_index`` is the position
+in the 64-sample frame and must count up by one a cycle while valid samples
+are in flight, including the cycles without valid input; frames start at
+index 0. The output of input position ``p`` appears exactly 88 cycles later
+with ``out_index = p`` and holds frequency ``bitrev6(p)``. ``in_tag`` and
+``in_inverse`` travel with the sample. ``busy`` is high while any valid
+sample is inside.
+
+``cross_power``: ``clk``, ``rst``; in ``in_valid``, ``cur_re``,
+``cur_im``, ``ref_re``, ``ref_im`` (18-bit), ``in_index[5:0]``,
+``in_tag[3:0]``; out ``out_valid``, ``out_re``, ``out_im``,
+``out_index``, ``out_tag``, ``busy``; exactly 16 cycles.
+
+``verifier`` (parameter ``LANES``): ``clk``, ``rst``; in ``start``,
+``start_slot``, ``start_tag[15:0]``, ``cand_index[47:0]`` and
+``cand_value[71:0]`` (candidate ``k`` in bits ``12k+11:12k`` and
+``18k+17:18k``, held from ``start`` until ``busy`` falls),
+``channel[2:0]``; out ``busy``. Pixel reads: out ``rd_en``, ``rd_slot``,
+``rd_addr[7:0]``; in ``ref_data[127:0]``, ``cur_data[127:0]``, the words at
+``rd_addr`` of the slot's two SRAMs, valid exactly 3 cycles after ``rd_en``.
+Messages: out ``msg_valid``, ``msg_data[63:0]``; in ``msg_ready``.
+
+``log_polar``: ``clk``, ``rst``; in ``start``, ``slot``; out ``busy``.
+Spectrum reads: out ``rd_en``, ``rd_row[5:0]``, ``rd_col[5:0]``; in
+``ref_re``, ``ref_im``, ``cur_re``, ``cur_im`` (18-bit) from R and C at
+that row and column, valid exactly 6 cycles after ``rd_en``. Map writes:
+out ``wr_en``, ``wr_slot``, ``wr_addr[7:0]``, ``wr_ref[127:0]``,
+``wr_cur[127:0]``.
+
+``result_queue``: ``clk``, ``rst``; in ``push_valid``,
+``push_data[63:0]``; out ``push_ready``, ``count[3:0]``; out
+``head_valid``, ``head_data[63:0]``; in ``pop``.
+
+``ring_node``: ``clk``, ``rst``; the ring ports; in ``head_valid``,
+``head_data``; out ``pop``. An occupied slot passes unchanged; an empty
+slot takes the queue's head.
+
+``apb_regs``: ``pclk``, ``presetn``, ``rst_n`` (the pins), the APB ports;
+``clk``, ``rst`` (core); out ``cfg_enable``, ``cfg_channel[2:0]``,
+``soft_reset`` (the pulse), ``soft_reset_busy`` (from the request to the
+end of the pulse); in ``status[8:0]``, ``pair_done``, ``pair_drop``.
+
+12. Floorplan
+=============
+
+The core is about 200 um wide and 240 um tall, set at the first placement
+from the cell area at 56% utilization (cells and macros over the core).
+From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x band
+     - contents
+   * - P0 above P1, pins east
+     - pixel slot 0, with the stream port buffers between it and the west
+       edge
+   * - pixel channel
+     - ``axis_ingest``, ``hann_window``, ``verifier``, map writes, the ring
+       column
+   * - P2 above P3, pins west
+     - pixel slot 1
+   * - S0, pins east
+     - spectrum bank
+   * - FFT channel
+     - ``fft64``, address generation, pin registers of S0 and S1
+   * - S1, pins west, S2 back to back, pins east
+     - spectrum banks
+   * - cross-power channel
+     - ``cross_power``, pin registers of S2 and S3
+   * - S3, pins west
+     - spectrum bank
+
+The strips run north to south and are centred in y, which leaves a band of
+about 35 um at each end. The north band holds the ring input stage,
+``pass_sequencer``, ``apb_regs`` with the crossings at its west end, and
+``log_polar``. The south band holds the ring output stage,
+``result_queue`` and ``peak_top4``. The stream pins face the pixel channel
+and cross P0 and P1 on M6. The ring pins lie over the pixel channel, north
+and south at the same x offsets. The ``clk`` pin is at mid-height of the
+west edge, so the clock trunk reaches the north and south ring registers
+alike (within 30 ps). Signals use M2 to M7, power M8 and M9 over the lower
+grid, and the macros get a grid on M5 over their M4 supply pins.
+
+The ring ports have a minimum input and output delay of 0 against the mean
+clock arrival in both modes, so each instance holds its own side of the
+abutted joint, and hold repair pads the ring input paths where needed.
+Every SRAM input needs 50 ps of hold at FF in the typical-only views, so
+about 760 hold cells beside the SRAM pins are counted in the channels.
+Figures that rest on the SRAM views are estimates.

@@ -1,0 +1,80 @@
+# Global motion and zoom estimator, one hard macro on ASAP7
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2.0              # static drop per rail
+
+[routing]
+top_layer = "M7"               # M8 and M9 carry power only
+
+[power]
+macro_mw.fakeram7_2048x39 = 3.0
+macro_mw.fakeram_256x128 = 2.0
+
+# SS 0.63 V 100 C for setup, FF for hold, TT for power
+[[corner]]
+name = "SS"
+[[corner]]
+name = "TT"
+[[corner]]
+name = "FF"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.943              # 1.06 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+# PORTS
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# GOALS
+[[goal]]
+figure = "bench_pair_cycles"   # FIGURE pair_cycles, steady-state cycles per tile pair
+max = 26000
+
+[[goal]]
+figure = "macro_area_um2"      # four 2048x39 and four 256x128 SRAMs
+min = 19165
