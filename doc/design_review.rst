@@ -1,0 +1,149 @@
+Design review
+#############
+
+The plan was reviewed before the RTL was written, by readers who had only
+the requirements and the plan, and who worked concrete cases through it.
+Each row below is a fault that a case showed, its severity, the fix now in
+the specification, and the test or run that covers it. Bench runs are named
+by their ``+test=`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At power-up the sequencer goes idle on the first edge and the clock
+       gates of the FFT, cross-power, verifier, log-polar and peak units
+       close, so their synchronous resets never arrive. A result-valid flop
+       that powered up high later sends a message, and ``ring_out_valid``
+       is X in a four-state simulation.
+     - high
+     - Each gate's enable is the unit's activity OR its reset. The minimum
+       reset length covers the synchronizer, the gate enable and the
+       deepest pipeline.
+     - bench ``reset_all``; gate-level runs from random starts in sign-off;
+       the four-state reset simulation
+   * - 2
+     - A soft reset that clears the ``clk`` half of the handshake that
+       carried it makes the APB side miss the acknowledge and repeat the
+       request, so the channel resets again and again.
+     - high
+     - The soft reset is a counted pulse made in ``clk`` after the
+       handshake has completed. It leaves the registers and the ``clk``
+       half of the crossing alone.
+     - bench ``soft_reset``
+   * - 3
+     - With a copy of the configuration on each side, ``rst_n`` alone
+       returns the core's copy to defaults while APB still reads the old
+       values, and the converse for ``presetn``.
+     - medium
+     - The registers exist once, in ``clk``, written and read through
+       handshakes.
+     - bench ``reset_core``, ``reset_apb``
+   * - 4
+     - ``s_axis_tready`` is still high at the edge where reset asserts, so a
+       beat is taken and lost, and after a reset in mid-pair the framing is
+       off for every later pair. ``apb_pready`` has the same fault on
+       ``presetn``.
+     - medium
+     - Both ready outputs are gated by their domain's reset, which asserts
+       asynchronously. A pair whose ``s_axis_tlast`` is not on beat 511 is
+       dropped and counted, and framing restarts after that
+       ``s_axis_tlast``.
+     - bench ``reset_core``, ``reset_apb``, ``stream``
+   * - 5
+     - With the ring saturated, the verification of pair k-1 is held by a
+       full queue while selected pair k reaches the log-polar job, which
+       overwrites pair k-1's slot with the maps.
+     - medium
+     - The log-polar job starts only when the other slot is free, and pass
+       5 waits for it.
+     - bench ``ring``
+   * - 6
+     - At the ring joint of a two-high stack at FF, the south register of
+       one instance launches and the north register of the next captures
+       30 ps later. Hold fails by 10 to 25 ps, and a block timed with the
+       330 ps minimum input delay never repairs it.
+     - high
+     - The ring ports have a minimum input and output delay of 0 against
+       the mean clock arrival in both modes, so each instance holds its own
+       side of the joint.
+     - block hold at FF in both modes; the two-high stack timing (not run
+       yet)
+   * - 7
+     - Every SRAM input asks 50 ps of hold at every corner. A pin register
+       beside the pin gives 36 to 56 ps at FF, so all 760 inputs fail, and
+       the repair cells were in no budget.
+     - medium
+     - About 760 hold cells are counted in the channels. Figures on SRAM
+       paths are estimates, since the views are typical only.
+     - hold slack at FF in sign-off (not run yet)
+   * - 8
+     - One padded FFT latency cannot keep passes 3, 4 and 5 apart in the
+       banks if the cross-power latency is not a multiple of 16, and a gap
+       before pass 5 or an early pass 6 collides too.
+     - medium
+     - The cross-power path is exactly 16 cycles, every pass starts on a
+       multiple of 64 cycles, and pass 6 waits until pass 5's last write.
+     - the one-access-a-bank assertion in the spectrum store, on in every
+       bench run
+   * - 9
+     - The verifier was started by the next pair. After a selected pair the
+       maps job reloads the peak unit, so the pair is verified against the
+       map peaks, and the last pair before a pause waits for a pair that
+       does not come.
+     - medium
+     - The candidates and tag are copied into the verifier at the end of
+       each tile pair's pass 6. The maps are never verified, and their
+       slot is free after their pass 2.
+     - bench ``rotation``, ``idle``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - Under back pressure, pair N's candidates wait in the verifier behind
+       a full queue while pair N+1 runs all six passes, and its candidates
+       are copied over N's. A waiting rotation result is overwritten the
+       same way.
+     - high
+     - Pass 6 starts only when the verifier is idle and no earlier
+       rotation result waits in the peak unit.
+     - bench ``ring``
+   * - 11
+     - The soft reset starts only after its APB write completes, while the
+       stream stays open. The master starts the next pair at once, its
+       first beats are taken and then cleared, and the pair is split and
+       dropped.
+     - medium
+     - ``s_axis_tready`` is low from the cycle in which the ``clk`` side
+       takes the soft-reset request until the pulse has ended.
+     - bench ``soft_reset``
+   * - 12
+     - An APB write is acknowledged by the core, ``rst_n`` then clears the
+       registers, and the acknowledge already in the ``pclk`` synchronizer
+       completes the transfer while the core is in reset. The master sees a
+       write that did not stick.
+     - medium
+     - ``apb_pready`` is also gated by ``rst_n``: the APB side's half of
+       the crossing is held in reset by either reset, an acknowledge from
+       before the reset is discarded, and the held access is issued again
+       after release.
+     - bench ``reset_core``
