@@ -312,12 +312,13 @@ from -2 to 2, wins. A SAD fits 18 bits (at most 261,120).
 Each lane adds eight absolute differences a cycle. One candidate has
 25 x 1,024 differences, so a tile with four verified candidates takes
 102,400/(8 x ``LANES``) cycles of lane work, 2,560 at five lanes. Lanes
-share the row reads, so a row group of 20 eight-pixel segments takes
-``ceil(20/LANES)`` cycles, and the verifier needs
-``640 x ceil(20/LANES)`` cycles a verified candidate plus at most 64 cycles
-of start-up. That is the formula above for ``LANES`` = 4 and 5, and up to
-5% more for the other sizes. The verification of a tile must end within
-8,192 cycles, the time of the next pair's passes 1 and 2.
+share the row reads: one row group (one candidate, one ``oy``, one row)
+has 20 eight-pixel segments and takes ``ceil(20/LANES)`` cycles, so a
+verified candidate takes ``160 x ceil(20/LANES)`` cycles and a tile of four
+``640 x ceil(20/LANES)``, plus at most 64 cycles of start-up. That equals
+the lane-work figure at ``LANES`` = 4 and 5, and exceeds it by 5% at 3 and
+7, 20% at 6 and 8, and 35% at 9. Every size ends within 8,192 cycles, the
+time of the next pair's passes 1 and 2.
 
 4.6 Log-polar maps
 ------------------
@@ -338,7 +339,8 @@ The four neighbours are the frequencies (iu, iv), (iu+1, iv), (iu, iv+1)
 and (iu+1, iv+1), stored at row ``v mod 64`` and column ``u mod 64``. Each
 neighbour's level is ``L = 0`` when ``m = re^2 + im^2`` is 0, else
 ``L = min(255, 8*E + F)``, with ``E`` the position of the leading one of
-``m`` and ``F`` the three bits below it (zeros where ``E < 3``). The map
+``m`` and ``F`` the three bits below it, padded with zeros below bit 0
+where ``E < 3`` (``m = 3`` gives ``F = 4``). The map
 value is
 
 ``((16-fu)(16-fv)*L00 + fu(16-fv)*L10 + (16-fu)fv*L01 + fu*fv*L11 + 128) >> 8``
@@ -348,8 +350,10 @@ made from R and the current map from C. A map is stored like a window, row
 ``r`` in words ``4r`` to ``4r+3`` and angle ``a`` as pixel ``a``.
 
 The maps then run as a pair. Their peak shift (dx, dy) is the angle and
-log-radius shift of the current map against the reference. A current
-window rotated by ``alpha`` against the reference gives
+log-radius shift of the current map against the reference. A positive
+angle turns the content from +x towards +y (clockwise on a screen whose rows
+run downwards). A current window rotated by ``alpha`` against the reference
+gives
 ``dx = alpha/(180/64 degrees)`` modulo 64 bins, and one scaled by ``k``
 (content enlarged) gives ``dy = -16*log2(k)``. One bin is 2.8125 degrees
 and 1/16 octave.
@@ -482,7 +486,8 @@ bits 38:36 written 0. Pair R = {S0, S1} holds the reference spectrum and
 pair C = {S2, S3} the current spectrum and later the cross-power. Within a
 pair, sample (row, col) lies in bank ``row[2] ^ row[3]`` at address
 ``{row[5:3], row[1:0], col[5:0]}``. Row is the first index in every pass:
-the frequency row after passes 1 to 4, the spatial row after pass 5.
+the spatial row after passes 1 and 2, the frequency row after passes 3 and
+4, and the spatial row again after pass 5.
 
 Every SRAM input and output has a pin register beside its pin, and bank
 steering has a whole cycle for the 167 um strip.
