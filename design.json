@@ -7,6 +7,8 @@
     "rtl/sram_2048x39.sv",
     "rtl/sram_256x128.sv",
     "rtl/twiddle_rom.sv",
+    "rtl/fft_bf2.sv",
+    "rtl/complex_mult.sv",
     "rtl/fft64.sv",
     "rtl/rsqrt_table.sv",
     "rtl/cross_power.sv",
@@ -28,24 +30,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gme_tb",
-    "files": ["tb/gme_tb.sv"],
+    "files": [
+      "tb/gme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/gme_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/gme_func.sdc"]},
-  "goal": {"figure": "bench_pair_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/gme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -677,7 +677,7 @@ in the 64-sample frame and must count up by one a cycle while valid samples
 are in flight, including the cycles without valid input; frames start at
 index 0. The output of input position ``p`` appears exactly 88 cycles later
 with ``out_index = p`` and holds frequency ``bitrev6(p)``. ``in_tag`` and
-``in_inverse`` travel with the sample. ``busy`` is high while any valid
+``in_inverse`` are taken at index 0 and hold for the whole frame. ``busy`` is high while any valid
 sample is inside.
 
 ``cross_power``: ``clk``, ``rst``; in ``in_valid``, ``cur_re``,
