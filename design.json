@@ -63,8 +63,19 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rotation",
+      "+test=apb",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4",
+      "+test=reset_all +seed=5",
+      "+test=soft_reset +seed=6",
+      "+test=stream +seed=7",
+      "+test=ring +seed=8",
+      "+test=edges",
+      "+test=idle"
     ]
   },
   "spec": "doc/plan.rst",

@@ -35,10 +35,11 @@ on ``s_axis_tvalid`` in the same cycle.
    * - otherwise
      - high
 
-Once beat 0 of a pair has been accepted, the ingest owns a slot and keeps
-``s_axis_tready`` high until the pair ends (beat 511, an early
-``s_axis_tlast`` or the end of a discard), except for the resets. The
-master may insert any number of idle cycles between beats.
+Once beat 0 of a pair has been accepted, the ingest owns a slot, so the
+slot and rotation-job conditions no longer hold ``s_axis_tready`` low until
+the pair ends (beat 511, an early ``s_axis_tlast`` or the end of a
+discard). ``CONTROL.ENABLE`` and the resets act at once, also within a
+pair. The master may insert any number of idle cycles between beats.
 
 Framing outcomes:
 
@@ -124,9 +125,10 @@ valid with ``apb_pready`` in a read and 0 otherwise.
        the writes reach the registers in order, and a read after a write
        returns the written value
    * - a write to ``CONTROL`` while a pair is being received
-     - ``ENABLE`` = 0 stops the acceptance of new pairs from the next pair
-       boundary (``s_axis_tready`` falls between pairs); ``CHANNEL`` applies
-       to every message built after the write
+     - ``ENABLE`` = 0 lowers ``s_axis_tready`` a few ``clk`` cycles after the
+       write reaches the core, also within a pair; the pair continues when
+       ``ENABLE`` returns to 1. ``CHANNEL`` applies to every message built
+       after the write
    * - a read of ``STATUS`` or a counter while it changes
      - the value sampled in the ``clk`` cycle that performs the access
    * - a write to ``SOFT_RESET`` during a pair
