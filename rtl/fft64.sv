@@ -294,11 +294,20 @@ module fft64 (
   assign out_im = padding[PADDING-1][17:0];
 
   // ASSERTIONS
+    // The checks start after the first reset, since a random power-up state
+  // may hold valid samples. Synthesis removes this flag, which nothing reads.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && busy)
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && busy)
       assert (in_index == index_1 + 6'd1)
         else $error("fft64: in_index stopped counting with samples in flight");
-    if (!rst && in_valid && in_index != 6'd0)
+    if (checks_armed && !rst && in_valid && in_index != 6'd0)
       assert (in_inverse == input_inverse && in_tag == input_tag)
         else $error("fft64: direction or tag changed inside a frame");
   end
