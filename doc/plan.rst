@@ -496,13 +496,15 @@ steering has a whole cycle for the 167 um strip.
 ===========
 
 The FFT latency is 88 cycles. The spectrum loop around it (read pin
-registers, SRAM, data pin register, steering, write pin registers) adds 16,
-so a pass that reads and writes one bank pair issues the write of stream
-position ``t`` in cycle ``t + D`` with ``D = 104``. The cross-power unit
-adds exactly 16 cycles, so pass 5 has ``D = 120``. Both are 8 modulo 16,
-which puts the read and the write of every cycle in different banks.
-Every pass starts on a multiple of 64 cycles of one free-running counter,
-so any gap is a multiple of 64.
+registers, SRAM, data pin register, steering, a 16-cycle stage that is the
+cross-power unit in pass 5 and a plain delay in the other passes, the feed
+into the FFT and the write pin registers) adds 32, so every pass that reads
+and writes one bank pair issues the write of stream position ``t`` in cycle
+``t + D`` with ``D = 120``. That is 8 modulo 16, which puts the read and
+the write of every cycle in different banks. The same D in every pass keeps
+the FFT's frame index counting without a jump from pass 4 to pass 5. Every
+pass starts on a multiple of 64 cycles of one free-running counter, so any
+gap is a multiple of 64.
 
 - Pass 1 starts when a pair is in a full slot and the pipeline is free.
 - Passes 2, 3 and 4 follow without a gap. Pass 5 follows pass 4 without a
@@ -583,11 +585,13 @@ completed on APB is performed again on the cleared registers. After
 before it issues a new request.
 
 The soft reset is requested by a write of 1 to ``SOFT_RESET``. From the
-cycle in which the ``clk`` side takes that request, ``s_axis_tready`` is
-low. The ``clk`` side acknowledges, and once the APB side has lowered its
+cycle after the ``clk`` side takes that request, ``s_axis_tready`` is low,
+well before the APB transfer completes. The ``clk`` side acknowledges, and once the APB side has lowered its
 request and the handshake is complete, a counted pulse of 128 cycles
-clears the units in the table. ``s_axis_tready`` may rise again in the
-cycle after the pulse ends. A pair being received is lost, and every pair
+clears the units in the table. The pulse is longer than D, so every sample
+still in the FFT and cross-power pipelines (which only the chip reset
+clears) has left them into cleared units before it ends.
+``s_axis_tready`` may rise again in the cycle after the pulse ends. A pair being received is lost, and every pair
 in the slots and their results not yet in the ring are lost. One write
 gives exactly one pulse.
 

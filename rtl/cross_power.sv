@@ -52,12 +52,12 @@ module cross_power (
   logic               power_im;
   logic [35:0]        length_re;
   logic [35:0]        length_im;
-  logic [35:0]        lead_bits;
+  logic [39:0]        lead_bits;        // padded to five whole groups
   logic [4:0]         group_any;
   logic [4:0]         group_top;
   logic signed [36:0] held_re;
   logic signed [36:0] held_im;
-  logic [35:0]        held_lead;
+  logic [39:0]        held_lead;
   logic [4:0]         held_group;
   logic [55:0]        extended_re;
   logic [55:0]        extended_im;
@@ -166,7 +166,7 @@ module cross_power (
   assign power_im = product_im[36] && &(~ones_im[35:1] | ones_im[34:0]);
   assign length_re = power_re ? {ones_re[34:0], 1'b1} : ones_re;
   assign length_im = power_im ? {ones_im[34:0], 1'b1} : ones_im;
-  assign lead_bits = length_re | length_im;
+  assign lead_bits = {4'd0, length_re | length_im};
 
   always_comb begin
     for (int g = 0; g < 5; g++)
