@@ -1,0 +1,120 @@
+include tools/tools.mk
+
+LANES ?= 5
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/gme
+RESULTS := $(BUILD)/results/asap7/gme/base
+REPORTS := $(BUILD)/reports/asap7/gme/base
+LOGS := $(BUILD)/logs/asap7/gme/base
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := $(abspath constraints/gme_func.sdc)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/bands.tcl \
+	flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/export.tcl
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow timing picture
+.PHONY: do-synth do-floorplan do-place do-eqcheck
+
+# STAGES
+# A stage runs again only when the content of its inputs changes. Its stamp holds a hash of
+# those inputs and is written once the stage has passed.
+inputs_hash = $$(cat $(1) | sha256sum | cut -c1-32)
+
+define staged
+	@mkdir -p $(STAMPS)
+	@hash=$(call inputs_hash,$(2)); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(MAKE) --no-print-directory do-$(1) && echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+$(STAMPS)/settings: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "LANES=$(LANES) DONT_USE=$(DONT_USE)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+synth: $(STAMPS)/settings
+	$(call staged,synth,$(STAMPS)/settings design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk)
+
+do-synth:
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "Synthesis of $(words $(RTL_FILES)) files at LANES=$(LANES)"
+	@$(call run_synthesis,$(RESULTS),$(REPORTS),$(LOGS)/1_2_yosys.log)
+	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	$(ORFS) do-1_synth
+	@grep -E '^(cells|registers|area|worst slack)' $(REPORTS)/synth_results.txt
+
+floorplan: synth
+	$(call staged,floorplan,$(RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS))
+
+do-floorplan:
+	$(ORFS) do-floorplan
+
+place: floorplan
+	$(call staged,place,$(STAMPS)/floorplan $(CONSTRAINTS) $(PLACE_SCRIPTS))
+
+do-place:
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=3_7_export
+
+eqcheck: place
+	$(call staged,eqcheck,$(STAMPS)/place $(STAMPS)/settings $(RTL_FILES) $(EQUIV_HOOK))
+
+do-eqcheck:
+	bash $(EQUIV_HOOK) $(BUILD)/equivalence $(RESULTS)/3_place.v $(RESULTS)/1_2_stages "$(RTL_FILES)" $(LANES) $(THREADS)
+
+# CHECKS
+timing: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_8_timing
+
+early: place
+	signoff run signoff/gme.toml --early $(RESULTS)/3_place.def
+
+# CHECK_DESIGN may name another placed database or DEF.
+CHECK_DESIGN ?= $(abspath $(RESULTS)/3_place.odb)
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_9_check_floorplan \
+	  CHECK_DESIGN=$(CHECK_DESIGN)
+
+# The router draws no picture, so OpenROAD itself reads the placed DEF.
+picture: place
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_10_picture GME_PICTURE=$(abspath $(BUILD)/gme_placed.png)
+
+ci-flow: synth floorplan place eqcheck early check-floorplan
+
+# Each step uses up to THREADS threads, so steps never run side by side.
+.NOTPARALLEL:
+
+.PHONY: FORCE
+FORCE:
+
+# MODEL, CASES AND BENCH
+.PHONY: cases cases-check selftest test
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must equal a fresh run of the generator.
+cases-check:
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r -q -x cases.json -x README.rst tests/cases $(BUILD)/cases
+
+selftest:
+	python3 model/selftest.py
+
+test:
+	signoff run signoff/gme.toml --only lock,design,bench,mutants
