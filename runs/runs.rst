@@ -1,0 +1,62 @@
+Runs
+####
+
+One row a run that decided something. Timing is at SS with 5% derates and
+28 ps setup uncertainty; before the clock tree it uses ideal clocks and
+placement parasitics. Figures that rest on the SRAM views are estimates,
+since those views are typical only. Area is the standard-cell area; the
+eight SRAMs add 19,166 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - c85ba11
+     - synthesis
+     - -203 (ideal, before repair)
+     -
+     -
+     -
+     -
+     - 26,524 (synthesis estimate)
+     - :doc:`synth-1`
+   * - place-1
+     - working tree before 676a446
+     - detailed placement
+     - -13.4
+     -
+     - -8.2
+     -
+     -
+     -
+     - :doc:`place-1`
+   * - place-2
+     - a64a9ae
+     - detailed placement
+     - -72.9
+     - -853
+     - +1.0
+     -
+     -
+     - 8,928
+     - :doc:`place-1`
+   * - mutants-1
+     - f2cc94d
+     - bench on the synthesized RTL form
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants-1`
