@@ -118,3 +118,29 @@ selftest:
 
 test:
 	signoff run signoff/gme.toml --only lock,design,bench,mutants
+
+# SCAN SHIFT AND RESET CHECKS
+# Both read what the flow has built and never start it: run make place first.
+OWN := build/own
+SIM_HOOK := tools/sim.sh
+SIM_THREADS ?= 4
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODELS := tb/models/fakeram7_2048x39.v tb/models/fakeram_256x128.v
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+RESET_NETLIST ?= $(RESULTS)/1_synth.v
+RESET_RTL ?= $(RTL_FILES)
+CHECK_ENV := SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS)
+
+.PHONY: scan-flush reset-xcheck
+scan-flush:
+	$(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
+	  --record $(REPORTS)/scan_chains.txt --kit-models $(KIT_MODELS) --models $(SRAM_MODELS) \
+	  --testbench tb/scan/scan_flush_tb.sv --simulator $(SIM_HOOK) --work $(OWN)/scan
+
+# The RTL run takes its own clock gate model, which keeps the gated clock unknown while the
+# enable is.
+reset-xcheck:
+	$(CHECK_ENV) python3 scripts/reset_xcheck.py --rtl $(RESET_RTL) \
+	  --rtl-models tb/reset/gate_model.v $(SRAM_MODELS) --lanes $(LANES) \
+	  --netlist $(RESET_NETLIST) --kit-models $(KIT_MODELS) --netlist-models $(SRAM_MODELS) \
+	  --testbench tb/reset/reset_x_tb.sv --simulator $(SIM_HOOK) --work $(OWN)/reset
