@@ -30,7 +30,8 @@ First review
        reset length covers the synchronizer, the gate enable and the
        deepest pipeline.
      - bench ``reset_all``; gate-level runs from random starts in sign-off;
-       the four-state reset simulation
+       the four-state reset simulation ``make reset-xcheck``, seen to fail
+       with the peak gate's reset term removed
    * - 2
      - A soft reset that clears the ``clk`` half of the handshake that
        carried it makes the APB side miss the acknowledge and repeat the
