@@ -18,7 +18,7 @@ module cross_power (
 );
 
   localparam int LATENCY = 16;
-  localparam int PADDING = 3;       // plain registers after the result register
+  localparam int PADDING = 2;       // plain registers after the result register
 
   // SIDEBAND
   logic [LATENCY-1:0] valid_line;
@@ -57,7 +57,8 @@ module cross_power (
   logic [4:0]         group_top;
   logic signed [36:0] held_re;
   logic signed [36:0] held_im;
-  logic [39:0]        held_lead;
+  logic [35:0]        held_lead;
+  logic [39:0]        held_groups;      // padded like lead_bits
   logic [4:0]         held_group;
   logic [55:0]        extended_re;
   logic [55:0]        extended_im;
@@ -86,9 +87,12 @@ module cross_power (
   logic [15:0]        table_value;
   logic [15:0]        scale;        // T
   logic               scale_quadrupled;
+  logic               part_quadrupled;
   logic               round_quadrupled;
 
   // RESULT
+  logic signed [19:0] part_re [4];  // q times nibble k of T
+  logic signed [19:0] part_im [4];
   logic signed [23:0] result_re_high;
   logic signed [23:0] result_re_low;
   logic signed [23:0] result_im_high;
@@ -183,7 +187,7 @@ module cross_power (
   always_ff @(posedge clk) begin
     held_re <= product_re;
     held_im <= product_im;
-    held_lead <= lead_bits;
+    held_lead <= lead_bits[35:0];
     held_group <= group_top;
   end
 
@@ -193,6 +197,7 @@ module cross_power (
   // A zero product selects no group and gives q = 0, and so a zero result.
   assign extended_re = {{4{held_re[36]}}, held_re, 15'd0};
   assign extended_im = {{4{held_im[36]}}, held_im, 15'd0};
+  assign held_groups = {4'd0, held_lead};
 
   always_comb begin
     window_re = '0;
@@ -201,7 +206,7 @@ module cross_power (
     for (int g = 0; g < 5; g++) begin
       window_re = window_re | ({23{held_group[g]}} & extended_re[8*g+1 +: 23]);
       window_im = window_im | ({23{held_group[g]}} & extended_im[8*g+1 +: 23]);
-      window_lead = window_lead | (held_lead[8*g +: 8] & {8{held_group[g]}});
+      window_lead = window_lead | (held_groups[8*g +: 8] & {8{held_group[g]}});
     end
   end
 
@@ -278,17 +283,26 @@ module cross_power (
     scale_quadrupled <= quadrupled;
   end
 
-  // CYCLE 12: RESULT, PARTIAL PRODUCTS
-  // T is unsigned and split into two unsigned bytes.
+  // CYCLE 12: RESULT, NIBBLE PRODUCTS
+  // T is unsigned and split into four unsigned nibbles.
   always_ff @(posedge clk) begin
-    result_re_high <= 24'(qr[4] * signed'({1'b0, scale[15:8]}));
-    result_re_low <= 24'(qr[4] * signed'({1'b0, scale[7:0]}));
-    result_im_high <= 24'(qi[4] * signed'({1'b0, scale[15:8]}));
-    result_im_low <= 24'(qi[4] * signed'({1'b0, scale[7:0]}));
-    round_quadrupled <= scale_quadrupled;
+    for (int k = 0; k < 4; k++) begin
+      part_re[k] <= 20'(qr[4] * signed'({1'b0, scale[4*k +: 4]}));
+      part_im[k] <= 20'(qi[4] * signed'({1'b0, scale[4*k +: 4]}));
+    end
+    part_quadrupled <= scale_quadrupled;
   end
 
-  // CYCLE 13: RESULT, ROUNDED
+  // CYCLE 13: RESULT, PRODUCTS BY BYTES OF T
+  always_ff @(posedge clk) begin
+    result_re_high <= 24'(part_re[2]) + (24'(part_re[3]) <<< 4);
+    result_re_low <= 24'(part_re[0]) + (24'(part_re[1]) <<< 4);
+    result_im_high <= 24'(part_im[2]) + (24'(part_im[3]) <<< 4);
+    result_im_low <= 24'(part_im[0]) + (24'(part_im[1]) <<< 4);
+    round_quadrupled <= part_quadrupled;
+  end
+
+  // CYCLE 14: RESULT, ROUNDED
   // (qT + 2^(13-e)) >> (14-e), taken as bits 31:13 and then shifted once more for e = 0
   assign result_re = 19'((32'(result_re_high) * 32'sd256 + 32'(result_re_low)
                           + (round_quadrupled ? 32'sd4096 : 32'sd8192)) >>> 13);
@@ -302,7 +316,7 @@ module cross_power (
       result <= {result_re[18:1], result_im[18:1]};
   end
 
-  // CYCLES 14 TO 16: LATENCY PADDING
+  // CYCLES 15 AND 16: LATENCY PADDING
   // Pass 5 needs exactly 16 cycles here. The plain registers at the end can be
   // spread along the wire to the FFT channel.
   always_ff @(posedge clk) begin

@@ -42,19 +42,15 @@ module hann_window (
   logic [7:0]  pixel [1:4];
   logic [15:0] weight_x_1;
   logic [15:0] weight_y_1;
-  logic [7:0]  part_low_2;                 // bits 15:8 of w[x][7:0]*w[y][7:0]
-  logic [15:0] part_middle_a_2;
-  logic [15:0] part_middle_b_2;
-  logic [15:0] part_high_2;
-  logic [8:0]  carry_3;
-  logic [15:0] part_high_3;
+  logic [19:0] part_2 [4];                 // w[x] times nibble k of w[y]
+  logic [15:0] part_low_3;                 // bits 23:8 of w[x]*w[y][7:0]
+  logic [23:0] part_high_3;                // w[x]*w[y][15:8]
   logic [15:0] weight_4;
-  logic [9:0]  sample_low_5;               // bits 15:6 of p*wxy[7:0]
-  logic [15:0] sample_high_5;
-  /* verilator lint_off UNUSEDSIGNAL */     // low bits only round
-  logic [15:0] low_weight;
-  logic [16:0] middle_sum;
-  logic [15:0] low_sample;
+  logic [11:0] sample_part_5 [4];          // p times nibble k of wxy
+  /* verilator lint_off UNUSEDSIGNAL */     // low bits only carry or round
+  logic [23:0] low_sum;
+  logic [24:0] weight_sum;
+  logic [23:0] sample_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // READ REQUESTS
@@ -149,42 +145,41 @@ module hann_window (
     weight_y_1 <= weight_y;
   end
 
-  // STAGE 2: w[x]*w[y] as four 8x8 partial products
-  assign low_weight = weight_x_1[7:0] * weight_y_1[7:0];
-
+  // STAGE 2: w[x]*w[y] as four 16x4 partial products
   always_ff @(posedge clk) begin
-    part_low_2 <= low_weight[15:8];
-    part_middle_a_2 <= weight_x_1[7:0] * weight_y_1[15:8];
-    part_middle_b_2 <= weight_x_1[15:8] * weight_y_1[7:0];
-    part_high_2 <= weight_x_1[15:8] * weight_y_1[15:8];
+    for (int k = 0; k < 4; k++)
+      part_2[k] <= 20'(weight_x_1) * 20'(weight_y_1[4*k +: 4]);
   end
 
-  // STAGES 3 AND 4: wxy, rounded
-  // (high*65536 + middle*256 + low + 32768) >> 16 is
-  // high + (middle + low[15:8] + 128) >> 8.
-  assign middle_sum = {1'b0, part_middle_a_2} + {1'b0, part_middle_b_2} + {9'd0, part_low_2} + 17'd128;
+  // STAGE 3: the products by bytes of w[y]
+  // Bits 7:0 of the low product bring no carry into the rounded weight.
+  assign low_sum = {4'd0, part_2[0]} + {part_2[1], 4'd0};
 
   always_ff @(posedge clk) begin
-    carry_3 <= middle_sum[16:8];
-    part_high_3 <= part_high_2;
+    part_low_3 <= low_sum[23:8];
+    part_high_3 <= {4'd0, part_2[2]} + {part_2[3], 4'd0};
   end
 
+  // STAGE 4: wxy, rounded
+  // (high*256 + low + 32768) >> 16 is (high + low[23:8] + 128) >> 8.
+  assign weight_sum = {9'd0, part_low_3} + {1'b0, part_high_3} + 25'd128;
+
   always_ff @(posedge clk) begin
-    weight_4 <= part_high_3 + {7'd0, carry_3};
+    weight_4 <= weight_sum[23:8];
   end
 
-  // STAGE 5: p*wxy partial products
-  assign low_sample = pixel[4] * weight_4[7:0];
-
+  // STAGE 5: p*wxy as four 8x4 partial products
   always_ff @(posedge clk) begin
-    sample_low_5 <= low_sample[15:6];
-    sample_high_5 <= pixel[4] * weight_4[15:8];
+    for (int k = 0; k < 4; k++)
+      sample_part_5[k] <= 12'(pixel[4]) * 12'(weight_4[4*k +: 4]);
   end
 
   // STAGE 6: sample, rounded
-  // (high*256 + low + 64) >> 7 is 2*high + low[15:7] + low[6].
+  assign sample_sum = {12'd0, sample_part_5[0]} + {8'd0, sample_part_5[1], 4'd0}
+                    + {4'd0, sample_part_5[2], 8'd0} + {sample_part_5[3], 12'd0} + 24'd64;
+
   always_ff @(posedge clk) begin
-    sample_re <= {1'b0, sample_high_5, 1'b0} + {9'd0, sample_low_5[9:1]} + {17'd0, sample_low_5[0]};
+    sample_re <= {1'b0, sample_sum[23:7]};
   end
 
   assign sample_valid = valid[6];
