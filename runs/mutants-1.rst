@@ -24,7 +24,8 @@ unit bench then passed on both forms, 47,172 outputs bit-exact.
 
 After the fix, the same run (``--out build/signoff/func2``) passed lock,
 design, bench, coverage and mutants. Seven mutants survived; each needs a
-better test, and they are listed here until it exists:
+better test, and they are listed here until it exists (line numbers as of
+commit 676a446):
 
 .. list-table::
    :header-rows: 1

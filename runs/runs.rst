@@ -60,3 +60,13 @@ eight SRAMs add 19,166 um2.
      -
      -
      - :doc:`mutants-1`
+   * - place-3
+     - 5b361ad
+     - detailed placement (two corners)
+     - 0.0 (worst +16.4)
+     - 0
+     - -10.9
+     -
+     -
+     - 26,649 (synthesis)
+     - :doc:`place-3`

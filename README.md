@@ -21,7 +21,7 @@ are in `signoff/pending` and the run records in `runs/`.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, 676a446 |
-| clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | WNS -72.9 ps after placement | place-2, a64a9ae |
+| clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | WNS 0.0 ps after placement (worst path +16.4 ps) | place-3, 5b361ad |
 | cells | about 50,000 (ceiling 100,000) | 51,059 at LANES = 5 | synth-1, 676a446 |
 | utilization | 56% | 56.3% | place-2, a64a9ae |
 | outline | about 1.2 times as tall as wide | 203.8 x 244.6 um core (1.20) | place-2, a64a9ae |
