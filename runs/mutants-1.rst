@@ -54,3 +54,34 @@ commit 676a446):
    * - 108
      - ``rtl/fft64.sv:131``
      - the FFT's ``busy`` stuck at 1, which only keeps its clock gate open
+
+mutants-2: better tests for the survivors
+=========================================
+
+Three survivors are now caught by new tests, and four change nothing at
+the ports:
+
+- 4 (log-polar square term) shows only on large spectrum values. A selected
+  flat pair of 182 in the ``edges`` case drops eight bins next to DC by one
+  level, which changes the rotation message's peak field.
+- 100 (first verified rank) shows when ranks 0 and 1 lie beyond 14 pixels
+  and rank 2 is the first verified candidate. The ``edges`` case has such
+  a pair (shift (16, 5)), and one where only rank 3 is verified.
+- 98 (``DROP_COUNT`` bit 18) is reached by a flood of 2^18 one-beat frames
+  at the start of the ``stream`` run (262,165 cycles). Bits 19 to 31 stay
+  beyond the bench.
+- 9 (FFT stage-2 direction) moves the capture of a flag from position 0
+  of a frame to position 2; both copy a register that changes only at
+  position 57, and the flag acts only on positions 3 modulo 4.
+- 13 (window tag bit 1) turns the pass-2 code 010 into 000, and every use of
+  the code gives the same answer for both.
+- 101 (peak unit's ``collecting``) and 109 (the FFT's ``busy``) feed only
+  their clock gate's enable, so the unit is never gated; every register that
+  the extra edges change is overwritten before an output uses it.
+
+For the last four, a private copy of the bench compared every port output
+on every ``clk`` edge with and without each mutant over all runs and found
+no difference (the same comparison does show mutant 4). They stay listed
+as survivors that no port shows. The run passed 28 of 30 mutants over all
+modules and 18 of 20 in control logic, with the bench at about 3 s for all
+runs.

@@ -21,6 +21,7 @@ module gme_tb;
   localparam real APB_RESET_NS    = 40.0;    // minimum presetn length, 4 pclk cycles
   localparam int PAIR_SPEC_CYCLES = 24704;
   localparam int PAIR_GOAL_CYCLES = 26000;
+  localparam int FLOOD_FRAMES     = 1 << 18; // one-beat frames, enough to carry DROP_COUNT into bit 18
   localparam logic [159:0] SENTINEL = {160{1'b1}};
 
   // PORTS
@@ -858,6 +859,48 @@ module gme_tb;
     end
   endtask
 
+  // Every beat is a beat 0 with s_axis_tlast, so every accepted beat ends a
+  // dropped pair. The queue is topped up a few beats at a time to keep it short.
+  task automatic flood_drops(input int count);
+    int     serial;
+    int     queued;
+    longint start;
+    beat_t  beat;
+
+    if (serials >= SERIALS) begin
+      fail("bench: no serial number left for the one-beat frames");
+      return;
+    end
+    serial = serials;
+    serials++;
+    serial_pair[serial] = -1;
+    serial_case[serial] = "one-beat frames";
+    serial_tag[serial] = '0;
+    serial_selected[serial] = 1'b0;
+    set_size[serial] = 0;
+
+    gap_percent = 0;
+    queued = 0;
+    start = cycle;
+    while (queued < count && cycle - start < count + 20000) begin
+      while (queued < count && stage_q.size() + beat_q.size() < 64) begin
+        beat.data = {random_word(), random_word(), random_word(), random_word()};
+        beat.user = random_word()[16:0];
+        beat.last = 1'b1;
+        beat.first = 1'b1;
+        beat.serial = 8'(serial);
+        stage_q.push_back(beat);
+        queued++;
+      end
+      @(posedge clk);
+    end
+    wait_stream(20000);
+    wait_cycles(20);
+    $display("NOTE cycle %0d: %0d one-beat frames took %0d cycles", cycle, serial_beats[serial], cycle - start);
+    if (serial_beats[serial] != count)
+      fail($sformatf("%0d of %0d one-beat frames accepted", serial_beats[serial], count));
+  endtask
+
   // RUN: WORKLOAD
   task automatic run_workload();
     longint span;
@@ -1411,13 +1454,20 @@ module gme_tb;
   task automatic run_stream();
     int choice;
     int dropped;
-    watchdog_limit = 200000;
+    watchdog_limit = 200000 + FLOOD_FRAMES;
     load_case("framing");
     write_control(1'b1, case_channel);
     ring_mode = 1;
     ring_percent = 50;
+
+    // one-beat frames past bit 17 of DROP_COUNT, then the case
+    flood_drops(FLOOD_FRAMES);
+    check_read(ADDR_DROP_COUNT, 32'(pairs_dropped), "DROP_COUNT after the one-beat frames");
+    check_read(ADDR_PAIR_COUNT, 32'(pairs_whole), "PAIR_COUNT after the one-beat frames");
+    check_read(ADDR_STATUS, 32'h0, "STATUS after the one-beat frames");
+
     random_user = 1'b1;
-    dropped = 0;
+    dropped = pairs_dropped;
     for (int pair = 0; pair < case_pairs; pair++) begin
       choice = random_range(0, 9);
       if (choice >= 8) begin
@@ -1447,7 +1497,7 @@ module gme_tb;
     wait_results(90000);
     end_checks();
     $display("NOTE %0d pairs whole, %0d dropped", pairs_whole, pairs_dropped);
-    if (pairs_dropped == 0)
+    if (pairs_dropped <= FLOOD_FRAMES)
       fail("case framing dropped no pair");
   endtask
 
@@ -1500,12 +1550,12 @@ module gme_tb;
 
   // RUN: EDGES
   task automatic run_edges();
-    watchdog_limit = 200000;
+    watchdog_limit = 360000;
     load_case("edges");
     write_control(1'b1, case_channel);
     for (int pair = 0; pair < case_pairs; pair++)
       send_pair(pair, 1'b0);
-    wait_results(case_pairs * 30000 + 10000);
+    wait_results(case_pairs * 30000 + 60000);
     end_checks();
   endtask
 
