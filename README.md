@@ -29,8 +29,8 @@ are in `signoff/pending` and the run records in `runs/`.
 | macro area | at least 19,165 um2 | 19,166 um2 | place-2, a64a9ae |
 | pins | ring north and south at identical x, others west, east empty | met | check-floorplan, place-2 |
 | scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk) | check-floorplan, place-2 |
-| coverage | 90% of lines and branches | passed | sign-off function run, 676a446 |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 7 survivors listed | sign-off function run, 676a446 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off function run func2, 676a446 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20; four survivors change no port | mutants-2, f0325c9 |
 | clock insertion, skew, ring joint | 350 ps, 80 ps, 30 ps | not measured yet (no tree) | |
 | hold at FF, IR drop, DRC, LVS | as locked | not run yet | |
 
