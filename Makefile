@@ -16,6 +16,10 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/bands.tcl \
 	flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/export.tcl
+CTS_SCRIPTS := flow/config.mk flow/cts.tcl flow/cts_repair.tcl
+GRT_SCRIPTS := flow/config.mk flow/global_route.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl
+FINAL_SCRIPTS := flow/config.mk flow/final_rc.tcl flow/final_report.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
@@ -23,6 +27,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 .PHONY: synth floorplan place eqcheck early check-floorplan ci-flow timing picture
 .PHONY: do-synth do-floorplan do-place do-eqcheck
+.PHONY: cts grt route final gds signoff check-clocks check-vt layout-picture
+.PHONY: do-cts do-grt do-route do-final do-gds
 
 # STAGES
 # A stage runs again only when the content of its inputs changes. Its stamp holds a hash of
@@ -70,6 +76,84 @@ place: floorplan
 do-place:
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=3_7_export
+
+cts: place
+	$(call staged,cts,$(STAMPS)/place $(CONSTRAINTS) $(CTS_SCRIPTS))
+
+do-cts:
+	$(ORFS) do-cts
+
+grt: cts
+	$(call staged,grt,$(STAMPS)/cts $(GRT_SCRIPTS))
+
+do-grt:
+	$(ORFS) do-grt
+
+route: grt
+	$(call staged,route,$(STAMPS)/grt $(ROUTE_SCRIPTS))
+
+do-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(call staged,final,$(STAMPS)/route $(FINAL_SCRIPTS))
+
+do-final:
+	$(ORFS) do-finish
+
+gds: final
+	$(call staged,gds,$(STAMPS)/final)
+
+do-gds:
+	$(ORFS) do-gds
+
+# ROUTED CHECKS
+# ROUTED_DESIGN and ROUTED_SPEF may name another routed database and its parasitics.
+ROUTED_DESIGN ?= $(abspath $(RESULTS)/6_final.odb)
+ROUTED_SPEF ?= $(abspath $(RESULTS)/6_final.spef)
+CLOCK_CORNERS := SS TT FF
+MODES := func shift
+
+# One session for each corner and mode. Every one runs, and the target fails if any did.
+check-clocks: final
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(MODES); do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_clocks.tcl) \
+	      RUN_LOG_NAME_STEM=6_check_clocks_$${corner}_$${mode} CHECK_DESIGN=$(ROUTED_DESIGN) \
+	      CHECK_SPEF=$(ROUTED_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	      CHECK_SDC=$(abspath constraints)/gme_$$mode.sdc > /dev/null 2>&1 || failed=1; \
+	    grep -h '^Clock check' $(LOGS)/6_check_clocks_$${corner}_$${mode}.log \
+	      || echo "Clock check: $$corner $$mode FAIL, the session stopped"; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-vt: final
+	@$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt.tcl) RUN_LOG_NAME_STEM=6_check_vt \
+	  CHECK_DESIGN=$(ROUTED_DESIGN) > /dev/null 2>&1; status=$$?; \
+	grep -h '^Vt check' $(LOGS)/6_check_vt.log || echo "Vt check: FAIL, the session stopped"; \
+	exit $$status
+
+# The router draws no picture, so OpenROAD itself reads the routed DEF.
+layout-picture: final
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png)
+
+# SIGN-OFF
+# The whole run, then the project's own checks on the final layout and netlist. Each runs even
+# when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: gds
+	@failed=""; \
+	signoff run signoff/gme.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
+	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 eqcheck: place
 	$(call staged,eqcheck,$(STAMPS)/place $(STAMPS)/settings $(RTL_FILES) $(EQUIV_HOOK))

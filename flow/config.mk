@@ -18,6 +18,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs have a typical view
+# only, so the same view stands in at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 # The core is sized in the floorplan hook from the cell area, so no area variable is set here.
 export GME_UTILIZATION = 0.56
@@ -47,4 +53,25 @@ export POST_DETAIL_PLACE_TCL = $(GME_HOME)/flow/place_checks.tcl
 export GME_SCAN_CHAINS = 16
 
 # CLOCK TREE
+# LVT buffers, with the skew bounded so that the builder does not spend it on data paths.
+export PRE_CTS_TCL = $(GME_HOME)/flow/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
+  -max_skew 50 -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export GME_SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+
+# TIMING REPAIR
+# Repair after the tree runs in the post-tree hook, once the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GME_HOME)/flow/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(GME_HOME)/flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(GME_HOME)/flow/detail_route.tcl
+export POST_FILLCELL_TCL = $(GME_HOME)/flow/fill.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(GME_HOME)/flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(GME_HOME)/flow/final_report.tcl
