@@ -145,10 +145,12 @@ layout-picture: final
 # The whole run, then the project's own checks on the final layout and netlist. Each runs even
 # when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
+# SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 signoff: gds
 	@failed=""; \
-	signoff run signoff/gme.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run signoff/gme.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
@@ -228,3 +230,69 @@ reset-xcheck:
 	  --rtl-models tb/reset/gate_model.v $(SRAM_MODELS) --lanes $(LANES) \
 	  --netlist $(RESET_NETLIST) --kit-models $(KIT_MODELS) --netlist-models $(SRAM_MODELS) \
 	  --testbench tb/reset/reset_x_tb.sv --simulator $(SIM_HOOK) --work $(OWN)/reset
+
+# HAND-OFF VIEWS
+# The views are written from the routed design as it stands and never start the flow: run make
+# gds first. Each corner's model and parasitics come from a session of their own.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEWS_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(VIEWS)) \
+	VIEWS_DESIGN=$(ROUTED_DESIGN) VIEWS_SDC=$(FLOW_SDC)
+
+.PHONY: views check-views check-stack
+views:
+	@test -f $(RESULTS)/6_final.gds -a -f $(ROUTED_DESIGN) || { echo "views: no routed design in $(RESULTS), run make gds first"; exit 1; }
+	@mkdir -p $(VIEWS)/logs
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_model.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_CORNER=$$corner > /dev/null 2>&1 \
+	    || { echo "views: the $$corner session failed, see $(VIEWS)/logs/views_$$corner.log"; exit 1; }; \
+	  echo "views: gme_top_$$corner.lib, gme_top_$$corner.spef"; \
+	done
+	@$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views > /dev/null 2>&1 \
+	  || { echo "views: the LEF and SDC session failed, see $(VIEWS)/logs/views.log"; exit 1; }
+	@echo "views: gme_top.lef, gme_top.sdc"
+	@cp $(RESULTS)/6_final.gds $(VIEWS)/gme_top.gds
+	@cp $(RESULTS)/6_final.v $(VIEWS)/gme_top.v
+	@echo "views: gme_top.gds, gme_top.v"
+
+# The models are read against the routed netlist and its parasitics by OpenSTA, the timer that
+# sign-off uses, rather than by the router that wrote them. CHECK_LIB_DIR may name another
+# folder of models. Every corner runs, and the target fails if any did.
+CHECK_LIB_DIR ?= $(abspath $(VIEWS))
+VIEWS_CHECK := $(VIEWS)/check
+STA_RUN = $(ORFS) run OPENROAD_EXE=$(shell command -v sta) LOG_DIR=$(abspath $(VIEWS_CHECK)) \
+	VIEWS_DIR=$(abspath $(VIEWS)) CHECK_WORK=$(abspath $(VIEWS_CHECK)) CHECK_SDC=$(FLOW_SDC) \
+	CHECK_LIB_DIR=$(CHECK_LIB_DIR) RUN_SCRIPT=$(abspath scripts/check_views.tcl)
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(STA_RUN) RUN_LOG_NAME_STEM=block_$$corner CHECK_PART=block CHECK_CORNER=$$corner \
+	    > /dev/null 2>&1 || { failed=1; echo "Views check: $$corner FAIL, the block session stopped"; }; \
+	  $(STA_RUN) RUN_LOG_NAME_STEM=model_$$corner CHECK_PART=model CHECK_CORNER=$$corner \
+	    > /dev/null 2>&1 || failed=1; \
+	  grep -h '^Views check' $(VIEWS_CHECK)/model_$$corner.log \
+	    || echo "Views check: $$corner FAIL, the model session stopped"; \
+	done; \
+	exit $$failed
+
+# Setup and hold across the ring joint of two abutted copies, timed from the models at SS and
+# FF. STACK_SKEW (ps) delays the clock of the southern copy, or of the northern one where it is
+# negative.
+STACK := build/stack
+STACK_CORNERS := SS FF
+STACK_SKEW ?= 0
+
+check-stack:
+	@mkdir -p $(STACK)
+	@failed=0; \
+	for corner in $(STACK_CORNERS); do \
+	  CHECK_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) STACK_WORK=$(abspath $(STACK)) \
+	    STACK_SKEW=$(STACK_SKEW) sta -no_init -no_splash -threads $(THREADS) \
+	    -exit scripts/check_stack.tcl > $(STACK)/stack_$$corner.log 2>&1 || failed=1; \
+	  grep -h '^Stack check' $(STACK)/stack_$$corner.log \
+	    || echo "Stack check: $$corner FAIL, the session stopped"; \
+	done; \
+	exit $$failed

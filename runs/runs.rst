@@ -4,7 +4,9 @@ Runs
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
 placement parasitics. Figures that rest on the SRAM views are estimates,
-since those views are typical only. Area is the standard-cell area; the
+since those views are typical only. ``signoff.csv`` is written by
+``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) and holds
+the figures of the last recorded run. Area is the standard-cell area; the
 eight SRAMs add 19,166 um2.
 
 .. list-table::
@@ -70,3 +72,23 @@ eight SRAMs add 19,166 um2.
      -
      - 26,649 (synthesis)
      - :doc:`place-3`
+   * - route-1
+     - c3983ef
+     - routed, first whole sign-off
+     - +44.7 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0 (router: 3 markers between abutted macros)
+     - 9,357
+     - :doc:`route-1`
+   * - route-2
+     - see :doc:`route-2`
+     - routed, whole sign-off: SIGNOFF PASS
+     - +40.2 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 9,369
+     - :doc:`route-2`
