@@ -203,7 +203,7 @@ selftest:
 	python3 model/selftest.py
 
 test:
-	signoff run signoff/gme.toml --only lock,design,bench,mutants
+	signoff run signoff/gme.toml --only lock,design,bench,mutants,coverage
 
 # SCAN SHIFT AND RESET CHECKS
 # Both read what the flow has built and never start it: run make place first.

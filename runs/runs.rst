@@ -1,6 +1,10 @@
 Runs
 ####
 
+RTL freeze: commit 5b361ad. The RTL has not changed since. A later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in a record here. Coverage runs in CI from the freeze on.
+
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
 placement parasitics. Figures that rest on the SRAM views are estimates,

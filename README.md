@@ -10,32 +10,46 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status: not signed off.** The design is placed (run place-2), and the
-clock tree, routing and a whole sign-off run are under way. The open items
-are in `signoff/pending` and the run records in `runs/`.
+**Status.** The whole sign-off run gives SIGNOFF PASS on the routed design
+in both modes at SS, TT and FF, and the project's own checks pass (run
+route-2). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
+the two-high stack timing that the acceptance also asks for are checked by
+`make check-views` and `make check-stack`; their state is in
+`runs/runs.rst` and `signoff/pending`. The run records are in `runs/`.
 
-![Placed layout, run place-2](runs/place-2.png)
+![Routed layout, run route-2](runs/route-2.png)
 
 ## Targets and measured results
 
-| target | specification | measured | run, commit |
+Figures of run route-2 are from the routed and extracted design; the RTL is
+that of 5b361ad and the layout scripts those of e6fc187.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, 676a446 |
-| clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | WNS 0.0 ps after placement (worst path +16.4 ps) | place-3, 5b361ad |
-| cells | about 50,000 (ceiling 100,000) | 51,059 at LANES = 5 | synth-1, 676a446 |
-| utilization | 56% | 56.3% | place-2, a64a9ae |
-| outline | about 1.2 times as tall as wide | 203.8 x 244.6 um core (1.20) | place-2, a64a9ae |
-| SLVT share | at most 32% | 3.3% (placed) | place-2, a64a9ae |
-| macro area | at least 19,165 um2 | 19,166 um2 | place-2, a64a9ae |
-| pins | ring north and south at identical x, others west, east empty | met | check-floorplan, place-2 |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk) | check-floorplan, place-2 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off function run func2, 676a446 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20; four survivors change no port | mutants-2, f0325c9 |
-| clock insertion, skew, ring joint | 350 ps, 80 ps, 30 ps | not measured yet (no tree) | |
-| hold at FF, IR drop, DRC, LVS | as locked | not run yet | |
+| throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, route-2 |
+| setup at 943 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +40.2 ps (func), +4.52 ns (shift) | route-2 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative | +8.4 ps (both modes) | route-2 |
+| clock insertion delay | at most 350 ps | 304.0 ps at SS, 185.0 ps at FF | route-2, `make check-clocks` |
+| clock skew | at most 80 ps | 24.9 ps at SS | route-2, `make check-clocks` |
+| north and south ring registers | within 30 ps | 4.2 ps at SS | route-2, `make check-clocks` |
+| port register skew | sign-off's clocks check | 12.5 ps | route-2 |
+| static IR drop | at most 2% per rail | 1.18% (8.3 mV), estimate | route-2 |
+| SLVT share | at most 32% | 4.3% | route-2, `make check-vt` |
+| cells | about 50,000 (ceiling 100,000) | 51,923 synthesized at LANES = 5 | route-2 |
+| utilization | 56% | 56.3% placed, 57.3% routed | place-3, route-2 |
+| outline | about 1.2 times as tall as wide | core 204.4 x 245.4 um (1.20) | route-2 |
+| macro area | at least 19,165 um2 | 19,166 um2 | route-2 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | route-2 |
+| pins | ring north and south at identical x, others west, east empty | met | `make check-floorplan`, place-3 |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | route-2, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | route-2, `make reset-xcheck` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-2 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-2 |
+| power (workload, TT) | none | 69.1 mW, estimate | route-2 |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
-estimates.
+estimates, and so do power and drop, which take the macro power from the
+limits file.
 
 ## Layout of the repository
 
@@ -61,7 +75,7 @@ in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`:
 
-    signoff run signoff/gme.toml --only lock,design,bench,mutants
+    signoff run signoff/gme.toml --only lock,design,bench,mutants,coverage
 
 Other targets: `make cases` regenerates the test cases, `make selftest`
 runs the model's self-test, `make ci-flow` runs synthesis, floorplan,
