@@ -62,3 +62,12 @@ power of the limits file and on Liberty, and is an estimate.
 Not covered by this run: the Liberty models and the two-high stack
 timing, which are built and checked by separate targets, and the 4,286
 hold cells against the 760 budgeted (:doc:`route-1`).
+
+Clean rebuild
+=============
+
+``make signoff`` was then run in a fresh clone of commit e6fc187 with an
+empty build folder. It rebuilt synthesis, layout and GDS and gave
+``SIGNOFF PASS gme: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, with the record check holding the figures within 2% of
+``runs/signoff.csv``, and the project's own checks passed (exit 0).
