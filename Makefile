@@ -155,6 +155,9 @@ signoff: gds
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 eqcheck: place
@@ -236,8 +239,9 @@ reset-xcheck:
 # gds first. Each corner's model and parasitics come from a session of their own.
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
+VIEWS_TIMER_TCL := tools/views_timer.tcl
 VIEWS_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(VIEWS)) \
-	VIEWS_DESIGN=$(ROUTED_DESIGN) VIEWS_SDC=$(FLOW_SDC)
+	VIEWS_DESIGN=$(ROUTED_DESIGN) VIEWS_SDC=$(FLOW_SDC) VIEWS_TIMER_TCL=$(abspath $(VIEWS_TIMER_TCL))
 
 .PHONY: views check-views check-stack
 views:
