@@ -96,3 +96,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,369
      - :doc:`route-2`
+   * - views-1
+     - cc6de23
+     - hand-off views of route-2
+     - stack +289.1 (SS)
+     -
+     - stack +138.1 (FF)
+     -
+     -
+     -
+     - :doc:`views-1`

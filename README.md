@@ -13,9 +13,9 @@ copies stack north to south on the chip and pass their results along a
 **Status.** The whole sign-off run gives SIGNOFF PASS on the routed design
 in both modes at SS, TT and FF, and the project's own checks pass (run
 route-2). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
-the two-high stack timing that the acceptance also asks for are checked by
-`make check-views` and `make check-stack`; their state is in
-`runs/runs.rst` and `signoff/pending`. The run records are in `runs/`.
+the two-high stack timing that the acceptance also asks for pass too
+(`make check-views`, `make check-stack`, run views-1). The run records are
+in `runs/`; what is still weak is listed there and below.
 
 ![Routed layout, run route-2](runs/route-2.png)
 
@@ -45,11 +45,27 @@ that of 5b361ad and the layout scripts those of e6fc187.
 | reset | no control output unknown after reset | none, on RTL and netlist | route-2, `make reset-xcheck` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-2 |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-2 |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.6 ps | views-1, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +289.1 ps, +138.1 ps | views-1, `make check-stack` |
 | power (workload, TT) | none | 69.1 mW, estimate | route-2 |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
 limits file.
+
+## Known weaknesses
+
+- Hold repair added 4,286 cells against the 760 planned, most of them on
+  scan inputs where chains hop between clock branches (run route-1).
+- The cross-power channel holds little logic; the placer moved the unit
+  towards the south band. Timing is met, but the floorplan differs from the
+  plan there.
+- The router leaves three spacing markers between abutted macros, which the
+  sign-off routing and DRC checks pass.
+- The static drop is computed over every M9 strap; the chip's bumps are not
+  known.
+- The timing models leave out the bounds on `rst_n` and `presetn`.
+- Four mutants survive that change no port (see `runs/mutants-1.rst`).
 
 ## Layout of the repository
 
@@ -80,6 +96,8 @@ The test command, which CI runs through `.ci/run`:
 Other targets: `make cases` regenerates the test cases, `make selftest`
 runs the model's self-test, `make ci-flow` runs synthesis, floorplan,
 placement, equivalence, the early sign-off check and the floorplan check,
-and `make signoff` rebuilds the layout and runs the whole sign-off.
+`make signoff` rebuilds the layout and runs the whole sign-off and the
+project's own checks, and `make views` writes the hand-off views into
+`build/views/`.
 
 `build/` holds every result and is not committed.
