@@ -35,3 +35,10 @@ EQUIV_HOOK := tools/equivalence.sh
 
 # SIMULATION
 SIM_EXE := poppy
+
+# TOOL CHECK
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
