@@ -25,8 +25,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow timing picture
-.PHONY: do-synth do-floorplan do-place do-eqcheck
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture
+.PHONY: do-synth do-floorplan do-place do-equivalence
 .PHONY: cts grt route final gds signoff check-clocks check-vt layout-picture
 .PHONY: do-cts do-grt do-route do-final do-gds
 
@@ -160,10 +160,10 @@ signoff: gds
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
-eqcheck: place
-	$(call staged,eqcheck,$(STAMPS)/place $(STAMPS)/settings $(RTL_FILES) $(EQUIV_HOOK))
+equivalence: place
+	$(call staged,equivalence,$(STAMPS)/place $(STAMPS)/settings $(RTL_FILES) $(EQUIV_HOOK))
 
-do-eqcheck:
+do-equivalence:
 	bash $(EQUIV_HOOK) $(BUILD)/equivalence $(RESULTS)/3_place.v $(RESULTS)/1_2_stages "$(RTL_FILES)" $(LANES) $(THREADS)
 
 # CHECKS
@@ -184,7 +184,7 @@ picture: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_10_picture GME_PICTURE=$(abspath $(BUILD)/gme_placed.png)
 
-ci-flow: synth floorplan place eqcheck early check-floorplan
+ci-flow: synth floorplan place equivalence early check-floorplan
 
 # Each step uses up to THREADS threads, so steps never run side by side.
 .NOTPARALLEL:
