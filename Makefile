@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# A plain make rebuilds every result and runs the whole sign-off.
+.DEFAULT_GOAL := signoff
+
 LANES ?= 5
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
