@@ -112,7 +112,8 @@ The APB4 slave is in the ``pclk`` domain. Every transfer has wait states:
 registers in the ``clk`` domain and its acknowledge has returned, about
 four ``pclk`` cycles plus four ``clk`` cycles after the access phase
 begins. ``apb_pslverr`` is valid with ``apb_pready``. ``apb_prdata`` is
-valid with ``apb_pready`` in a read and 0 otherwise.
+valid with ``apb_pready`` in a read; at other times it holds the last value
+captured and is not defined after reset.
 
 .. list-table::
    :header-rows: 1
