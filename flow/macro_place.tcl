@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] bands.tcl]
 # MACRO PLACEMENT
 # fakeram pins sit on the west edge of the macro, so MY turns them east. Each strip faces its
 # channel. x is snapped to the site grid. y is snapped to 2.16 um, where rows (0.27) and M4
-# tracks (0.048) meet, so every pin lies on a track. A macro that abuts another is snapped from
-# its neighbour's final position so the two never overlap.
+# tracks (0.048) meet, so every pin lies on a track. A macro that abuts another is placed one site
+# past its neighbour's snapped edge. Snapping alone leaves 20 to 28 nm, under the M4 end-of-line
+# spacing between the two macros' edge shapes, and the router marks it.
 proc find_macro {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -60,11 +61,11 @@ place_strip $p3 $x $p_low R0
 
 # Spectrum banks
 set s_low [grid_up [dict get $bands s_low] $pin_grid]
-set x [grid_up [expr {$x + $pixel_width}] $site_width]
+set x [expr {[grid_up [expr {$x + $pixel_width}] $site_width] + $site_width}]
 place_strip $s0 $x $s_low MY
 set x [grid_up [dict get $bands s1] $site_width]
 place_strip $s1 $x $s_low R0
-set x [grid_up [expr {$x + $spectrum_width}] $site_width]
+set x [expr {[grid_up [expr {$x + $spectrum_width}] $site_width] + $site_width}]
 place_strip $s2 $x $s_low MY
 set x [grid_down [expr {[lindex [dict get $bands core] 2] - $spectrum_width}] $site_width]
 place_strip $s3 $x $s_low R0

@@ -1,7 +1,8 @@
 # SCAN STITCH
-# Sixteen chains, stitched by location after global placement. Chains 0 to 14 take the clk
-# flops and chain 15 the pclk flops. A synchronizer's first stage is always followed by its own
-# second stage, so no chain ends on it and its output feeds only the next flop.
+# Sixteen chains, stitched by clock gate and location after global placement. Chains 0 to 14
+# take the clk flops and chain 15 the pclk flops. A synchronizer's first stage is always
+# followed by its own second stage, so no chain ends on it and its output feeds only the next
+# flop.
 set block [ord::get_db_block]
 set chain_count $::env(GME_SCAN_CHAINS)
 set core_chains [expr {$chain_count - 1}]
@@ -101,68 +102,132 @@ dict for {flop unused} $first_stage {
   }
 }
 
-# ORDER BY LOCATION
-# The clk flops are cut by y into stripes of equal count, one a chain from south to north, to
-# match the scan pins that are spread up the west edge in the same order. Each chain runs east
-# through the lower half of its stripe and back west through the upper half, so both of its
-# ends lie near its pins. First stages are put back right before their second stages.
+# ORDER BY CLOCK BRANCH AND LOCATION
+# A hop between flops under different clock gates joins two branches of the tree, and about half
+# of such hops needed hold padding, against under one percent of the others. The clk flops are
+# grouped by the gate that clocks them (the ungated ones form a group of their own), and the
+# chains are cut from the groups laid end to end, so only a few hops cross between groups. Each
+# group follows a Hilbert curve over its bounding box, which keeps every cut compact and
+# consecutive flops mostly under one leaf buffer. Chains are numbered by mean y to follow the
+# scan pins up the west edge. First stages are put back right before their second stages.
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
 }
 
-proc loop_order {flops first_stage second_stage} {
-  set keyed {}
-  foreach flop $flops {
-    if {[dict exists $first_stage $flop]} continue
-    lappend keyed [list {*}[location $flop] $flop]
+# The clock gate that clocks a flop, or the clock port for an ungated flop.
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [pass_input $inst]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
-  set keyed [lsort -integer -index 1 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set outward [lsort -integer -index 0 [lrange $keyed 0 [expr {$half - 1}]]]
-  set inward [lsort -integer -decreasing -index 0 [lrange $keyed $half end]]
+  error "no clock branch found for [$flop getName]"
+}
+
+proc hilbert_index {x y bits} {
+  set n [expr {1 << $bits}]
+  set index 0
+  for {set s [expr {$n >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
+    set rx [expr {($x & $s) > 0}]
+    set ry [expr {($y & $s) > 0}]
+    incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$n - 1 - $x}]
+        set y [expr {$n - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc curve_order {flops} {
+  set bits 8
+  set cells [expr {1 << $bits}]
+  set points [lmap flop $flops {location $flop}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x0 + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y0 + 1}]
+  set keyed {}
+  foreach flop $flops point $points {
+    lassign $point x y
+    set cx [expr {($x - $x0) * $cells / $width}]
+    set cy [expr {($y - $y0) * $cells / $height}]
+    lappend keyed [list [hilbert_index $cx $cy $bits] $x $y $flop]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]]
+  return [lmap entry $keyed {lindex $entry 3}]
+}
+
+proc with_first_stages {chain second_stage} {
   set ordered {}
-  foreach entry [concat $outward $inward] {
-    set flop [lindex $entry 2]
-    foreach {second first} $second_stage {
-      if {$second eq $flop} { lappend ordered $first }
+  foreach flop $chain {
+    if {[dict exists $second_stage $flop]} {
+      lappend ordered [dict get $second_stage $flop]
     }
     lappend ordered $flop
   }
   return $ordered
 }
 
-proc stripes {flops count first_stage} {
-  set keyed {}
+proc mean_location {flops axis} {
+  set sum 0
   foreach flop $flops {
-    if {[dict exists $first_stage $flop]} continue
-    lappend keyed [list [lindex [location $flop] 1] $flop]
+    incr sum [lindex [location $flop] $axis]
   }
-  set keyed [lsort -integer -index 0 $keyed]
-  set total [llength $keyed]
-  set result {}
-  for {set stripe 0} {$stripe < $count} {incr stripe} {
-    set from [expr {$stripe * $total / $count}]
-    set to [expr {($stripe + 1) * $total / $count - 1}]
-    lappend result [lmap entry [lrange $keyed $from $to] {lindex $entry 1}]
-  }
-  return $result
+  expr {double($sum) / [llength $flops]}
 }
 
-set core_flops {}
+set groups [dict create]
 set apb_flops {}
 foreach flop $flops {
+  if {[dict exists $first_stage $flop]} continue
   switch [dict get $domain $flop] {
-    clk { lappend core_flops $flop }
+    clk { dict lappend groups [clock_branch $flop] $flop }
     pclk { lappend apb_flops $flop }
     default { error "[$flop getName] is clocked from [dict get $domain $flop]" }
   }
 }
-set chains {}
-foreach stripe [stripes $core_flops $core_chains $first_stage] {
-  lappend chains [loop_order $stripe $first_stage $second_stage]
+
+# Groups west to east by their mean x
+set keyed {}
+dict for {branch members} $groups {
+  lappend keyed [list [mean_location $members 0] $branch]
+  puts [format "Scan group %s: %d flops" $branch [llength $members]]
 }
-lappend chains [loop_order $apb_flops $first_stage $second_stage]
+set sequence {}
+foreach entry [lsort -real -index 0 $keyed] {
+  lappend sequence {*}[curve_order [dict get $groups [lindex $entry 1]]]
+}
+
+set total [llength $sequence]
+set pieces {}
+for {set piece 0} {$piece < $core_chains} {incr piece} {
+  set from [expr {$piece * $total / $core_chains}]
+  set to [expr {($piece + 1) * $total / $core_chains - 1}]
+  set chain [lrange $sequence $from $to]
+  lappend pieces [list [mean_location $chain 1] $chain]
+}
+set chains {}
+foreach entry [lsort -real -index 0 $pieces] {
+  lappend chains [with_first_stages [lindex $entry 1] $second_stage]
+}
+lappend chains [with_first_stages [curve_order $apb_flops] $second_stage]
 
 # STITCH
 proc output_net {flop} {

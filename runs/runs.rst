@@ -106,3 +106,13 @@ eight SRAMs add 19,166 um2.
      -
      -
      - :doc:`views-1`
+   * - route-3
+     - see :doc:`route-3`
+     - routed, whole sign-off: SIGNOFF PASS
+     - +33.4 (sign-off, SS)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 9,203
+     - :doc:`route-3`

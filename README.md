@@ -12,42 +12,43 @@ copies stack north to south on the chip and pass their results along a
 
 **Status.** The whole sign-off run gives SIGNOFF PASS on the routed design
 in both modes at SS, TT and FF, and the project's own checks pass (run
-route-2). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
+route-3). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
 the two-high stack timing that the acceptance also asks for pass too
-(`make check-views`, `make check-stack`, run views-1). The run records are
+(`make check-views`, `make check-stack`, runs views-1 and route-3). The run records are
 in `runs/`; what is still weak is listed there and below.
 
 ![Routed layout, run route-2](runs/route-2.png)
 
 ## Targets and measured results
 
-Figures of run route-2 are from the routed and extracted design; the RTL is
-that of 5b361ad and the layout scripts those of e6fc187.
+Figures of run route-3 are from the routed and extracted design; the RTL is
+that of 5b361ad and the layout scripts those of the commit that adds
+`runs/route-3.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, route-2 |
-| setup at 943 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +40.2 ps (func), +4.52 ns (shift) | route-2 |
-| hold at FF and SS, 8 ps uncertainty | slack not negative | +8.4 ps (both modes) | route-2 |
-| clock insertion delay | at most 350 ps | 304.0 ps at SS, 185.0 ps at FF | route-2, `make check-clocks` |
-| clock skew | at most 80 ps | 24.9 ps at SS | route-2, `make check-clocks` |
-| north and south ring registers | within 30 ps | 4.2 ps at SS | route-2, `make check-clocks` |
-| port register skew | sign-off's clocks check | 12.5 ps | route-2 |
-| static IR drop | at most 2% per rail | 1.18% (8.3 mV), estimate | route-2 |
-| SLVT share | at most 32% | 4.3% | route-2, `make check-vt` |
-| cells | about 50,000 (ceiling 100,000) | 51,923 synthesized at LANES = 5 | route-2 |
-| utilization | 56% | 56.3% placed, 57.3% routed | place-3, route-2 |
-| outline | about 1.2 times as tall as wide | core 204.4 x 245.4 um (1.20) | route-2 |
-| macro area | at least 19,165 um2 | 19,166 um2 | route-2 |
-| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | route-2 |
+| setup at 943 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +33.4 ps (func), +4.52 ns (shift) | route-3 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative | +7.3 ps (both modes) | route-3 |
+| clock insertion delay | at most 350 ps | 282.8 ps at SS | route-3, `make check-clocks` |
+| clock skew | at most 80 ps | 25.1 ps at SS | route-3, `make check-clocks` |
+| north and south ring registers | within 30 ps | 5.1 ps at SS | route-3, `make check-clocks` |
+| port register skew | sign-off's clocks check | 13.3 ps | route-3 |
+| static IR drop | at most 2% per rail | 1.16% (8.2 mV), estimate | route-3 |
+| SLVT share | at most 32% | 4.2% | route-3, `make check-vt` |
+| cells | about 50,000 (ceiling 100,000) | 51,923 synthesized at LANES = 5 | route-3 |
+| utilization | 56% | 56.9% routed | route-3 |
+| outline | about 1.2 times as tall as wide | core 204.4 x 245.4 um (1.20) | route-3 |
+| macro area | at least 19,165 um2 | 19,166 um2 | route-3 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | route-3 |
 | pins | ring north and south at identical x, others west, east empty | met | `make check-floorplan`, place-3 |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | route-2, `make scan-flush` |
-| reset | no control output unknown after reset | none, on RTL and netlist | route-2, `make reset-xcheck` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-2 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-2 |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.6 ps | views-1, `make check-views` |
-| two-high stack across the ring joint | setup at SS, hold at FF | +289.1 ps, +138.1 ps | views-1, `make check-stack` |
-| power (workload, TT) | none | 69.1 mW, estimate | route-2 |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | route-3, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | route-3, `make reset-xcheck` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-3 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-3 |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.1 ps | route-3, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +323.7 ps, +152.1 ps | route-3, `make check-stack` |
+| power (workload, TT) | none | 68.7 mW, estimate | route-3 |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
@@ -55,13 +56,11 @@ limits file.
 
 ## Known weaknesses
 
-- Hold repair added 4,286 cells against the 760 planned, most of them on
-  scan inputs where chains hop between clock branches (run route-1).
+- Hold repair adds 2,461 cells against the 760 planned, most of them on
+  SRAM inputs and D pins (run route-3).
 - The cross-power channel holds little logic; the placer moved the unit
   towards the south band. Timing is met, but the floorplan differs from the
   plan there.
-- The router leaves three spacing markers between abutted macros, which the
-  sign-off routing and DRC checks pass.
 - The static drop is computed over every M9 strap; the chip's bumps are not
   known.
 - The timing models leave out the bounds on `rst_n` and `presetn`.
