@@ -77,7 +77,7 @@ First review
      - The ring ports have a minimum input and output delay of 0 against
        the mean clock arrival in both modes, so each instance holds its own
        side of the joint.
-     - block hold at FF in both modes (run route-2, +8.4 ps); the two-high
+     - block hold at FF in both modes (run route-3, +7.3 ps); the two-high
        stack timing, ``make check-stack``
    * - 7
      - Every SRAM input asks 50 ps of hold at every corner. A pin register
@@ -86,9 +86,9 @@ First review
      - medium
      - About 760 hold cells are counted in the channels. Figures on SRAM
        paths are estimates, since the views are typical only.
-     - hold slack at FF in sign-off (run route-2); 1,268 hold cells went to
-       the SRAM inputs, and 4,286 in all, far over the 760 budgeted
-       (run route-1)
+     - hold slack at FF in sign-off (run route-3); 1,243 hold cells go to
+       the SRAM inputs, and 2,461 in all, over the 760 budgeted (run
+       route-3)
    * - 8
      - One padded FFT latency cannot keep passes 3, 4 and 5 apart in the
        banks if the cross-power latency is not a multiple of 16, and a gap

@@ -17,13 +17,12 @@ the two-high stack timing that the acceptance also asks for pass too
 (`make check-views`, `make check-stack`, runs views-1 and route-3). The run records are
 in `runs/`; what is still weak is listed there and below.
 
-![Routed layout, run route-2](runs/route-2.png)
+![Routed layout, run route-3](runs/route-3.png)
 
 ## Targets and measured results
 
 Figures of run route-3 are from the routed and extracted design; the RTL is
-that of 5b361ad and the layout scripts those of the commit that adds
-`runs/route-3.rst`.
+that of 5b361ad and the layout scripts those of 6e39c64.
 
 | target | specification | measured | run |
 |---|---|---|---|
