@@ -78,3 +78,7 @@ max = 26000
 [[goal]]
 figure = "macro_area_um2"      # four 2048x39 and four 256x128 SRAMs
 min = 19165
+
+[[goal]]
+figure = "die_area_um2"        # outline at 56% utilization: 28,369 um2 of cells and SRAMs at RTL freeze, plus the pin margin
+max = 51700
