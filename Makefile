@@ -239,29 +239,43 @@ reset-xcheck:
 
 # HAND-OFF VIEWS
 # The views are written from the routed design as it stands and never start the flow: run make
-# gds first. Each corner's model and parasitics come from a session of their own.
-VIEWS := build/views
+# gds first. Each corner's model and parasitics, and each mode's constraints, come from a session
+# of their own. The models are of the functional mode.
+VIEWS ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEWS_TIMER_TCL := tools/views_timer.tcl
 VIEWS_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(VIEWS)) \
-	VIEWS_DESIGN=$(ROUTED_DESIGN) VIEWS_SDC=$(FLOW_SDC) VIEWS_TIMER_TCL=$(abspath $(VIEWS_TIMER_TCL))
+	VIEWS_DESIGN=$(ROUTED_DESIGN) VIEWS_TIMER_TCL=$(abspath $(VIEWS_TIMER_TCL))
+SCAN_RECORD ?= $(REPORTS)/scan_chains.txt
 
-.PHONY: views check-views check-stack
+.PHONY: views check-views check-stack stack-tolerance pin-table
 views:
 	@test -f $(RESULTS)/6_final.gds -a -f $(ROUTED_DESIGN) || { echo "views: no routed design in $(RESULTS), run make gds first"; exit 1; }
 	@mkdir -p $(VIEWS)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	  $(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_model.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_CORNER=$$corner > /dev/null 2>&1 \
+	    VIEWS_CORNER=$$corner VIEWS_SDC=$(FLOW_SDC) > /dev/null 2>&1 \
 	    || { echo "views: the $$corner session failed, see $(VIEWS)/logs/views_$$corner.log"; exit 1; }; \
 	  echo "views: gme_top_$$corner.lib, gme_top_$$corner.spef"; \
 	done
-	@$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views > /dev/null 2>&1 \
-	  || { echo "views: the LEF and SDC session failed, see $(VIEWS)/logs/views.log"; exit 1; }
-	@echo "views: gme_top.lef, gme_top.sdc"
+	@for mode in $(MODES); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$mode \
+	    VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints)/gme_$$mode.sdc > /dev/null 2>&1 \
+	    || { grep -h '^Views: FAIL' $(VIEWS)/logs/views_$$mode.log; \
+	         echo "views: the $$mode session failed, see $(VIEWS)/logs/views_$$mode.log"; exit 1; }; \
+	  echo "views: gme_top_$$mode.sdc"; \
+	done
+	@echo "views: gme_top.lef"
 	@cp $(RESULTS)/6_final.gds $(VIEWS)/gme_top.gds
 	@cp $(RESULTS)/6_final.v $(VIEWS)/gme_top.v
 	@echo "views: gme_top.gds, gme_top.v"
+	@python3 scripts/scan_chains.py --netlist $(VIEWS)/gme_top.v --record $(SCAN_RECORD) \
+	  --kit-models $(KIT_MODELS) --models $(SRAM_MODELS) --out $(VIEWS)/gme_top_scan.txt
+	@echo "views: gme_top_scan.txt"
+
+# The pin tables of the integration notes, rewritten from the abstract.
+pin-table:
+	python3 scripts/pin_table.py --lef $(VIEWS)/gme_top.lef --doc doc/integration.rst
 
 # The models are read against the routed netlist and its parasitics by OpenSTA, the timer that
 # sign-off uses, rather than by the router that wrote them. CHECK_LIB_DIR may name another
@@ -288,7 +302,7 @@ check-views:
 # Setup and hold across the ring joint of two abutted copies, timed from the models at SS and
 # FF. STACK_SKEW (ps) delays the clock of the southern copy, or of the northern one where it is
 # negative.
-STACK := build/stack
+STACK ?= build/stack
 STACK_CORNERS := SS FF
 STACK_SKEW ?= 0
 
@@ -303,3 +317,8 @@ check-stack:
 	    || echo "Stack check: $$corner FAIL, the session stopped"; \
 	done; \
 	exit $$failed
+
+# How far the southern copy's clock may lag (positive) or lead the northern one's, to the
+# picosecond, before the joint fails at either corner.
+stack-tolerance:
+	@python3 scripts/stack_tolerance.py VIEWS=$(VIEWS) STACK=$(STACK) THREADS=$(THREADS)

@@ -29,4 +29,7 @@ rename functional_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # MODEL
+# The writer builds every input check from the single-cycle requirement at the register's clock
+# pin. No set_max_delay that we tried reached the model, with or without -to, so the reset pins
+# get the plain recovery checks of their synchronizers and their bounds go out in the hand-off SDC.
 write_timing_model -library_name gme_top_$corner -cell_name gme_top $views/gme_top_$corner.lib
