@@ -7,21 +7,22 @@ LANES ?= 5
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-BUILD := build/gme
+BUILD ?= build/gme
 RESULTS := $(BUILD)/results/asap7/gme/base
 REPORTS := $(BUILD)/reports/asap7/gme/base
 LOGS := $(BUILD)/logs/asap7/gme/base
 STAMPS := $(BUILD)/stamps
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 FLOW_SDC := $(abspath constraints/gme_func.sdc)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/bands.tcl \
 	flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/export.tcl
+PLACE_SCRIPTS := flow/config.mk flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/export.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts.tcl flow/cts_repair.tcl
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_rc.tcl flow/final_report.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -30,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture
 .PHONY: do-synth do-floorplan do-place do-equivalence
-.PHONY: cts grt route final gds signoff check-clocks check-vt layout-picture
+.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture
 .PHONY: do-cts do-grt do-route do-final do-gds
 
 # STAGES
@@ -51,12 +52,12 @@ endef
 
 $(STAMPS)/settings: FORCE
 	@mkdir -p $(STAMPS)
-	@echo "LANES=$(LANES) DONT_USE=$(DONT_USE)" > $@.new
+	@echo "TOP=$(TOP) RTL=$(RTL_FILES) LANES=$(LANES) DONT_USE=$(DONT_USE) GRT_DONT_USE=$(GRT_DONT_USE) GRT_HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN)" > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
 synth: $(STAMPS)/settings
-	$(call staged,synth,$(STAMPS)/settings design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call staged,synth,$(STAMPS)/settings $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk)
 
 do-synth:
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -68,7 +69,7 @@ do-synth:
 	@grep -E '^(cells|registers|area|worst slack)' $(REPORTS)/synth_results.txt
 
 floorplan: synth
-	$(call staged,floorplan,$(RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS))
+	$(call staged,floorplan,$(STAMPS)/settings $(RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS))
 
 do-floorplan:
 	$(ORFS) do-floorplan
@@ -87,16 +88,26 @@ do-cts:
 	$(ORFS) do-cts
 
 grt: cts
-	$(call staged,grt,$(STAMPS)/cts $(GRT_SCRIPTS))
+	$(call staged,grt,$(STAMPS)/settings $(STAMPS)/cts $(GRT_SCRIPTS))
+
+# Global-route repair may also take the kit's delay cells (HB*xp67) for hold. The platform bars
+# them along with every other xp cell, so the xp cells are barred here by name prefix instead.
+GRT_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+	M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+
+# Global-route parasitics read hold far worse than the extracted layout, so that stage repairs
+# setup only (a negative margin skips hold repair). The routed design gets a hold ECO instead.
+GRT_HOLD_SLACK_MARGIN := -1000
 
 do-grt:
-	$(ORFS) do-grt
+	$(ORFS) do-grt DONT_USE_CELLS="$(GRT_DONT_USE)" HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN)
 
 route: grt
 	$(call staged,route,$(STAMPS)/grt $(ROUTE_SCRIPTS))
 
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 final: route
 	$(call staged,final,$(STAMPS)/route $(FINAL_SCRIPTS))
@@ -136,6 +147,13 @@ check-vt: final
 	@$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt.tcl) RUN_LOG_NAME_STEM=6_check_vt \
 	  CHECK_DESIGN=$(ROUTED_DESIGN) > /dev/null 2>&1; status=$$?; \
 	grep -h '^Vt check' $(LOGS)/6_check_vt.log || echo "Vt check: FAIL, the session stopped"; \
+	exit $$status
+
+# Hold cells of the routed design by the pin class that they pad.
+hold-report: final
+	@$(ORFS) run RUN_SCRIPT=$(abspath scripts/hold_cells.tcl) RUN_LOG_NAME_STEM=6_hold_cells \
+	  CHECK_DESIGN=$(ROUTED_DESIGN) > /dev/null 2>&1; status=$$?; \
+	grep -h '^Hold cells' $(LOGS)/6_hold_cells.log || echo "Hold cells: FAIL, the session stopped"; \
 	exit $$status
 
 # The router draws no picture, so OpenROAD itself reads the routed DEF.

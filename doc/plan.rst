@@ -733,36 +733,127 @@ From west to east:
    * - P0 above P1, pins east
      - pixel slot 0, with the stream port buffers between it and the west
        edge
-   * - pixel channel
+   * - pixel channel, two fifths of the free width
      - ``axis_ingest``, ``hann_window``, ``verifier``, map writes, the ring
        column
    * - P2 above P3, pins west
      - pixel slot 1
    * - S0, pins east
      - spectrum bank
-   * - FFT channel
-     - ``fft64``, address generation, pin registers of S0 and S1
+   * - FFT channel, two fifths
+     - ``fft64``, address generation, pin registers and steering of S0
+       and S1
    * - S1, pins west, S2 back to back, pins east
      - spectrum banks
-   * - cross-power channel
-     - ``cross_power``, pin registers of S2 and S3
+   * - cross-power channel, one fifth
+     - pin registers and steering of S2 and S3
    * - S3, pins west
      - spectrum bank
+
+The free width is the core's width less the macros and a 5.4 um margin on
+the west edge, about 84 um, so the pixel and FFT channels are about 34 um
+wide and the cross-power channel 17 um.
 
 The strips run north to south and are centred in y, which leaves a band of
 about 35 um at each end. The north band holds the ring input stage,
 ``pass_sequencer``, ``apb_regs`` with the crossings at its west end, and
 ``log_polar``. The south band holds the ring output stage,
-``result_queue`` and ``peak_top4``. The stream pins face the pixel channel
-and cross P0 and P1 on M6. The ring pins lie over the pixel channel, north
-and south at the same x offsets. The ``clk`` pin is at mid-height of the
-west edge, so the clock trunk reaches the north and south ring registers
-alike (within 30 ps). Signals use M2 to M7, power M8 and M9 over the lower
-grid, and the macros get a grid on M5 over their M4 supply pins.
+``result_queue``, ``peak_top4`` and, below the FFT channel,
+``cross_power``. The stream pins face the pixel channel and cross P0 and
+P1 on M6. The ring pins lie over the pixel channel, north and south at the
+same x offsets. The ``clk`` pin is at mid-height of the west edge, so the
+clock trunk reaches the north and south ring registers alike (within
+30 ps). Signals use M2 to M7, power M8 and M9 over the lower grid, and the
+macros get a grid on M5 over their M4 supply pins.
 
-The ring ports have a minimum input and output delay of 0 against the mean
-clock arrival in both modes, so each instance holds its own side of the
-abutted joint, and hold repair pads the ring input paths where needed.
-Every SRAM input needs 50 ps of hold at FF in the typical-only views, so
-about 760 hold cells beside the SRAM pins are counted in the channels.
+``cross_power`` takes a reference sample (S0 and S1) and a current sample
+(S2 and S3) from the steering registers every cycle and returns the product
+to the FFT. Two of its three neighbours are therefore at the FFT channel,
+and the placer puts it in the south band below that channel rather than
+between S2 and S3. With three equal channels (run route-3) the 28 um
+channel between S2 and S3 held 391 um2 of cells, 8% of its area, against
+50% in the pixel channel. The paths from the steering registers into
+``cross_power`` have over 500 ps of slack at SS, and its worst paths (about
++30 ps) lie inside its multipliers, so its place does not set the clock.
+The channel between S2 and S3 now holds only what S2 and S3 need, and its
+width goes to the two busy channels.
+
+Every SRAM pin has its register beside it. After global placement the
+flow moves each pin's register, with the one gate between them (the
+inverter after ``QN`` on an input, the enable mux before ``D`` on an
+output), to the row of the pin just outside the macro's 2 um halo, and the
+detailed placement legalizes them there. Left to the placer, many of them
+sat tens of um along the strip, towards the logic that feeds them (run
+route-3: S3's pin nets 17.4 um long on average and up to 40 um).
+
+SRAM clocks
+-----------
+
+Every SRAM input needs 50 ps of hold at FF in the typical-only views. A pin
+register reaches the pin about 58 ps after its clock at FF (43 ps clock to
+``QN``, 15 ps for the inverter), while the check needs the 50 ps, the 8 ps
+of hold uncertainty, about 7 ps of derate between the two clock paths and
+the repair's 10 ps margin. An SRAM clocked with its pin registers
+therefore needs a hold cell on nearly every input, about 750 in all. Each
+SRAM is clocked ahead of its pin registers instead. A lead of 17 ps at FF,
+about 35 ps at SS, covers its inputs. The lead costs setup only on the
+paths into the SRAM, which have over 500 ps of slack at SS, and the read
+paths gain it. The 80 ps clock skew, in which the SRAM clock pins count,
+bounds it from above, since the registers alone spread over about 55 ps at
+SS.
+
+The tree step hangs each SRAM's clock buffer on the branch one or two
+levels above the leaf buffers of its pin registers, whichever brings the
+SRAM nearer to 45 ps ahead of the mean register at SS with placement
+parasitics. The routed leads differ from that estimate by up to 16 ps. In
+run route-4 they lie between 16 and 55 ps at SS, and the clock check
+requires 10 to 55 ps there. The pixel SRAMs and S0, at 2 to 13 ps at FF,
+still take a hold cell on most inputs.
+
+Hold repair
+-----------
+
+The ring and stream ports have a minimum input and output delay of 0
+against the mean clock arrival in both modes, so each instance holds its
+own side of the abutted joint. The input budget is counted from a
+register's early arrival, while the capture register's late arrival
+carries the other derate, so the 5% derates of about 150 ps of tree at FF
+(15 ps), the 8 ps uncertainty, the register's 7 ps hold and the repair
+margin exceed the 12 ps of the input buffer. Every stream and ring input
+therefore takes one or two delay cells. Neighbours on a scan chain and
+registers under different clock gates, whose branches the tree builder
+balances only coarsely, take the rest.
+
+Hold is repaired once after the tree, from placement parasitics, with
+the kit's delay cells (HB1xp67 to HB4xp67, up to 34 ps at FF in the area
+of a BUFx4) allowed. Global-route parasitics read the hold paths far worse
+than the extracted layout does: in run route-3 that stage added 585 cells,
+and without it a trial layout missed hold at only two endpoints, by up to
+7 ps (run route-4). The global-route stage therefore repairs setup
+only, and an ECO on the routed design repairs the few misses that remain,
+from the extracted layout of each corner, with only the new cells placed
+and routed.
+
+.. list-table:: Hold cells by the pin that they pad
+   :header-rows: 1
+
+   * - pins
+     - route-3
+     - route-4
+   * - SRAM inputs
+     - 1,243
+     - 513
+   * - D pins after the stream and ring inputs
+     - 864
+     - 311
+   * - other D pins and gate inputs
+     - 222
+     - 71
+   * - scan inputs
+     - 132
+     - 82
+   * - all
+     - 2,461
+     - 977
+
 Figures that rest on the SRAM views are estimates.

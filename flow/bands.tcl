@@ -18,26 +18,30 @@ proc floorplan_bands {} {
   set spectrum_width [expr {double([$spectrum getWidth]) / $dbu}]
   set spectrum_height [expr {double([$spectrum getHeight]) / $dbu}]
 
-  # Room for the west port buffers, then three equal channels.
+  # Room for the west port buffers, then the channels. The cross-power channel holds only the
+  # pin registers and steering of S2 and S3, so it gets a fifth of the free width and the pixel
+  # and FFT channels two fifths each.
   set west_margin 5.4
-  set channel [expr {($x1 - $x0 - $west_margin - 2 * $pixel_width - 4 * $spectrum_width) / 3.0}]
+  set free [expr {$x1 - $x0 - $west_margin - 2 * $pixel_width - 4 * $spectrum_width}]
+  set wide [expr {0.4 * $free}]
+  set narrow [expr {0.2 * $free}]
 
-  set bands [dict create core [list $x0 $y0 $x1 $y1] channel $channel]
+  set bands [dict create core [list $x0 $y0 $x1 $y1]]
   set x [expr {$x0 + $west_margin}]
   dict set bands p01 $x
   set x [expr {$x + $pixel_width}]
-  dict set bands pixel_channel [list $x [expr {$x + $channel}]]
-  set x [expr {$x + $channel}]
+  dict set bands pixel_channel [list $x [expr {$x + $wide}]]
+  set x [expr {$x + $wide}]
   dict set bands p23 $x
   set x [expr {$x + $pixel_width}]
   dict set bands s0 $x
   set x [expr {$x + $spectrum_width}]
-  dict set bands fft_channel [list $x [expr {$x + $channel}]]
-  set x [expr {$x + $channel}]
+  dict set bands fft_channel [list $x [expr {$x + $wide}]]
+  set x [expr {$x + $wide}]
   dict set bands s1 $x
   dict set bands s2 [expr {$x + $spectrum_width}]
   set x [expr {$x + 2 * $spectrum_width}]
-  dict set bands cross_channel [list $x [expr {$x + $channel}]]
+  dict set bands cross_channel [list $x [expr {$x + $narrow}]]
   dict set bands s3 [expr {$x1 - $spectrum_width}]
 
   # Strips centred in y, P0 above P1.

@@ -48,7 +48,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(GME_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GME_HOME)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(GME_HOME)/flow/place_checks.tcl
 export GME_SCAN_CHAINS = 16
 
@@ -59,6 +59,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_onl
   -max_skew 50 -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export GME_SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+# Designed lead (ps at SS, placement parasitics) of each SRAM clock over the mean register
+export GME_SRAM_CLOCK_LEAD = 45
 
 # TIMING REPAIR
 # Repair after the tree runs in the post-tree hook, once the port budgets follow the tree.
@@ -66,6 +68,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GME_HOME)/flow/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# The hold ECO on the routed design repairs to this margin, from extracted parasitics
+export GME_ECO_HOLD_MARGIN = 3
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(GME_HOME)/flow/global_route.tcl

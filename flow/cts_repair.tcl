@@ -1,9 +1,9 @@
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a strong buffer of its own beside its clock pin, which lies at the top end of
-# the macro's pin edge. The buffer is fed from the net that feeds the leaf buffers of the SRAM's
-# pin registers, at the leaf buffer nearest the clock pin, so both of its wires stay short. The
-# SRAM then sits at the leaf level of the register tree, level with the registers that launch
-# into it and capture from it.
+# the macro's pin edge. The buffer is fed from the branch nearest the clock pin of the tree that
+# clocks the SRAM's pin registers, one or two levels above their leaf buffers, so that the SRAM is
+# clocked about GME_SRAM_CLOCK_LEAD ahead of the registers that launch into it. The lead covers
+# the macro's 50 ps of hold at FF, and the setup into the SRAM has hundreds of ps to spare.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -48,6 +48,20 @@ proc reaches_port {net port} {
   return 0
 }
 
+# The leads are read from the built tree with placement parasitics, against the mean arrival at
+# the clk registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  set clock_pin [get_pins "[$inst getName]/CLK"]
+  if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} continue
+  lappend arrivals [get_property $clock_pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS" $register_mean [llength $arrivals]]
+
 dict for {sram_name port} $::sram_clock_nets {
   set sram [$block findInst $sram_name]
 
@@ -86,10 +100,30 @@ dict for {sram_name port} $::sram_clock_nets {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${sram_name}_clock"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "Clock tree: %s on %s, %.1f um from the clock pin" $sram_name [$feed getName] [expr {$nearest / 1000.0}]]
+
+  # Try the branches one and two levels above the leaf buffer's input, and keep the one whose
+  # lead over the mean register at the slow corner comes nearest the designed lead.
+  set candidates {}
+  for {set level 1} {$level <= 2} {incr level} {
+    set driver [driver_of $feed]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
+    lappend candidates [list [expr {abs($lead - $::env(GME_SRAM_CLOCK_LEAD))}] $level $feed $lead]
+  }
+  if {![llength $candidates]} {
+    error "$sram_name: the tree above its pin registers' leaf has no buffer level"
+  }
+  lassign [lindex [lsort -real -index 0 $candidates] 0] miss level feed lead
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  puts [format "Clock tree: %s on %s, %d levels above its pin registers' leaf, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
+    $sram_name [$feed getName] $level $lead [expr {$nearest / 1000.0}]]
 }
 global_connect
 set_dont_touch [get_cells *_clock_buffer]
@@ -113,7 +147,13 @@ report_worst_slack -min -digits 1
 # Setup at the slow corner, then hold at the fast one. The scan inputs are timed in this mode
 # too, so the chain paths get their hold repair here.
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# The platform bars the kit's delay cells along with every other xp cell. Hold repair may use
+# them, since an HB4xp67 gives about the delay of two BUFx4 in the area of one.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -hold_missed_only
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -272,6 +272,17 @@ foreach chain $chains {
     [$flop findITerm SI] connect $net
     set net [output_net $flop]
   }
+  # The chain ends in a buffer beside its last flop, so that the port's load and wire never sit
+  # on a net that the function also reads.
+  set last [lindex $chain end]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm Y] connect $net
+
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
@@ -281,9 +292,9 @@ foreach chain $chains {
     remove_unread $old
   }
 
-  set last [lindex $chain end]
   puts $report "chain $index domain [dict get $domain $last] length [llength $chain] last [$last getName]"
   puts [format "Scan chain %2d: %5d flops on %s" $index [llength $chain] [dict get $domain $last]]
   incr index
 }
 close $report
+global_connect

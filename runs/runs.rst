@@ -116,3 +116,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,203
      - :doc:`route-3`
+   * - route-4
+     - see :doc:`route-4`
+     - routed with the hold ECO, whole sign-off: SIGNOFF PASS
+     - +35.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,052
+     - :doc:`route-4`

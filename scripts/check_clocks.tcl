@@ -4,6 +4,9 @@
 set insertion_limit 350.0
 set skew_limit 80.0
 set ring_limit 30.0
+# Each SRAM is clocked ahead of its pin registers. At SS it must lead the mean register by 10 ps at
+# least, and by no more than the skew budget leaves. The other corners are reported.
+set sram_lead_limits {10.0 55.0}
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -16,7 +19,17 @@ foreach lib [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 
 # DESIGN, PARASITICS AND CONSTRAINTS
-read_db $::env(CHECK_DESIGN)
+set design $::env(CHECK_DESIGN)
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $design
+}
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
@@ -64,44 +77,69 @@ proc arrival {pin_name} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
-# REGISTERS BY CLOCK
+# SINKS BY CLOCK
+# Flops and SRAM clock pins. The SRAMs are registers of the block, so they count in insertion and
+# skew like the flops.
 set registers [dict create]
+set clock_sinks [dict create]
+set srams {}
 foreach inst [$block getInsts] {
-  if {![is_flop $inst]} continue
-  set pin "[$inst getName]/CLK"
-  foreach clock [get_property [get_pins $pin] clocks] {
-    dict lappend registers [get_name $clock] $pin
+  if {[is_flop $inst]} {
+    set pin "[$inst getName]/CLK"
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pin "[$inst getName]/clk"
+    lappend srams $pin
+  } else {
+    continue
   }
+  set clocks [get_property [get_pins $pin] clocks]
+  if {![llength $clocks]} {
+    report_fault "$pin has no clock"
+  }
+  foreach clock $clocks {
+    dict lappend clock_sinks [get_name $clock] $pin
+    if {[is_flop $inst]} { dict lappend registers [get_name $clock] $pin }
+  }
+}
+if {[llength $srams] != 8} {
+  report_fault "found [llength $srams] SRAM clock pins, expected 8"
 }
 
 # INSERTION DELAY AND SKEW
-# Insertion is the latest late arrival at a register. Skew is the spread of the registers'
-# arrivals, taken midway between early and late so that the derates do not count as skew.
-foreach clock [lsort [dict keys $registers]] {
+# Insertion is the latest late arrival at a sink. Skew is the spread of the sinks' arrivals,
+# taken midway between early and late so that the derates do not count as skew.
+foreach clock [lsort [dict keys $clock_sinks]] {
   set late 0.0
   set earliest ""
   set latest ""
-  foreach pin [dict get $registers $clock] {
+  foreach pin [dict get $clock_sinks $clock] {
     set late [expr {max($late, [get_property [get_pins $pin] arrival_max_rise])}]
     set time [arrival $pin]
     if {$earliest eq "" || $time < $earliest} { set earliest $time }
     if {$latest eq "" || $time > $latest} { set latest $time }
   }
   set skew [expr {$latest - $earliest}]
-  set count [llength [dict get $registers $clock]]
-  set text [format "%s insertion %.1f ps (limit %.0f) over %d registers" $clock $late $insertion_limit $count]
+  set count [llength [dict get $clock_sinks $clock]]
+  set text [format "%s insertion %.1f ps (limit %.0f) over %d sinks" $clock $late $insertion_limit $count]
   if {$late > $insertion_limit} { report_fault $text } else { report_pass $text }
   set text [format "%s skew %.1f ps (limit %.0f), arrivals %.1f to %.1f ps" $clock $skew $skew_limit $earliest $latest]
   if {$skew > $skew_limit} { report_fault $text } else { report_pass $text }
 }
 
 # SRAMS AGAINST THE REGISTERS
-# Shown for the record. They are not sinks of the skew figure.
+# Each SRAM's lead is the mean arrival at the clk flops less the SRAM's own arrival.
 set clk_mean [expr {[tcl::mathop::+ {*}[lmap pin [dict get $registers clk] {arrival $pin}]] / [llength [dict get $registers clk]]}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  puts [format "Clock check: %s SRAM %s at %.1f ps, %+.1f ps from the mean register" $label [$inst getName] \
-    [arrival "[$inst getName]/clk"] [expr {[arrival "[$inst getName]/clk"] - $clk_mean}]]
+lassign $sram_lead_limits lead_low lead_high
+foreach pin $srams {
+  set lead [expr {$clk_mean - [arrival $pin]}]
+  if {$corner ne "SS"} {
+    puts [format "Clock check: %s SRAM %s at %.1f ps, leads the mean register by %.1f ps" $label \
+      [file dirname $pin] [arrival $pin] $lead]
+    continue
+  }
+  set text [format "SRAM %s at %.1f ps, leads the mean register by %.1f ps (designed %.0f to %.0f)" \
+    [file dirname $pin] [arrival $pin] $lead $lead_low $lead_high]
+  if {$lead < $lead_low || $lead > $lead_high} { report_fault $text } else { report_pass $text }
 }
 
 # RING REGISTERS

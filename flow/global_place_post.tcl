@@ -1,0 +1,3 @@
+# AFTER GLOBAL PLACEMENT
+source [file join [file dirname [info script]] pin_registers.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -12,42 +12,45 @@ copies stack north to south on the chip and pass their results along a
 
 **Status.** The whole sign-off run gives SIGNOFF PASS on the routed design
 in both modes at SS, TT and FF, and the project's own checks pass (run
-route-3). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
-the two-high stack timing that the acceptance also asks for pass too
-(`make check-views`, `make check-stack`, runs views-1 and route-3). The run records are
-in `runs/`; what is still weak is listed there and below.
+route-4). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
+the two-high stack timing pass too (`make check-views`, `make check-stack`).
+The run records are in `runs/`; what is still weak is listed there and
+below.
 
-![Routed layout, run route-3](runs/route-3.png)
+![Routed layout, run route-4](runs/route-4.png)
 
 ## Targets and measured results
 
-Figures of run route-3 are from the routed and extracted design; the RTL is
-that of 5b361ad and the layout scripts those of 6e39c64.
+Figures of run route-4 are from the routed and extracted design; the RTL is
+that of 5b361ad.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, route-2 |
-| setup at 943 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +33.4 ps (func), +4.52 ns (shift) | route-3 |
-| hold at FF and SS, 8 ps uncertainty | slack not negative | +7.3 ps (both modes) | route-3 |
-| clock insertion delay | at most 350 ps | 282.8 ps at SS | route-3, `make check-clocks` |
-| clock skew | at most 80 ps | 25.1 ps at SS | route-3, `make check-clocks` |
-| north and south ring registers | within 30 ps | 5.1 ps at SS | route-3, `make check-clocks` |
-| port register skew | sign-off's clocks check | 13.3 ps | route-3 |
-| static IR drop | at most 2% per rail | 1.16% (8.2 mV), estimate | route-3 |
-| SLVT share | at most 32% | 4.2% | route-3, `make check-vt` |
-| cells | about 50,000 (ceiling 100,000) | 51,923 synthesized at LANES = 5 | route-3 |
-| utilization | 56% | 56.9% routed | route-3 |
-| outline | about 1.2 times as tall as wide | core 204.4 x 245.4 um (1.20) | route-3 |
-| macro area | at least 19,165 um2 | 19,166 um2 | route-3 |
-| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | route-3 |
-| pins | ring north and south at identical x, others west, east empty | met | `make check-floorplan`, place-3 |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | route-3, `make scan-flush` |
-| reset | no control output unknown after reset | none, on RTL and netlist | route-3, `make reset-xcheck` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-3 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-3 |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.1 ps | route-3, `make check-views` |
-| two-high stack across the ring joint | setup at SS, hold at FF | +323.7 ps, +152.1 ps | route-3, `make check-stack` |
-| power (workload, TT) | none | 68.7 mW, estimate | route-3 |
+| throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, route-4 |
+| setup at 943 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +35.4 ps (func), +4.56 ns (shift) | route-4 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative | +3.5 ps (both modes) | route-4 |
+| clock insertion delay, SRAM clock pins counted | at most 350 ps | 290.4 ps at SS | route-4, `make check-clocks` |
+| clock skew, SRAM clock pins counted | at most 80 ps | 74.1 ps at SS | route-4, `make check-clocks` |
+| SRAM clock lead over the mean register | 10 to 55 ps at SS (plan) | 15.9 to 54.8 ps | route-4, `make check-clocks` |
+| north and south ring registers | within 30 ps | 3.8 ps at SS | route-4, `make check-clocks` |
+| port register skew | sign-off's clocks check | 16.1 ps | route-4 |
+| hold cells | about 760 (plan, route-3 figure 2,461) | 977 | route-4, `make hold-report` |
+| static IR drop | at most 2% per rail | 1.22% (8.5 mV), estimate | route-4 |
+| SLVT share | at most 32% | 4.3% | route-4, `make check-vt` |
+| cells | about 50,000 (ceiling 100,000) | 51,923 synthesized at LANES = 5 | route-4 |
+| utilization | 56% | 56.7% routed | route-4 |
+| outline | at most 51,700 um2, about 1.2 times as tall as wide | 51,153 um2, core 204.4 x 245.4 um (1.20) | route-4 |
+| macro area | at least 19,165 um2 | 19,166 um2 | route-4 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | route-4 |
+| pins | ring north and south at identical x, others west, east empty | met | `make check-floorplan`, route-4 |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | route-4, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | route-4, `make reset-xcheck` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-4 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-4 |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | route-4, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +347.2 ps, +141.3 ps | route-4, `make check-stack` |
+| ring joint clock tolerance | none | southern clock may lag by 134 ps, lead by 330 ps | route-4, `make stack-tolerance` |
+| power (workload, TT) | none | 68.2 mW, estimate | route-4 |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
@@ -55,14 +58,16 @@ limits file.
 
 ## Known weaknesses
 
-- Hold repair adds 2,461 cells against the 760 planned, most of them on
-  SRAM inputs and D pins (run route-3).
-- The cross-power channel holds little logic; the placer moved the unit
-  towards the south band. Timing is met, but the floorplan differs from the
-  plan there.
+- Hold repair adds 977 cells against the 760 that the plan first counted
+  (route-4). 513 sit on the inputs of the pixel SRAMs and S0, which lead
+  their pin registers by only 2 to 13 ps at FF; the clock tree step picks
+  the lead from placement parasitics, which differ from the routed lead by
+  up to 16 ps, and the 80 ps skew limit leaves no room for a larger target.
+- Hold slack at FF is +3.5 ps, since the ECO repairs to a 3 ps margin.
 - The static drop is computed over every M9 strap; the chip's bumps are not
   known.
-- The timing models leave out the bounds on `rst_n` and `presetn`.
+- The timing models leave out the bounds on `rst_n` and `presetn`; the
+  integration notes give the reason and how the chip constrains the pins.
 - Four mutants survive that change no port (see `runs/mutants-1.rst`).
 
 ## Layout of the repository
