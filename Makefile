@@ -171,7 +171,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds
 	@failed=""; \
-	signoff run signoff/gme.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \

@@ -2,10 +2,14 @@ include = "signoff/gme.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout's build folder. The Makefile passes its own.
+[vars]
+build = "build/gme"
+
 [files]
-synth = "build/gme/results/asap7/gme/base/1_synth.v"
-def = "build/gme/results/asap7/gme/base/6_final.def"
-gds = "build/gme/results/asap7/gme/base/6_final.gds"
+synth = "$build/results/asap7/gme/base/1_synth.v"
+def = "$build/results/asap7/gme/base/6_final.def"
+gds = "$build/results/asap7/gme/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -61,3 +65,59 @@ reason = "access fields and read value held stable while the synchronized reques
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the specification ignores address bits 1:0, and no register has a field in these write-data bits or in bytes 2 and 3"
+
+# FAULTS
+# Each build damages a built file in the copy where it stands, so that the same command passes
+# on a clean copy. check-vt and check-floorplan mark the stage before them as old (-o), because
+# a copy whose flow scripts differ from the stamps would otherwise rebuild the layout first.
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_swap.py $build/results/asap7/gme/base/6_final.def"
+command = "make -o final check-vt BUILD=$build ROUTED_DESIGN=$build/results/asap7/gme/base/6_final.def THREADS=2"
+says = "Vt check: FAIL, SLVT share"
+needs = ["$build/results/asap7/gme/base/6_final.def"]
+
+[[fault]]
+name = "s1_off_centre"
+build = "python3 tests/faults/macro_shift.py $build/results/asap7/gme/base/3_place.def"
+command = "make -o place check-floorplan BUILD=$build CHECK_DESIGN=$build/results/asap7/gme/base/3_place.def THREADS=2"
+says = "FAIL  s1 centred in y"
+needs = ["$build/results/asap7/gme/base/3_place.def"]
+
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/scan_cross.py $build/results/asap7/gme/base/6_final.v $build/reports/asap7/gme/base/scan_chains.txt"
+command = "make scan-flush BUILD=$build SCAN_NETLIST=$build/results/asap7/gme/base/6_final.v SIM_THREADS=2"
+says = "chain 5 starts at port scan_in[9], not scan_in[5]"
+needs = ["$build/results/asap7/gme/base/6_final.v"]
+
+[[fault]]
+name = "queue_count_reset"
+patch = "tests/faults/queue_count_reset.patch"
+command = "make reset-xcheck BUILD=$build SIM_THREADS=2"
+says = "ring_out_valid is x"
+needs = ["$build/results/asap7/gme/base/1_synth.v"]
+
+[[fault]]
+name = "late_ring_arc"
+build = "python3 tests/faults/liberty_shift.py build/views/gme_top_SS.lib --pin ring_out_valid --group late --table cell_rise --add 25"
+command = "make check-views THREADS=2"
+says = "Views check: SS FAIL ring_out_valid late_rise"
+needs = ["build/views/gme_top.v", "build/views/gme_top_SS.lib", "build/views/gme_top_TT.lib", "build/views/gme_top_FF.lib", "build/views/gme_top_SS.spef", "build/views/gme_top_TT.spef", "build/views/gme_top_FF.spef"]
+release = true
+
+# The southern copy's ring input then needs 400 ps of hold, as if its clock arrived that late.
+[[fault]]
+name = "ring_input_hold"
+build = "python3 tests/faults/liberty_shift.py build/views/gme_top_SS.lib --pin ring_in_valid --group hold_rising --table rise_constraint --table fall_constraint --add 400"
+command = "make check-stack THREADS=2"
+says = "Stack check: SS FAIL hold slack"
+needs = ["build/views/gme_top_SS.lib", "build/views/gme_top_FF.lib"]
+
+# Three buffers between S3's clock buffer and its clock pin make the SRAM lag the registers.
+[[fault]]
+name = "late_sram_clock"
+build = "python3 tests/faults/late_sram_clock.py $build/results/asap7/gme/base/6_final.def u_spectrum.u_s3.u_ram"
+command = "make -o final check-clocks BUILD=$build ROUTED_DESIGN=$build/results/asap7/gme/base/6_final.def THREADS=2"
+says = "FAIL SRAM u_spectrum.u_s3.u_ram"
+needs = ["$build/results/asap7/gme/base/6_final.def", "$build/results/asap7/gme/base/6_final.spef"]
