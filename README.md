@@ -100,7 +100,33 @@ Other targets: `make cases` regenerates the test cases, `make selftest`
 runs the model's self-test, `make ci-flow` runs synthesis, floorplan,
 placement, equivalence, the early sign-off check and the floorplan check,
 `make signoff` rebuilds the layout and runs the whole sign-off and the
-project's own checks, and `make views` writes the hand-off views into
-`build/views/`.
+project's own checks, `make hold-report` counts the routed design's hold
+cells by the pin that they pad, and `make views` writes the hand-off views
+into `build/views/`:
+
+| file | contents |
+|---|---|
+| `gme_top.gds` | layout, standard cells merged; the SRAM cells are empty |
+| `gme_top.lef` | abstract; M1 to M9 obstructed over the block |
+| `gme_top_SS.lib`, `gme_top_TT.lib`, `gme_top_FF.lib` | timing models of the functional mode |
+| `gme_top_SS.spef`, `gme_top_TT.spef`, `gme_top_FF.spef` | parasitics of the routed block |
+| `gme_top.v` | routed netlist with the scan chains stitched |
+| `gme_top_func.sdc`, `gme_top_shift.sdc` | constraints of each mode, with the bounds on the reset pins |
+| `gme_top_scan.txt` | the 16 scan chains: ports, clock, length and ordered flops with their polarity |
+
+`make check-views` and `make check-stack` check the models against the
+routed block and across the ring joint, and `make stack-tolerance` finds
+how far the two copies' clocks may drift apart. The integration notes
+describe the views for the chip team.
+
+Each of the project's own checks has a fault in the sign-off
+configuration, which plants a bad input in a copy of the project and its
+build and must make the check fail with its own message: a routed DEF with
+half the logic cells swapped to SLVT, a placed DEF with S1 moved 12 um
+north, a netlist whose chains 5 and 9 take each other's tail, an RTL patch
+that takes the result queue's count out of reset, a routed DEF with three
+buffers in front of S3's clock pin, and two Liberty models with one arc
+made wrong. The whole sign-off runs them; the slow Liberty fault runs only
+at a release.
 
 `build/` holds every result and is not committed.
