@@ -109,6 +109,9 @@ sign-off, the project's checks and the views:
    * - hold slack, FF (sign-off)
      - +7.3 ps
      - +3.5 ps
+   * - placed logic cells (taps, fill and decaps left out)
+     - 57,531
+     - 56,003
    * - standard-cell area
      - 9,203 um2
      - 9,052 um2
