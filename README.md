@@ -78,10 +78,11 @@ limits file.
 | `tb/` | the top-level testbench `gme_tb.sv`, unit benches, simulation models of the kit's SRAMs and clock gate |
 | `model/` | the bit-exact reference model, the case generator and its self-test |
 | `tests/cases/` | generated stimulus and expected messages |
+| `tests/faults/` | the bad inputs that the faults of the sign-off configuration plant |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, macros, power grid, scan and placement scripts for OpenROAD-flow-scripts |
 | `tools/` | the tool settings, synthesis script and equivalence job; see `tools/README.rst` |
-| `scripts/` | generators of the ROM tables and the project's own checks |
+| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the scan chain file, the pin tables and the joint's tolerance search |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
