@@ -550,6 +550,44 @@ and ``peak_top4`` while they are idle. Each gate's enable is the unit's
 activity OR its reset, so a synchronous reset always reaches the unit's
 flops.
 
+A gate's enable falls a fixed number of cycles after the unit's last work.
+The gating cell latches the enable while ``clk`` is low, so the last edge
+that a unit receives is the one that starts the first cycle with its
+enable low. A cycle count of ``n`` below means that for work in cycle
+``t`` the enable is low from cycle ``t + n`` on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - last work
+     - enable low after
+   * - ``fft64``
+     - last input sample
+     - 89 cycles, the cycle after the last output sample
+   * - ``cross_power``
+     - last input sample
+     - 17 cycles, the cycle after the last output sample
+   * - ``peak_top4``, tile pair
+     - last sample of pass 6
+     - 4 cycles
+   * - ``peak_top4``, maps
+     - the result queue takes the rotation message
+     - 1 cycle
+   * - ``verifier``
+     - the result queue takes the fourth message
+     - 1 cycle
+   * - ``log_polar``
+     - last map write
+     - 1 cycle
+
+Every enable is low in each cycle in which all ``STATUS`` fields are 0
+and neither the chip reset nor a soft reset is asserted. With ``scan_en``
+low the gates therefore stay closed while the block is idle. ``STATUS`` is
+0 from the cycle in which the block's last result is on
+``ring_out_valid``, so no gated unit receives a clock edge after the start
+of that cycle until a new pair fills a slot.
+
 .. list-table::
    :header-rows: 1
 

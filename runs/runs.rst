@@ -126,3 +126,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,052
      - :doc:`route-4`
+   * - mutants-3
+     - see :doc:`mutants-3`
+     - bench with the clock gate check, on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants-3`

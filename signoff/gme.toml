@@ -17,6 +17,14 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x128"
 
+# The second bench watches the clock gates through a bind into the kit's gating cell, which the
+# design's own bench may not do.
+[[extra_bench]]
+top = "gme_tb"
+files = ["tb/gme_tb.sv", "tb/gate_monitor.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+gates +test=workload", "+gates +test=rotation", "+gates +test=reset_core +seed=3", "+gates +test=soft_reset +seed=6", "+gates +test=ring +seed=8", "+gates +test=idle"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gme_func.sdc"]

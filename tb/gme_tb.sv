@@ -1,3 +1,7 @@
+package gate_watch;
+  realtime last_edge [string];              // latest rising edge of each gated clock, by monitor instance
+endpackage
+
 module gme_tb;
 
   timeunit 1ns;
@@ -22,6 +26,7 @@ module gme_tb;
   localparam int PAIR_SPEC_CYCLES = 24704;
   localparam int PAIR_GOAL_CYCLES = 26000;
   localparam int FLOOD_FRAMES     = 1 << 18; // one-beat frames, enough to carry DROP_COUNT into bit 18
+  localparam int GATED_UNITS      = 5;
   localparam logic [159:0] SENTINEL = {160{1'b1}};
 
   // PORTS
@@ -55,6 +60,7 @@ module gme_tb;
 
   // RUN STATE
   string   test_name = "workload";
+  bit      watch_gates = 1'b0;
   int      seed = 1;
   real     period_ns = 0.943;
   int      clk_period_ps = 943;
@@ -130,6 +136,8 @@ module gme_tb;
   expect_t expect_q [$];
   int      messages_seen = 0;
   int      messages_lost = 0;
+  realtime last_result_time = 0;            // clk edge that took the latest message from ring_out
+  bit      result_since_reset = 1'b0;
 
   // RING
   int          ring_mode = 0;               // 0 idle, 1 random slots, 2 every slot
@@ -217,6 +225,8 @@ module gme_tb;
   function automatic void check_message(input logic [63:0] message);
     expect_t entry;
     messages_seen++;
+    last_result_time = $realtime;
+    result_since_reset = 1'b1;
     if (expect_q.size() == 0) begin
       fail($sformatf("unexpected message %s", describe(message)));
       return;
@@ -234,6 +244,7 @@ module gme_tb;
       $display("NOTE cycle %0d: %s discards %0d expected messages", cycle, why, expect_q.size());
     messages_lost += expect_q.size();
     expect_q.delete();
+    result_since_reset = 1'b0;
   endfunction
 
   function automatic void frame_reset();
@@ -698,14 +709,39 @@ module gme_tb;
                      pair_name(int'(expect_q[0].serial)), expect_q[0].line, describe(expect_q[0].message)));
   endtask
 
-  // Nothing may arrive in a quiet spell, then the block must say it is idle
-  // and its counters must agree with the framing.
+  // CLOCK GATES
+  // STATUS is 0 from the cycle in which the last result is on ring_out, so
+  // a gated clock may still rise at the start of that cycle and never later.
+  task automatic check_gates_closed(input string when);
+    realtime period;
+    realtime idle_since;
+    if (!watch_gates) begin
+      $display("NOTE %s: clock gates not checked, this bench has no monitor on them", when);
+      return;
+    end
+    period = real'(clk_period_ps) / 1000.0;
+    if (gate_watch::last_edge.num() != GATED_UNITS)
+      fail($sformatf("bench: %0d gated clocks seen, expected %0d", gate_watch::last_edge.num(), GATED_UNITS));
+    if (!result_since_reset) begin
+      fail($sformatf("bench: %s without a result since the last reset, so the gates cannot be judged", when));
+      return;
+    end
+    idle_since = last_result_time - period;
+    foreach (gate_watch::last_edge[name])
+      if (gate_watch::last_edge[name] > idle_since + period / 2.0)
+        fail($sformatf("%s: clock edge at %s %0d cycles after the block went idle (last result at %0.3f ns)", when,
+                       name, $rtoi((gate_watch::last_edge[name] - idle_since) / period + 0.5), last_result_time));
+  endtask
+
+  // Nothing may arrive in a quiet spell, then the block must say it is idle,
+  // its counters must agree with the framing and its gates must be closed.
   task automatic end_checks();
     wait_cycles(2000);
     check_read(ADDR_STATUS, 32'h0, "STATUS when idle");
     check_read(ADDR_PAIR_COUNT, 32'(pairs_whole), "PAIR_COUNT");
     check_read(ADDR_DROP_COUNT, 32'(pairs_dropped), "DROP_COUNT");
     check_read(ADDR_CONTROL, control_value(cfg_enable, cfg_channel), "CONTROL");
+    check_gates_closed("idle checks");
   endtask
 
   task automatic wait_first_message(input int serial, input int limit);
@@ -1576,6 +1612,7 @@ module gme_tb;
         break;
       end
     end
+    check_gates_closed("a long idle stream");
 
     send_pair(1, 1'b0);
     wait_results(40000);
@@ -1590,6 +1627,7 @@ module gme_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    watch_gates = $test$plusargs("gates");
     test_state = xorshift(32'h9E37_79B9 ^ 32'(seed));
     stream_state = xorshift(32'h85EB_CA6B ^ 32'(seed) * 3);
     ring_state = xorshift(32'hC2B2_AE35 ^ 32'(seed) * 7);

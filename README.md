@@ -46,7 +46,7 @@ that of 5b361ad.
 | scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | route-4, `make scan-flush` |
 | reset | no control output unknown after reset | none, on RTL and netlist | route-4, `make reset-xcheck` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | route-4 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | route-4 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 by the own bench, 20 of 20 in control with the second bench's clock gate check | route-4, mutants-3 |
 | Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | route-4, `make check-views` |
 | two-high stack across the ring joint | setup at SS, hold at FF | +347.2 ps, +141.3 ps | route-4, `make check-stack` |
 | ring joint clock tolerance | none | southern clock may lag by 134 ps, lead by 330 ps | route-4, `make stack-tolerance` |
@@ -68,7 +68,11 @@ limits file.
   known.
 - The timing models leave out the bounds on `rst_n` and `presetn`; the
   integration notes give the reason and how the chip constrains the pins.
-- Four mutants survive that change no port (see `runs/mutants-1.rst`).
+- Two mutants survive that change no port (FFT stage-2 direction, window
+  tag bit 1); the equivalence checker gave no answer for either
+  (`runs/mutants-3.rst`). The clock gate check, which catches the two that
+  only hold a gate open, runs in a second bench, since the own bench may not
+  bind into the block; a second bench does not count at a release.
 
 ## Layout of the repository
 
