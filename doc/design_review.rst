@@ -77,18 +77,18 @@ First review
      - The ring ports have a minimum input and output delay of 0 against
        the mean clock arrival in both modes, so each instance holds its own
        side of the joint.
-     - block hold at FF in both modes (run route-3, +7.3 ps); the two-high
+     - block hold at FF in both modes (run route-4, +3.5 ps); the two-high
        stack timing, ``make check-stack``
    * - 7
      - Every SRAM input asks 50 ps of hold at every corner. A pin register
        beside the pin gives 36 to 56 ps at FF, so all 760 inputs fail, and
        the repair cells were in no budget.
      - medium
-     - About 760 hold cells are counted in the channels. Figures on SRAM
-       paths are estimates, since the views are typical only.
-     - hold slack at FF in sign-off (run route-3); 1,243 hold cells go to
-       the SRAM inputs, and 2,461 in all, over the 760 budgeted (run
-       route-3)
+     - Each SRAM is clocked ahead of its pin registers (specification,
+       floorplan), and the rest is repaired. Figures on SRAM paths are
+       estimates, since the views are typical only.
+     - hold slack at FF in sign-off (run route-4); 513 hold cells go to
+       the SRAM inputs, and 977 in all (run route-4, 2,461 in route-3)
    * - 8
      - One padded FFT latency cannot keep passes 3, 4 and 5 apart in the
        banks if the cross-power latency is not a multiple of 16, and a gap
