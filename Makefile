@@ -163,20 +163,21 @@ layout-picture: final
 	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png)
 
 # SIGN-OFF
-# The whole run, then the project's own checks on the final layout and netlist. Each runs even
-# when an earlier one fails, and the target fails if any did.
+# The views first, since the faults of the views and stack checks damage copies of them, then the
+# whole run and the project's own checks on the final layout and netlist. Each runs even when an
+# earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: gds
 	@failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
