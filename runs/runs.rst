@@ -136,3 +136,13 @@ eight SRAMs add 19,166 um2.
      -
      -
      - :doc:`mutants-3`
+   * - release-1
+     - b411499
+     - release 1.0 from a fresh clone: SIGNOFF PASS with the release bars
+     - +35.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,052
+     - :doc:`release-1`

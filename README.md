@@ -10,18 +10,23 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** The whole sign-off run gives SIGNOFF PASS on the routed design
-in both modes at SS, TT and FF, and the project's own checks pass (run
-route-4). RTL freeze is at commit 5b361ad. The hand-off Liberty models and
-the two-high stack timing pass too (`make check-views`, `make check-stack`).
-The run records are in `runs/`; what is still weak is listed there and
-below.
+**Status.** Release 1.0 is commit b411499 (run release-1). From a fresh
+clone, `make signoff` with the release bars gives SIGNOFF PASS on the
+routed design in both modes at SS, TT and FF, the project's own checks pass,
+and `make views` writes the hand-off views; the layout and every figure
+below equal those of run route-4. RTL freeze is at commit 5b361ad. Closed
+in this release: hold repair at its causes (2,461 hold cells down to 977),
+SRAM registers beside their pins and a narrower cross-power channel, SRAM
+clock pins counted by the clock check, the shift-mode SDC and scan chain
+file in the views, the ring joint's clock tolerance, a fault for each own
+check, and a bench check of the clock gates. Still open: the items under
+known weaknesses below. The run records are in `runs/`.
 
 ![Routed layout, run route-4](runs/route-4.png)
 
 ## Targets and measured results
 
-Figures of run route-4 are from the routed and extracted design; the RTL is
+Figures of run route-4 (equal in release-1) are from the routed and extracted design; the RTL is
 that of 5b361ad.
 
 | target | specification | measured | run |
