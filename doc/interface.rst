@@ -151,6 +151,26 @@ captured and is not defined after reset.
    * - an access in the first ``pclk`` cycle after ``presetn`` rises
      - it is held with ``apb_pready`` low until the APB side has seen the
        core's acknowledge low, then performed
+   * - a drop in the ``clk`` cycle that performs a write of 1 to
+       ``EVENTS``
+     - ``DROPPED`` stays set, and ``DROP_COUNT`` increments
+   * - a read of ``EVENTS`` in the ``clk`` cycle in which a drop sets
+       ``DROPPED``
+     - the read returns the flag as it was before that drop (0 if it was
+       clear), as a read of ``DROP_COUNT`` in that cycle returns the old
+       count; the next read returns 1
+   * - ``rst_n`` falls during an access to ``EVENTS``
+     - ``DROPPED`` clears; the held access is issued again after both
+       resets have ended, so a read returns 0 unless a pair has been
+       dropped since, and a clearing write finds the flag clear
+   * - ``presetn`` falls during an access to ``EVENTS``
+     - the transfer is abandoned and ``DROPPED`` is not changed by the
+       reset; a clearing write whose request had reached the core may or
+       may not have been performed, so the master reads or clears again
+   * - a soft reset during an access to ``EVENTS``
+     - the access is performed as usual; the soft reset neither sets nor
+       clears ``DROPPED``, since the pair that it discards is not counted
+       as a drop
 
 Resets
 ======

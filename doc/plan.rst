@@ -434,8 +434,8 @@ through a four-phase handshake (section 9). Addresses are byte addresses;
    * - 000
      - ID
      - RO
-     - 474D4501
-     - block identifier and version
+     - 474D4502
+     - block identifier and version (version 2)
    * - 004
      - CONTROL
      - RW
@@ -468,12 +468,35 @@ through a four-phase handshake (section 9). Addresses are byte addresses;
      - RO
      -
      - 3:0 ``LANES``
+   * - 01C
+     - EVENTS
+     - RW1C
+     - 0
+     - 0 DROPPED (a pair was dropped since the flag was last cleared)
 
 A write applies each byte whose ``apb_pstrb`` bit is set; bits that the
 table does not name are 0 on read and ignored on write. A write to a
 read-only register and any access to another address complete with
 ``apb_pslverr`` high and change nothing; such a read returns 0. The
 counters are cleared by ``rst_n`` only.
+
+``EVENTS.DROPPED`` is set in the ``clk`` cycle in which ``DROP_COUNT``
+increments. A write of 1 to bit 0 with ``apb_pstrb[0]`` clears it, and a
+write of 0 leaves it. A drop in the cycle that performs the clearing write
+leaves the flag set, so no drop is lost between a read and the clear. Like
+the counters, the flag is cleared by ``rst_n`` only, and soft reset and
+``presetn`` leave it.
+
+6.1 Changes from version 1
+--------------------------
+
+Version 1 (``ID`` 474D4501, release 1.0) had no ``EVENTS`` register, and
+an access to 01C completed with ``apb_pslverr`` high. Version 2 adds
+``EVENTS`` at 01C and reads 474D4502 from ``ID``. Every other register,
+address, port and timing is unchanged. Version 2 is made as an ECO on the
+routed layout of release 1.0, so the RTL of version 1 stays in ``rtl/``
+and the change stands as a patch (see *Global motion and zoom estimator:
+integration notes*, section on the ECO).
 
 7. Memories
 ===========
