@@ -380,7 +380,8 @@ eco-synth: eco-src
 
 # The ECO starts from the routed 1.0 database and writes the same stages' files as the flow in
 # its own build folder, so that the final report, the GDS and every check run there unchanged.
-ECO_SCRIPTS := eco/registers.txt scripts/eco_patch.py flow/eco1.tcl flow/config.mk $(FINAL_SCRIPTS)
+ECO_SCRIPTS := eco/registers.txt scripts/eco_patch.py flow/eco1.tcl flow/config.mk $(FINAL_SCRIPTS) \
+	$(CONSTRAINTS)
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS="$(DONT_USE)"
@@ -400,7 +401,7 @@ do-eco:
 	  --registers eco/registers.txt --out $(ECO_RESULTS)/eco1_patch.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=5_5_eco1 \
 	  GME_ECO_PATCH=$(abspath $(ECO_RESULTS)/eco1_patch.tcl) \
-	  GME_ECO_SCAN_RECORD=$(abspath $(REPORTS)/scan_chains.txt)
+	  GME_ECO_SCAN_RECORD=$(abspath $(REPORTS)/scan_chains.txt) GME_ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
 

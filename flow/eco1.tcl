@@ -86,6 +86,22 @@ proc scan_successor {flop} {
   return ""
 }
 
+# TIMING BEFORE THE CHANGE
+# The endpoints that the patch rewires, from the extracted layout of release 1.0.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(GME_ECO_SPEF)
+}
+set endpoints {}
+foreach entry $eco_rewired {
+  lappend endpoints [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "name == D"]
+}
+foreach delay {max min} check {setup hold} {
+  report_checks -to [concat {*}$endpoints] -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
+    -digits 1 -format end > $reports/eco1_before_${check}.rpt
+  set worst [sta::worst_slack_cmd $delay]
+  puts [format "ECO: before, block worst %s slack %.1f ps" $check [expr {$worst * 1e12}]]
+}
+
 # INCREMENTAL ROUTING
 global_route -start_incremental
 set existing [instance_names]
