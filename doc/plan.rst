@@ -495,8 +495,8 @@ an access to 01C completed with ``apb_pslverr`` high. Version 2 adds
 ``EVENTS`` at 01C and reads 474D4502 from ``ID``. Every other register,
 address, port and timing is unchanged. Version 2 is made as an ECO on the
 routed layout of release 1.0, so the RTL of version 1 stays in ``rtl/``
-and the change stands as a patch (see *Global motion and zoom estimator:
-integration notes*, section on the ECO).
+and the change stands as a patch (see *Integration notes*, section
+Version 2 and release 1.1).
 
 7. Memories
 ===========

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-save_image -area $area -resolution 0.02 \
+save_image -area $area -resolution 0.03 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Instances/Physical/* false} \

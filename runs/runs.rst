@@ -4,6 +4,9 @@ Runs
 RTL freeze: commit 5b361ad. The RTL has not changed since. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit and in a record here. Coverage runs in CI from the freeze on.
+Version 2 was asked for after release 1.0 and is made as ECO 1 (record
+eco-1): its RTL change stands as ``eco/rtl.patch``, applied to a copy, and
+``rtl/`` keeps version 1.
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -146,3 +149,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,052
      - :doc:`release-1`
+   * - eco-1
+     - fc8baa9
+     - version 2 by ECO on the routed release 1.0, whole sign-off of ``gme_eco1``: SIGNOFF PASS
+     - +35.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,054
+     - :doc:`eco-1`

@@ -14,3 +14,18 @@ gme,setup_slack_ns,0.035357
 gme,synth_cells,51923
 gme,timed_endpoints,53274
 gme,wire_length_um,324701
+gme_eco1,bench_cycles,154001
+gme_eco1,bench_pair_cycles,24704
+gme_eco1,cell_area_um2,9053.51
+gme_eco1,core_area_um2,50176.7
+gme_eco1,die_area_um2,51153.1
+gme_eco1,excepted_endpoints,320
+gme_eco1,exceptions,9
+gme_eco1,hold_slack_ns,0.003513
+gme_eco1,max_delays_ns,10.943
+gme_eco1,period_ns,0.943
+gme_eco1,power_mw,68.2126
+gme_eco1,setup_slack_ns,0.035357
+gme_eco1,synth_cells,51843
+gme_eco1,timed_endpoints,53278
+gme_eco1,wire_length_um,324866

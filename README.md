@@ -10,19 +10,43 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** Release 1.0 is commit b411499 (run release-1). From a fresh
-clone, `make signoff` with the release bars gives SIGNOFF PASS on the
-routed design in both modes at SS, TT and FF, the project's own checks pass,
-and `make views` writes the hand-off views; the layout and every figure
-below equal those of run route-4. RTL freeze is at commit 5b361ad. Closed
-in this release: hold repair at its causes (2,461 hold cells down to 977),
-SRAM registers beside their pins and a narrower cross-power channel, SRAM
-clock pins counted by the clock check, the shift-mode SDC and scan chain
-file in the views, the ring joint's clock tolerance, a fault for each own
-check, and a bench check of the clock gates. Still open: the items under
-known weaknesses below. The run records are in `runs/`.
+**Status.** Release 1.1 is version 2 of the block (`ID` 474D4502, with the
+new register `EVENTS` at 01C), made by ECO 1 on the routed release 1.0:
+commit RELEASE11, run release-1.1. From a fresh clone,
+`make signoff-eco1 SIGNOFF_ARGS=--release` rebuilds release 1.0, applies
+the ECO to its routed database and gives SIGNOFF PASS for the changed
+layout with the release bars, and the project's own checks pass on it. The
+ECO added 24 cells, removed 15, moved none and routed 85 nets again; the
+block's timing, power and drop equal those of release 1.0 (table below,
+run eco-1).
+
+Release 1.0 is commit b411499 (run release-1). Its RTL, bench, constraints
+and scripts are unchanged: `make gds` rebuilds its layout byte for byte,
+and `make signoff-1.0` signs it off against its record. RTL freeze is at
+commit 5b361ad, and version 2 stands as the patches in `eco/`. The run
+records are in `runs/`, and the known weaknesses are listed below.
 
 ![Routed layout, run route-4](runs/route-4.png)
+
+## Release 1.1: ECO 1 against release 1.0
+
+| figure | release 1.0 (route-4, release-1) | release 1.1 (ECO 1) | run |
+|---|---|---|---|
+| cells added, removed, moved, resized | | 24, 15, 0, 0 (goals 24, 15, 0, 0) | eco-1 |
+| nets routed again | | 85 (goal 85) | eco-1 |
+| ports, pins, pin order, outline, placement, clock tree | | unchanged, except the removed gates and the new flop's clock pin | eco-1 |
+| equivalence with the synthesis of the patched RTL | | 12,894 of 12,894 registers proved | eco-1 |
+| setup, SS | +35.4 ps | +35.4 ps | eco-1 |
+| hold, FF | +3.5 ps | +3.5 ps | eco-1 |
+| worst touched path, setup and hold | | +321.6 ps (crossing's maximum delay), +14.6 ps before and +17.0 ps after (`pclk`) | eco-1 |
+| cell area | 9,052 um2 | 9,054 um2 | eco-1 |
+| power (workload, TT) | 68.2 mW | 68.2 mW | eco-1 |
+| static IR drop | 1.22% | 1.22% | eco-1 |
+| scan | 16 chains, chain 11 857 flops | chain 11 858 flops, flushed | eco-1 |
+| mutants | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 by the own bench (20 of 20 with the second bench) | eco-1 |
+| coverage | 99.8% lines, 99.5% branches | 99.8% lines, 99.5% branches | eco-1 |
+
+![ECO 1 cells, highlighted, among the APB registers](runs/eco-1.png)
 
 ## Targets and measured results
 
@@ -63,6 +87,11 @@ limits file.
 
 ## Known weaknesses
 
+- ECO 1: none of the drawn mutants lands in the new `EVENTS` logic, whose
+  tests were seen to fail only on hand-made faulty copies outside the
+  sign-off; no test drops `presetn` during a clearing write, which the
+  specification leaves open (`runs/eco-1.rst`).
+
 - Hold repair adds 977 cells against the 760 that the plan first counted
   (route-4). 513 sit on the inputs of the pixel SRAMs and S0, which lead
   their pin registers by only 2 to 13 ps at FF; the clock tree step picks
@@ -83,7 +112,8 @@ limits file.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file |
+| `rtl/` | SystemVerilog, one module a file (version 1, release 1.0) |
+| `eco/` | ECO 1: the RTL and bench patches of version 2 and the registers whose next state they change |
 | `tb/` | the top-level testbench `gme_tb.sv`, unit benches, simulation models of the kit's SRAMs and clock gate |
 | `model/` | the bit-exact reference model, the case generator and its self-test |
 | `tests/cases/` | generated stimulus and expected messages |
@@ -109,8 +139,9 @@ The test command, which CI runs through `.ci/run`:
 Other targets: `make cases` regenerates the test cases, `make selftest`
 runs the model's self-test, `make ci-flow` runs synthesis, floorplan,
 placement, equivalence, the early sign-off check and the floorplan check,
-`make signoff` rebuilds the layout and runs the whole sign-off and the
-project's own checks, `make hold-report` counts the routed design's hold
+`make signoff` rebuilds the layout of release 1.0 and runs its whole
+sign-off and the project's own checks, then does the same for ECO 1
+(`make signoff-1.0` and `make signoff-eco1` run one of them), `make hold-report` counts the routed design's hold
 cells by the pin that they pad, and `make views` writes the hand-off views
 into `build/views/`:
 
@@ -123,6 +154,13 @@ into `build/views/`:
 | `gme_top.v` | routed netlist with the scan chains stitched |
 | `gme_top_func.sdc`, `gme_top_shift.sdc` | constraints of each mode, with the bounds on the reset pins |
 | `gme_top_scan.txt` | the 16 scan chains: ports, clock, length and ordered flops with their polarity |
+
+For version 2, `make eco-src` lays the patched copy in `build/eco1/src`,
+`make eco` synthesizes it and changes the routed 1.0 database into
+`build/eco1`, `make eco-picture` draws the new cells, and
+`make signoff-eco1` writes the views of the changed layout into
+`build/eco1/views` before its sign-off. The ECO's sign-off configuration
+is `signoff/gme_eco1.toml`.
 
 `make check-views` and `make check-stack` check the models against the
 routed block and across the ring joint, and `make stack-tolerance` finds
