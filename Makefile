@@ -1,3 +1,5 @@
+# The tool settings read the flow's platform folder when they are included.
+FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 # A plain make rebuilds every result and runs the whole sign-off.
@@ -5,7 +7,6 @@ include tools/tools.mk
 
 LANES ?= 5
 THREADS ?= 8
-FLOW_HOME ?= /opt/orfs/flow
 
 BUILD ?= build/gme
 RESULTS := $(BUILD)/results/asap7/gme/base
