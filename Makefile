@@ -1,5 +1,6 @@
-# The tool settings read the flow's platform folder when they are included.
+# The tool settings and the equivalence job read the flow's platform folder.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 include tools/tools.mk
 
 # A plain make rebuilds every result and runs the whole sign-off.
