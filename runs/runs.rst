@@ -159,3 +159,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,054
      - :doc:`eco-1`
+   * - release-1.1
+     - a985692
+     - release 1.1 (version 2 by ECO 1) from a fresh clone: SIGNOFF PASS with the release bars
+     - +35.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,054
+     - :doc:`release-1.1`

@@ -11,8 +11,8 @@ copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
 **Status.** Release 1.1 is version 2 of the block (`ID` 474D4502, with the
-new register `EVENTS` at 01C), made by ECO 1 on the routed release 1.0
-(run release-1.1, whose record names the commit). From a fresh clone,
+new register `EVENTS` at 01C), made by ECO 1 on the routed release 1.0:
+commit a985692, run release-1.1. From a fresh clone,
 `make signoff-eco1 SIGNOFF_ARGS=--release` rebuilds release 1.0, applies
 the ECO to its routed database and gives SIGNOFF PASS for the changed
 layout with the release bars, and the project's own checks pass on it. The
