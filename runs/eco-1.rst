@@ -224,10 +224,13 @@ Not checked, and weaknesses
 ===========================
 
 - The mutant draw of the patched RTL equals release 1.0's, and none of its
-  mutants lands in the new logic. The bench's ``events`` test was seen to
-  fail on a copy of the RTL in which a clearing write wins over a drop in
-  the same cycle, and the unit bench on nine such hand-made faults; these
-  copies are not part of the sign-off.
+  mutants lands in the new logic. After this run and the release, two
+  faults of the configuration plant errors in the patched copy of the RTL
+  (a clearing write that wins over a drop in the same cycle, and a soft
+  reset that clears the flag), and the bench's ``events`` run fails on
+  each (``signoff run signoff/gme_eco1.toml --only faults``: 8 of 8 caught,
+  the release-only fault aside). The unit bench of ``apb_regs`` was seen to
+  fail on nine such hand-made faults, outside the sign-off.
 - ``presetn`` falling during a clearing write is left open by the
   specification (the write may or may not be performed), and no test
   drives it.

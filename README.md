@@ -87,10 +87,10 @@ limits file.
 
 ## Known weaknesses
 
-- ECO 1: none of the drawn mutants lands in the new `EVENTS` logic, whose
-  tests were seen to fail only on hand-made faulty copies outside the
-  sign-off; no test drops `presetn` during a clearing write, which the
-  specification leaves open (`runs/eco-1.rst`).
+- ECO 1: none of the drawn mutants lands in the new `EVENTS` logic; two
+  faults of `signoff/gme_eco1.toml` plant errors there instead, and the
+  bench catches both. No test drops `presetn` during a clearing write,
+  which the specification leaves open (`runs/eco-1.rst`).
 
 - Hold repair adds 977 cells against the 760 that the plan first counted
   (route-4). 513 sit on the inputs of the pixel SRAMs and S0, which lead
@@ -175,6 +175,8 @@ north, a netlist whose chains 5 and 9 take each other's tail, an RTL patch
 that takes the result queue's count out of reset, a routed DEF with three
 buffers in front of S3's clock pin, and two Liberty models with one arc
 made wrong. The whole sign-off runs them; the slow Liberty fault runs only
-at a release.
+at a release. The ECO configuration runs the same faults on the changed
+layout, and two more that plant errors in the `EVENTS` logic of the patched
+RTL copy, which the bench must catch.
 
 `build/` holds every result and is not committed.
