@@ -54,3 +54,13 @@ environment, passed 8 of 8 steps in 7 min 5 s. Its first two attempts
 failed in the flow step, because the Makefile took the flow's folder from
 the environment; commits 9fd548a and 2590816 give it a default and export
 it. Those commits change no built file.
+
+Release 1.0 after the ECO
+=========================
+
+At commit d7d000e we ran ``make signoff-1.0`` in the working build
+folder, whose release 1.0 stages were all kept, since their inputs had not
+changed: SIGNOFF PASS for ``gme`` (30 passed, record 17 of 17 compared,
+6 of 6 faults without the release-only one), and the project's own checks
+passed, in 18 min 23 s. The ECO's targets and files therefore leave
+release 1.0 as it was.
