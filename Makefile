@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/gme/base
 LOGS := $(BUILD)/logs/asap7/gme/base
 STAMPS := $(BUILD)/stamps
 
-# DESIGN_JSON may name the design description of a patched copy (see ECO 1).
+# DESIGN_JSON may name the design description of a patched copy.
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
@@ -167,26 +167,20 @@ layout-picture: final
 	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png)
 
 # SIGN-OFF
-# Release 1.0 and then ECO 1 on it. For each, the views come first, since the faults of the views
-# and stack checks damage copies of them, then the whole run and the project's own checks on the
-# final layout and netlist. Each runs even when an earlier one fails, and the target fails if any
-# did.
+# The views come first, since the faults of the views and stack checks damage copies of them,
+# then the whole run and the project's own checks on the final layout and netlist. Each runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-1.0 || failed="$$failed release-1.0"; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
-
-signoff-1.0: gds
+signoff: gds
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
+	$(MAKE) --no-print-directory -o place check-floorplan CHECK_DESIGN=$(abspath $(RESULTS))/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
@@ -352,90 +346,3 @@ check-stack:
 # picosecond, before the joint fails at either corner.
 stack-tolerance:
 	@python3 scripts/stack_tolerance.py VIEWS=$(VIEWS) STACK=$(STACK) THREADS=$(THREADS)
-
-# ECO 1 (VERSION 2)
-# Release 1.0's sources stay as they are. The patches in eco/ are applied to a copy in the
-# build folder, and the change is made on the routed 1.0 database.
-ECO_BUILD ?= build/eco1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_RESULTS := $(ECO_BUILD)/results/asap7/gme/base
-ECO_REPORTS := $(ECO_BUILD)/reports/asap7/gme/base
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_BENCH_RUN := +test=events +seed=9
-
-.PHONY: eco-src eco-synth
-
-# The copy is laid anew on every call, so that it always equals the sources and the patches.
-eco-src:
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) \
-	  --bench-run "$(ECO_BENCH_RUN)" --out $(ECO_SRC)/design.json
-	@echo "eco-src: $(ECO_SRC) patched with $(ECO_PATCHES)"
-
-eco-synth: eco-src
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json
-
-# The ECO starts from the routed 1.0 database and writes the same stages' files as the flow in
-# its own build folder, so that the final report, the GDS and every check run there unchanged.
-ECO_SCRIPTS := eco/registers.txt scripts/eco_patch.py flow/eco1.tcl flow/config.mk $(FINAL_SCRIPTS) \
-	$(CONSTRAINTS)
-ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	DONT_USE_CELLS="$(DONT_USE)"
-
-.PHONY: eco do-eco
-eco: gds eco-synth
-	$(call staged,eco,$(STAMPS)/gds $(ECO_RESULTS)/1_synth.v $(ECO_SCRIPTS))
-
-do-eco:
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_release.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_release.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	python3 scripts/eco_patch.py --liberty $(SYNTH_LIBS) --routed $(RESULTS)/6_final.v \
-	  --routed-def $(RESULTS)/6_final.def --synth $(ECO_RESULTS)/1_synth.v --pool u_apb. \
-	  --registers eco/registers.txt --out $(ECO_RESULTS)/eco1_patch.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=5_5_eco1 \
-	  GME_ECO_PATCH=$(abspath $(ECO_RESULTS)/eco1_patch.tcl) \
-	  GME_ECO_SCAN_RECORD=$(abspath $(REPORTS)/scan_chains.txt) GME_ECO_SPEF=$(abspath $(RESULTS)/6_final.spef)
-	$(ECO_ORFS) do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds
-
-# The part of the changed layout around the new cells, with those highlighted.
-.PHONY: eco-picture
-eco-picture: eco
-	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_SCRIPT=$(abspath flow/eco1_picture.tcl) RUN_LOG_NAME_STEM=6_eco1_picture \
-	  GME_PICTURE=$(abspath $(ECO_BUILD)/eco1_routed.png)
-	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
-	  GME_PICTURE=$(abspath $(ECO_BUILD)/gme_routed.png)
-
-# ECO SIGN-OFF
-# The views, the ECO configuration's whole run and the project's own checks, all on the changed
-# layout. Release 1.0 is rebuilt first where its inputs changed, never signed off again here.
-ECO_SIGNOFF_OUT := build/signoff/eco1
-ECO_CHECK := $(MAKE) --no-print-directory -o final -o place BUILD=$(ECO_BUILD) \
-	DESIGN_JSON=$(ECO_SRC)/design.json OWN=$(ECO_BUILD)/own VIEWS=$(ECO_BUILD)/views \
-	STACK=$(ECO_BUILD)/stack
-.PHONY: signoff-eco1 signoff-1.0
-
-signoff-eco1: eco
-	@failed=""; \
-	$(ECO_CHECK) views || failed="$$failed views"; \
-	signoff run signoff/gme_eco1.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) \
-	  $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	$(ECO_CHECK) check-clocks || failed="$$failed clocks"; \
-	$(ECO_CHECK) check-vt || failed="$$failed vt"; \
-	$(ECO_CHECK) check-floorplan CHECK_DESIGN=$(abspath $(ECO_RESULTS))/6_final.odb || failed="$$failed floorplan"; \
-	$(ECO_CHECK) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || failed="$$failed scan-flush"; \
-	$(ECO_CHECK) reset-xcheck || failed="$$failed reset-xcheck"; \
-	$(ECO_CHECK) check-views || failed="$$failed check-views"; \
-	$(ECO_CHECK) check-stack || failed="$$failed check-stack"; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

@@ -75,7 +75,8 @@
       "+test=stream +seed=7",
       "+test=ring +seed=8",
       "+test=edges",
-      "+test=idle"
+      "+test=idle",
+      "+test=events +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -82,3 +82,12 @@ min = 19165
 [[goal]]
 figure = "die_area_um2"        # outline at 56% utilization: 28,369 um2 of cells and SRAMs at RTL freeze, plus the pin margin
 max = 51700
+
+# POWER RECOVERY (version 2 at release 1.1: 68.2 mW on the workload at TT, cell area 9,053.5 um2)
+[[goal]]
+figure = "power_mw"            # workload at TT, at 943 ps; about 13% of the logic and clock power removed
+max = 65.0
+
+[[goal]]
+figure = "cell_area_um2"       # power is not bought with area: at most 1% above version 2's
+max = 9140

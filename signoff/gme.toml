@@ -129,3 +129,15 @@ build = "python3 tests/faults/late_sram_clock.py $build/results/asap7/gme/base/6
 command = "make -o final check-clocks BUILD=$build ROUTED_DESIGN=$build/results/asap7/gme/base/6_final.def THREADS=2"
 says = "FAIL SRAM u_spectrum.u_s3.u_ram"
 needs = ["$build/results/asap7/gme/base/6_final.def", "$build/results/asap7/gme/base/6_final.spef"]
+
+# The drawn mutants miss the EVENTS logic, so two faults of it are planted in the RTL, and the
+# bench's events run must fail on each.
+[[fault]]
+name = "events_clear_wins"
+build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind clear_wins"
+fails = "bench:run/test=events,seed=9"
+
+[[fault]]
+name = "events_soft_reset_clears"
+build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind soft_reset_clears"
+fails = "bench:run/test=events,seed=9"

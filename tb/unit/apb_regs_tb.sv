@@ -3,7 +3,7 @@
 module apb_regs_tb;
 
   localparam int LANES = 5;
-  localparam logic [31:0] BLOCK_ID = 32'h474D_4501;
+  localparam logic [31:0] BLOCK_ID = 32'h474D_4502;
 
   int pclk_ps = 10000;
   int clk_ps = 943;
@@ -116,12 +116,18 @@ module apb_regs_tb;
 
   // COUNTER STIMULUS AND MODEL
   bit          pulses_on = 1'b0;
+  bit          drops_held = 1'b0;          // no random drops
+  longint      drop_cycle = -1;            // one drop sampled at this clk edge
+  longint      clk_cycle = 0;              // clk edges so far
+  time         clk_rise = 0;               // time of the last clk edge
   logic [31:0] model_pair = '0;
   logic [31:0] model_drop = '0;
 
   always @(posedge clk) begin
     pair_done <= pulses_on && ($urandom_range(6) == 0);
-    pair_drop <= pulses_on && ($urandom_range(10) == 0);
+    pair_drop <= (pulses_on && ($urandom_range(10) == 0) && !drops_held) || (clk_cycle + 2 == drop_cycle);
+    clk_cycle <= clk_cycle + 1;
+    clk_rise <= $time;
     if (rst) begin
       model_pair <= '0;
       model_drop <= '0;
@@ -130,6 +136,33 @@ module apb_regs_tb;
         model_pair <= model_pair + 1;
       if (pair_drop)
         model_drop <= model_drop + 1;
+    end
+  end
+
+  // EVENTS MODEL
+  // The cycle that performs an access is taken from the core's accept.
+  // DROPPED reads as it was before that cycle, and a drop in it wins over
+  // the clearing write.
+  logic   model_events = 1'b0;
+  logic   events_at_access = 1'b0;         // flag before the last performed access
+  longint accept_cycle = -1;
+  longint last_drop_cycle = -1;
+  logic   clearing_write;
+
+  assign clearing_write = apb_psel && apb_pwrite && (apb_paddr[11:2] == 10'h007) && apb_pstrb[0] && apb_pwdata[0];
+
+  always @(posedge clk) begin
+    if (dut.accept) begin
+      accept_cycle <= clk_cycle + 1;
+      events_at_access <= model_events;
+    end
+    if (rst) begin
+      model_events <= 1'b0;
+    end else if (pair_drop) begin
+      model_events <= 1'b1;
+      last_drop_cycle <= clk_cycle + 1;
+    end else if (dut.accept && clearing_write) begin
+      model_events <= 1'b0;
     end
   end
 
@@ -269,24 +302,25 @@ module apb_regs_tb;
     return {21'd0, model_channel, 7'd0, model_enable};
   endfunction
 
-  function automatic logic [2:0] address_index(input logic [11:0] address);
-    return (address[11:5] == 7'd0) ? address[4:2] : 3'd7;
+  // Index 8 stands for every unmapped address
+  function automatic logic [3:0] address_index(input logic [11:0] address);
+    return (address[11:5] == 7'd0) ? {1'b0, address[4:2]} : 4'd8;
   endfunction
 
   function automatic bit expected_error(input bit write, input logic [11:0] address);
-    logic [2:0] index = address_index(address);
-    return (index == 3'd7) || (write && index != 3'd1 && index != 3'd2);
+    logic [3:0] index = address_index(address);
+    return (index == 4'd8) || (write && index != 4'd1 && index != 4'd2 && index != 4'd7);
   endfunction
 
   task automatic model_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
-    logic [2:0] index = address_index(address);
-    if (index == 3'd1) begin
+    logic [3:0] index = address_index(address);
+    if (index == 4'd1) begin
       if (strobe[0])
         model_enable = data[0];
       if (strobe[1])
         model_channel = data[10:8];
     end
-    if (index == 3'd2 && strobe[0] && data[0])
+    if (index == 4'd2 && strobe[0] && data[0])
       soft_writes++;
   endtask
 
@@ -297,8 +331,8 @@ module apb_regs_tb;
     logic        error;
     bit          done;
     logic [31:0] low;
-    logic [2:0]  index = address_index(address);
-    low = (index == 3'd4) ? model_pair : model_drop;
+    logic [3:0]  index = address_index(address);
+    low = (index == 4'd4) ? model_pair : model_drop;
     apb_access(write, address, data, strobe, read_data, error, done);
     check(done, "access dropped");
     check(error == expected_error(write, address),
@@ -307,15 +341,17 @@ module apb_regs_tb;
       model_write(address, data, strobe);
     end else if (!write) begin
       case (index)
-        3'd0: check(read_data == BLOCK_ID, $sformatf("ID read %08h", read_data));
-        3'd1: check(read_data == model_control(), $sformatf("CONTROL read %08h, expected %08h",
+        4'd0: check(read_data == BLOCK_ID, $sformatf("ID read %08h", read_data));
+        4'd1: check(read_data == model_control(), $sformatf("CONTROL read %08h, expected %08h",
                                                               read_data, model_control()));
-        3'd3: check(read_data == {23'd0, status}, $sformatf("STATUS read %08h", read_data));
-        3'd4: check(read_data >= low && read_data <= model_pair,
+        4'd3: check(read_data == {23'd0, status}, $sformatf("STATUS read %08h", read_data));
+        4'd4: check(read_data >= low && read_data <= model_pair,
                     $sformatf("PAIR_COUNT read %0d outside %0d to %0d", read_data, low, model_pair));
-        3'd5: check(read_data >= low && read_data <= model_drop,
+        4'd5: check(read_data >= low && read_data <= model_drop,
                     $sformatf("DROP_COUNT read %0d outside %0d to %0d", read_data, low, model_drop));
-        3'd6: check(read_data == LANES, $sformatf("PARAMS read %08h", read_data));
+        4'd6: check(read_data == LANES, $sformatf("PARAMS read %08h", read_data));
+        4'd7: check(read_data == {31'd0, events_at_access}, $sformatf("EVENTS read %08h, expected %0d",
+                                                                     read_data, events_at_access));
         default: check(read_data == 32'd0, $sformatf("read of %03h gave %08h", address, read_data));
       endcase
     end
@@ -403,9 +439,9 @@ module apb_regs_tb;
     checked_access(1'b1, 12'h010, 32'hFFFF_FFFF, 4'b1111);
     checked_access(1'b1, 12'h014, 32'hFFFF_FFFF, 4'b1111);
     checked_access(1'b1, 12'h018, 32'hFFFF_FFFF, 4'b1111);
-    checked_access(1'b1, 12'h01C, 32'hFFFF_FFFF, 4'b1111);
+    checked_access(1'b1, 12'h020, 32'hFFFF_FFFF, 4'b1111);
     checked_access(1'b1, 12'h804, 32'h0000_0000, 4'b1111);
-    checked_access(1'b0, 12'h01C, '0, '0);
+    checked_access(1'b0, 12'h020, '0, '0);
     checked_access(1'b0, 12'h024, '0, '0);
     checked_access(1'b0, 12'hFFC, '0, '0);
     checked_access(1'b0, 12'h404, '0, '0);
@@ -421,7 +457,7 @@ module apb_regs_tb;
       logic [31:0] data = $urandom;
       logic [3:0]  strobe = 4'($urandom);
       // A soft reset now and then, not every few accesses
-      if (address_index(address) == 3'd2 && $urandom_range(7) != 0)
+      if (address_index(address) == 4'd2 && $urandom_range(7) != 0)
         data[0] = 1'b0;
       if ($urandom_range(3) == 0)
         status = 9'($urandom);
@@ -647,6 +683,168 @@ module apb_regs_tb;
     end
   endtask
 
+  // EVENTS
+  // Random drops are held off here, so that each drop is placed by the test.
+  task automatic check_events(input bit expected, input string step);
+    logic [31:0] read_data;
+    logic        error;
+    bit          done;
+    apb_access(1'b0, 12'h01C, '0, '0, read_data, error, done);
+    check(done && !error && read_data == {31'd0, expected},
+          $sformatf("EVENTS read %08h %s, expected %0d", read_data, step, expected));
+    check(events_at_access == expected, $sformatf("EVENTS model gave %0d %s", events_at_access, step));
+  endtask
+
+  task automatic drop_once();
+    drop_cycle = clk_cycle + 2;
+    wait_clk(4);
+    check(last_drop_cycle == drop_cycle, "bench: drop not seen");
+  endtask
+
+  task automatic clear_events();
+    checked_access(1'b1, 12'h01C, 32'h0000_0001, 4'b0001);
+    check_events(1'b0, "after a clearing write");
+  endtask
+
+  // Clk edges from now up to the second pclk edge from now, the one at which
+  // an access begun now raises its request, given that the acknowledge of
+  // the last access has been seen low
+  function automatic int clk_edges_ahead();
+    return int'(($time - 1 + time'(2 * pclk_ps) - clk_rise) / time'(clk_ps));
+  endfunction
+
+  // An access to EVENTS with one drop at the given clk edge after its start.
+  // The distance is counted from the cycle that performs the access to the drop.
+  task automatic timed_events_access(input bit write, input int offset, output logic [31:0] read_data,
+                                     output int distance, output int taken);
+    longint start = clk_cycle;
+    logic   error;
+    bit     done;
+    int     edges = (offset < 2) ? 2 : offset;
+    drop_cycle = start + longint'(edges);
+    apb_access(write, 12'h01C, 32'h0000_0001, 4'b0001, read_data, error, done);
+    check(done && !error, $sformatf("timed %s of EVENTS", write ? "write" : "read"));
+    while (clk_cycle < drop_cycle)
+      @(posedge clk);
+    next_pclk();
+    check(last_drop_cycle == drop_cycle, "bench: timed drop not seen");
+    distance = int'(drop_cycle - accept_cycle);
+    taken = int'(accept_cycle - start);
+  endtask
+
+  task automatic test_events();
+    longint      start;
+    int          ahead;
+    int          delay;
+    int          taken;
+    int          tries;
+    int          timed = 0;
+    int          distance;
+    logic [31:0] read_data;
+
+    drops_held = 1'b1;
+    wait_clk(4);
+
+    // Clearing writes, with paddr[1:0] ignored
+    checked_access(1'b1, 12'h01E, 32'hFFFF_FFFF, 4'b1111);
+    check_events(1'b0, "after writing all ones at 01E");
+    checked_access(1'b1, 12'h01C, 32'h0000_0000, 4'b1111);
+    check_events(1'b0, "after writing 0 to a clear flag");
+
+    // One drop sets it, reads leave it
+    drop_once();
+    check_events(1'b1, "after a drop");
+    check_events(1'b1, "read twice");
+    checked_access(1'b0, 12'h01F, '0, '0);
+
+    // Writes that leave it
+    checked_access(1'b1, 12'h01C, 32'hFFFF_FFFE, 4'b1111);
+    checked_access(1'b1, 12'h01C, 32'h0000_0000, 4'b1111);
+    checked_access(1'b1, 12'h01C, 32'hFFFF_FFFF, 4'b1110);
+    checked_access(1'b1, 12'h004, 32'h0000_0001, 4'b0011);
+    checked_access(1'b1, 12'h020, 32'hFFFF_FFFF, 4'b1111);
+    checked_access(1'b1, 12'h03C, 32'hFFFF_FFFF, 4'b1111);
+    checked_access(1'b0, 12'h020, '0, '0);
+    check_events(1'b1, "after writes that do not clear it");
+    clear_events();
+
+    // Soft reset and presetn leave it
+    drop_once();
+    checked_access(1'b1, 12'h008, 32'h0000_0001, 4'b0001);
+    apb_idle();
+    settle_pulses();
+    check_events(1'b1, "after a soft reset");
+    apb_idle();
+    presetn = 1'b0;
+    #(4 * pclk_ps);
+    presetn = 1'b1;
+    next_pclk();
+    check_events(1'b1, "after presetn");
+    clear_events();
+    apb_idle();
+    presetn = 1'b0;
+    #(4 * pclk_ps);
+    presetn = 1'b1;
+    next_pclk();
+    check_events(1'b0, "after presetn with the flag clear");
+
+    // rst_n clears it
+    drop_once();
+    check_events(1'b1, "before rst_n");
+    apb_idle();
+    rst_n = 1'b0;
+    #(core_reset_length());
+    rst_n = 1'b1;
+    model_enable = 1'b0;
+    model_channel = 3'd0;
+    next_pclk();
+    check_events(1'b0, "after rst_n");
+    drop_once();
+    check_events(1'b1, "after the first drop since rst_n");
+
+    // Drops around the cycle that performs the access. That cycle is
+    // predicted from the clk phase at the start, with the delay after the
+    // request taken from the last access, and a missed distance is tried again.
+    clear_events();
+    wait_clk(4);
+    repeat (2) next_pclk();
+    ahead = clk_edges_ahead();
+    start = clk_cycle;
+    checked_access(1'b0, 12'h01C, '0, '0);
+    delay = int'(accept_cycle - start) - ahead;
+    for (int target = -2; target <= 2; target++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        tries = 0;
+        do begin
+          clear_events();
+          wait_clk(4);
+          repeat (2) next_pclk();
+          ahead = clk_edges_ahead();
+          timed_events_access(kind == 0, ahead + delay + target, read_data, distance, taken);
+          delay = taken - ahead;
+          if (kind == 0) begin
+            check_events(distance >= 0,
+                         $sformatf("after a clearing write with a drop at distance %0d", distance));
+          end else begin
+            check(read_data == {31'd0, distance < 0},
+                  $sformatf("EVENTS read %08h with a drop at distance %0d", read_data, distance));
+            check(read_data == {31'd0, events_at_access},
+                  $sformatf("EVENTS model gave %0d with a drop at distance %0d", events_at_access, distance));
+            check_events(1'b1, "after a read with a timed drop");
+          end
+          tries++;
+          timed++;
+        end while (distance != target && tries < 4);
+        check(distance == target, $sformatf("bench: no drop at distance %0d for a %s", target,
+                                            kind == 0 ? "write" : "read"));
+      end
+    end
+    $display("%0d timed accesses to EVENTS for 10 drop distances", timed);
+
+    clear_events();
+    drops_held = 1'b0;
+  endtask
+
   task automatic release_resets();
     // Random start state, both resets at their minimum length
     presetn = 1'b0;
@@ -675,6 +873,7 @@ module apb_regs_tb;
     test_apb_reset(1'b0);
     test_apb_reset(1'b1);
     test_registers_after();
+    test_events();
 
     settle_pulses();
     check(!in_pulse && !soft_reset_busy, "soft reset still running at the end");

@@ -3,7 +3,7 @@ import argparse
 import re
 
 parser = argparse.ArgumentParser()
-parser.add_argument("rtl", help="apb_regs.sv of the patched copy")
+parser.add_argument("rtl", help="the apb_regs.sv in which to plant the fault")
 parser.add_argument("--kind", choices=["clear_wins", "soft_reset_clears"], required=True)
 args = parser.parse_args()
 

@@ -1,4 +1,7 @@
-# ECO 1 ON THE ROUTED RELEASE 1.0
+# FUNCTIONAL ECO ON A ROUTED RELEASE
+# Written for ECO 1 (version 2 on the routed release 1.0, record runs/eco-1.rst, driven by the
+# Makefile of commit a985692) and kept for the next ECO. It finds every object by query: new flops
+# join the scan chain of the nearest flop of their clock, on that flop's leaf buffer.
 # The functional patch comes from scripts/eco_patch.py. Every 1.0 cell keeps its place, the new
 # cells go into the free sites nearest their loads, and only the nets that the patch touched are
 # routed again.

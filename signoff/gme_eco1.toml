@@ -1,178 +1,0 @@
-include = "signoff/gme.limits.toml"
-design = "$build/src/design.json"
-patience = 3
-
-# Version 2, made by ECO 1 on the routed release 1.0. The design and bench are the patched copy
-# that make eco-src lays in the ECO's build folder. The Makefile passes both folders.
-[vars]
-build = "build/eco1"
-base = "build/gme"
-
-[files]
-synth = "$build/results/asap7/gme/base/1_synth.v"
-def = "$build/results/asap7/gme/base/6_final.def"
-gds = "$build/results/asap7/gme/base/6_final.gds"
-
-[frozen]
-start = "$base/results/asap7/gme/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_073532_", "_073531_", "_073530_", "_073529_", "_073548_", "_073528_", "_073527_", "_056505_", "_091119_", "_090628_", "_083633_", "_083632_", "_073783_", "_057114_", "_083631_", "u_apb.events_dropped$_DFFE_PP_"]
-reason = "the gates that held the old next state of read_hold[1:0], access_error and access_byte_write[1:0] drive nothing once the patch has taken their place, and are removed; the new EVENTS flop is a new sink of a clk leaf"
-
-# ECO TARGETS
-# The patch needs 23 gates and the new flop; repair of the touched paths found nothing to mend.
-[[goal]]
-figure = "cells_added"
-max = 24
-
-# The old next-state gates of the five changed registers that drive nothing after the patch.
-[[goal]]
-figure = "cells_removed"
-max = 15
-
-# No 1.0 cell moves or changes size.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The 68 nets whose pins the patch changed (the clk leaf, scan enable and chain nets of the new
-# flop among them), and 17 neighbours that the router moved to make room for them.
-[[goal]]
-figure = "nets_rerouted"
-max = 85
-
-[[macro]]
-name = "fakeram7_2048x39"
-
-[[macro]]
-name = "fakeram_256x128"
-
-# The second bench watches the clock gates through a bind into the kit's gating cell, which the
-# design's own bench may not do.
-[[extra_bench]]
-top = "gme_tb"
-files = ["$build/src/tb/gme_tb.sv", "$build/src/tb/gate_monitor.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+gates +test=workload", "+gates +test=rotation", "+gates +test=reset_core +seed=3", "+gates +test=soft_reset +seed=6", "+gates +test=ring +seed=8", "+gates +test=idle"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gme_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gme_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after global placement; scan_out is tied low in the RTL"
-
-# The specification gives the scan ports no budget outside shift; they take
-# the stream's, so that the chain paths are timed and hold-repaired there too.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "chip and APB resets, asserted asynchronously and released through reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are not scanned and the resets are held inactive"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request*", "u_apb.ack*"]
-reason = "four-phase request and acknowledge levels of the APB crossing"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.access_*", "u_apb.read_hold*"]
-reason = "access fields and read value held stable while the synchronized request or acknowledge is high"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the specification ignores address bits 1:0, and no register has a field in these write-data bits or in bytes 2 and 3"
-
-# FAULTS
-# As in release 1.0, each build damages a built file of the ECO's folder, and the floorplan check
-# reads the changed layout, since the ECO has no placement stage of its own.
-[[fault]]
-name = "slvt_share"
-build = "python3 tests/faults/slvt_swap.py $build/results/asap7/gme/base/6_final.def"
-command = "make -o final check-vt BUILD=$build ROUTED_DESIGN=$build/results/asap7/gme/base/6_final.def THREADS=2"
-says = "Vt check: FAIL, SLVT share"
-needs = ["$build/results/asap7/gme/base/6_final.def"]
-
-[[fault]]
-name = "s1_off_centre"
-build = "python3 tests/faults/macro_shift.py $build/results/asap7/gme/base/6_final.def"
-command = "make -o place check-floorplan BUILD=$build CHECK_DESIGN=$build/results/asap7/gme/base/6_final.def THREADS=2"
-says = "FAIL  s1 centred in y"
-needs = ["$build/results/asap7/gme/base/6_final.def"]
-
-[[fault]]
-name = "crossed_scan_chains"
-build = "python3 tests/faults/scan_cross.py $build/results/asap7/gme/base/6_final.v $build/reports/asap7/gme/base/scan_chains.txt"
-command = "make scan-flush BUILD=$build SCAN_NETLIST=$build/results/asap7/gme/base/6_final.v OWN=$build/own SIM_THREADS=2"
-says = "chain 5 starts at port scan_in[9], not scan_in[5]"
-needs = ["$build/results/asap7/gme/base/6_final.v"]
-
-# The release 1.0 source is patched, and the copy laid again with the ECO's patches on top.
-[[fault]]
-name = "queue_count_reset"
-patch = "tests/faults/queue_count_reset.patch"
-build = "make eco-src ECO_BUILD=$build"
-command = "make reset-xcheck BUILD=$build DESIGN_JSON=$build/src/design.json OWN=$build/own SIM_THREADS=2"
-says = "ring_out_valid is x"
-needs = ["$build/results/asap7/gme/base/1_synth.v"]
-
-[[fault]]
-name = "late_ring_arc"
-build = "python3 tests/faults/liberty_shift.py $build/views/gme_top_SS.lib --pin ring_out_valid --group late --table cell_rise --add 25"
-command = "make check-views VIEWS=$build/views THREADS=2"
-says = "Views check: SS FAIL ring_out_valid late_rise"
-needs = ["$build/views/gme_top.v", "$build/views/gme_top_SS.lib", "$build/views/gme_top_TT.lib", "$build/views/gme_top_FF.lib", "$build/views/gme_top_SS.spef", "$build/views/gme_top_TT.spef", "$build/views/gme_top_FF.spef"]
-release = true
-
-# The southern copy's ring input then needs 400 ps of hold, as if its clock arrived that late.
-[[fault]]
-name = "ring_input_hold"
-build = "python3 tests/faults/liberty_shift.py $build/views/gme_top_SS.lib --pin ring_in_valid --group hold_rising --table rise_constraint --table fall_constraint --add 400"
-command = "make check-stack VIEWS=$build/views STACK=$build/stack THREADS=2"
-says = "Stack check: SS FAIL hold slack"
-needs = ["$build/views/gme_top_SS.lib", "$build/views/gme_top_FF.lib"]
-
-# Three buffers between S3's clock buffer and its clock pin make the SRAM lag the registers.
-[[fault]]
-name = "late_sram_clock"
-build = "python3 tests/faults/late_sram_clock.py $build/results/asap7/gme/base/6_final.def u_spectrum.u_s3.u_ram"
-command = "make -o final check-clocks BUILD=$build ROUTED_DESIGN=$build/results/asap7/gme/base/6_final.def THREADS=2"
-says = "FAIL SRAM u_spectrum.u_s3.u_ram"
-needs = ["$build/results/asap7/gme/base/6_final.def", "$build/results/asap7/gme/base/6_final.spef"]
-
-# The drawn mutants miss the EVENTS logic, so two faults of it are planted in the patched copy
-# of the RTL, and the bench's events run must fail on each.
-[[fault]]
-name = "events_clear_wins"
-build = "python3 tests/faults/events_fault.py $build/src/rtl/apb_regs.sv --kind clear_wins"
-fails = "bench:run/test=events,seed=9"
-
-[[fault]]
-name = "events_soft_reset_clears"
-build = "python3 tests/faults/events_fault.py $build/src/rtl/apb_regs.sv --kind soft_reset_clears"
-fails = "bench:run/test=events,seed=9"
