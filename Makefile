@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture
 .PHONY: do-synth do-floorplan do-place do-equivalence
-.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture
+.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture power-report power-stage
 .PHONY: do-cts do-grt do-route do-final do-gds
 
 # STAGES
@@ -160,6 +160,28 @@ hold-report: final
 	grep -h '^Hold cells' $(LOGS)/6_hold_cells.log || echo "Hold cells: FAIL, the session stopped"; \
 	exit $$status
 
+# POWER
+# The routed design's power by group and by unit, from what the sign-off run recorded.
+power-report:
+	@python3 scripts/power_report.py --signoff $(SIGNOFF_OUT) --netlist $(RESULTS)/6_final.v \
+	  --limits signoff/gme.limits.toml --tsv $(REPORTS)/power_instances.tsv
+
+# The workload's power of a placed (POWER_STAGE=place) or clocked (cts, grt) database, with
+# placement parasitics and the activity of the last sign-off run, to judge a change before routing.
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+power_db_place := 3_place.odb
+power_db_cts := 4_cts.odb
+power_db_grt := 5_1_grt.odb
+power-stage:
+	@$(ORFS) run RUN_SCRIPT=$(abspath flow/power_stage.tcl) RUN_LOG_NAME_STEM=power_$(POWER_STAGE) \
+	  POWER_DESIGN=$(abspath $(RESULTS))/$(power_db_$(POWER_STAGE)) \
+	  POWER_CLOCKED=$(if $(filter place,$(POWER_STAGE)),0,1) POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) \
+	  > /dev/null 2>&1; status=$$?; \
+	grep -h -A12 '^Group' $(LOGS)/power_$(POWER_STAGE).log; grep -h '^Stage power' $(LOGS)/power_$(POWER_STAGE).log \
+	  || { echo "Stage power: FAIL, see $(LOGS)/power_$(POWER_STAGE).log"; exit 1; }; \
+	exit $$status
+
 # The router draws no picture, so OpenROAD itself reads the routed DEF.
 layout-picture: final
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
@@ -185,6 +207,7 @@ signoff: gds
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
+	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 equivalence: place
@@ -272,7 +295,7 @@ VIEWS_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(V
 	VIEWS_DESIGN=$(ROUTED_DESIGN) VIEWS_TIMER_TCL=$(abspath $(VIEWS_TIMER_TCL))
 SCAN_RECORD ?= $(REPORTS)/scan_chains.txt
 
-.PHONY: views check-views check-stack stack-tolerance pin-table
+.PHONY: views check-views check-stack stack-tolerance pin-table check-pins
 views:
 	@test -f $(RESULTS)/6_final.gds -a -f $(ROUTED_DESIGN) || { echo "views: no routed design in $(RESULTS), run make gds first"; exit 1; }
 	@mkdir -p $(VIEWS)/logs
@@ -300,6 +323,11 @@ views:
 # The pin tables of the integration notes, rewritten from the abstract.
 pin-table:
 	python3 scripts/pin_table.py --lef $(VIEWS)/gme_top.lef --doc doc/integration.rst
+
+# The abstract must stay a drop-in for release 1.1: the same outline, and every pin with the
+# same direction, use, layer and shapes as doc/gme_top_pins.csv, written from that release's LEF.
+check-pins:
+	@python3 scripts/check_pins.py $(VIEWS)/gme_top.lef --list doc/gme_top_pins.csv
 
 # The models are read against the routed netlist and its parasitics by OpenSTA, the timer that
 # sign-off uses, rather than by the router that wrote them. CHECK_LIB_DIR may name another

@@ -141,3 +141,12 @@ fails = "bench:run/test=events,seed=9"
 name = "events_soft_reset_clears"
 build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind soft_reset_clears"
 fails = "bench:run/test=events,seed=9"
+
+# One ring input moves a tenth of the ring pitch east in the abstract, so it no longer meets the
+# output of the copy to its north.
+[[fault]]
+name = "moved_ring_pin"
+build = "python3 tests/faults/pin_move.py build/views/gme_top.lef --pin 'ring_in_data[5]' --dx 0.048"
+command = "make check-pins"
+says = "Pin check: FAIL, ring_in_data[5] M5 moved from x 27.084 to x 27.132"
+needs = ["build/views/gme_top.lef"]
