@@ -123,12 +123,18 @@ module axis_ingest (
       wr_en <= fire && !discarding;
   end
 
-  // Loaded every cycle so that tvalid, which arrives late, drives no enables.
+  // The control fields load every cycle so that tvalid, which arrives late, drives
+  // few enables. The data loads only with a beat, so that the word lines to the
+  // four pixel SRAMs stay still between beats.
   always_ff @(posedge clk) begin
     wr_slot <= first_beat ? chosen_slot : fill_slot;
     wr_which <= beat[8];
     wr_addr <= beat[7:0];
-    wr_data <= s_axis_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire)
+      wr_data <= s_axis_tdata;
   end
 
   // READY

@@ -283,15 +283,16 @@ module fft64 (
   // LATENCY PADDING
   // The spectrum passes need a latency of 8 modulo 16 and the butterflies end at 78.
   // The padding sits at the output, where the placer can spread it along the wire
-  // to the spectrum store.
+  // to the spectrum store. Odd stages hold the sample inverted, as in the butterflies'
+  // feedback.
   always_ff @(posedge clk) begin
     padding[0] <= {stage2_bf2ii_re, stage2_bf2ii_im};
     for (int k = 1; k < PADDING; k++)
-      padding[k] <= padding[k-1];
+      padding[k] <= ~padding[k-1];
   end
 
-  assign out_re = padding[PADDING-1][35:18];
-  assign out_im = padding[PADDING-1][17:0];
+  assign out_re = (PADDING - 1) % 2 == 1 ? ~padding[PADDING-1][35:18] : padding[PADDING-1][35:18];
+  assign out_im = (PADDING - 1) % 2 == 1 ? ~padding[PADDING-1][17:0] : padding[PADDING-1][17:0];
 
   // ASSERTIONS
     // The checks start after the first reset, since a random power-up state

@@ -12,6 +12,10 @@ module fft_bf2 #(
   output logic [17:0] out_im
 );
 
+  // The scan flip-flop has only an inverted output, so odd stages of the feedback
+  // hold the sample inverted, and no inverter sits between stages.
+  localparam bit HELD_INVERTED = (DEPTH - 1) % 2 == 1;
+
   logic [35:0]        feedback [DEPTH];
   logic signed [17:0] held_re;
   logic signed [17:0] held_im;
@@ -33,8 +37,8 @@ module fft_bf2 #(
     return 18'((20'(u) + 20'(operand) + (subtract ? 20'sd2 : 20'sd1)) >>> 1);
   endfunction
 
-  assign held_re = feedback[DEPTH-1][35:18];
-  assign held_im = feedback[DEPTH-1][17:0];
+  assign held_re = HELD_INVERTED ? ~feedback[DEPTH-1][35:18] : feedback[DEPTH-1][35:18];
+  assign held_im = HELD_INVERTED ? ~feedback[DEPTH-1][17:0] : feedback[DEPTH-1][17:0];
 
   // ROTATION
   // -j maps (re, im) to (im, -re) and +j to (-im, re), so only the sign of one lane changes
@@ -64,7 +68,7 @@ module fft_bf2 #(
       feedback[0] <= {in_re, in_im};
     end
     for (int k = 1; k < DEPTH; k++)
-      feedback[k] <= feedback[k-1];
+      feedback[k] <= ~feedback[k-1];
   end
 
 endmodule

@@ -91,7 +91,9 @@ module hann_window (
     end else if (load) begin
       live <= 1'b1;
       pixel_index <= '0;
-    end else begin
+    end else if (live) begin
+      // The index stops with the last pixel of a word, so that the coefficient
+      // tables and multipliers stay still outside passes 1 and 2.
       if (pixel_index == 4'd15)
         live <= 1'b0;
       pixel_index <= pixel_index + 4'd1;

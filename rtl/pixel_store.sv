@@ -83,9 +83,10 @@ module pixel_store (
       else
         pin_addr[j] <= ver_rd_addr;
 
+      // The write data of an SRAM loads only for its own writes.
       if (map_hit[j])
         pin_wdata[j] <= j[0] ? lp_wr_cur : lp_wr_ref;
-      else
+      else if (ingest_hit[j])
         pin_wdata[j] <= in_wr_data;
     end
   end

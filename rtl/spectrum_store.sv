@@ -138,6 +138,13 @@ module spectrum_store (
   logic [3:0]   feed_tag [FEED_STAGES];
   logic [35:0]  feed_data [FEED_STAGES];
 
+  localparam bit PAD_INVERTED = (PAD_STAGES - 1) % 2 == 1;
+  localparam bit FEED_INVERTED = (FEED_STAGES - 1) % 2 == 1;
+  logic [3:0]   pad_out_tag;
+  logic [35:0]  pad_out_data;
+  logic [3:0]   feed_out_tag;
+  logic [35:0]  feed_out_data;
+
   // READ ADDRESSES
   // Column passes read natural row order within a column, pass 6 reads rows.
   assign read_pass = issue_valid && issue_pass >= 3'd3;
@@ -264,7 +271,9 @@ module spectrum_store (
         pin_addr[j] <= lp_addr[1];
       else
         pin_addr[j] <= rd_addr;
-      pin_wdata[j] <= wr_data;
+      // The write data of a bank loads only for its own writes.
+      if (write_hit[j])
+        pin_wdata[j] <= wr_data;
     end
   end
 
@@ -389,14 +398,19 @@ module spectrum_store (
     end
   end
 
+  // The scan flip-flop has only an inverted output, so odd stages of the pad and the
+  // feed hold tag and sample inverted, and no inverter sits between stages.
   always_ff @(posedge clk) begin
     pad_tag[0] <= steer_tag;
     pad_data[0] <= steer_tag[2:0] == 3'd3 ? steer_ref : steer_cur;
     for (int k = 1; k < PAD_STAGES; k++) begin
-      pad_tag[k] <= pad_tag[k - 1];
-      pad_data[k] <= pad_data[k - 1];
+      pad_tag[k] <= ~pad_tag[k - 1];
+      pad_data[k] <= ~pad_data[k - 1];
     end
   end
+
+  assign pad_out_tag = PAD_INVERTED ? ~pad_tag[PAD_STAGES - 1] : pad_tag[PAD_STAGES - 1];
+  assign pad_out_data = PAD_INVERTED ? ~pad_data[PAD_STAGES - 1] : pad_data[PAD_STAGES - 1];
 
   // FEED
   always_ff @(posedge clk) begin
@@ -418,14 +432,17 @@ module spectrum_store (
       feed_tag[0] <= win_tag;
       feed_data[0] <= {win_re, 18'd0};
     end else begin
-      feed_tag[0] <= pad_tag[PAD_STAGES - 1];
-      feed_data[0] <= pad_data[PAD_STAGES - 1];
+      feed_tag[0] <= pad_out_tag;
+      feed_data[0] <= pad_out_data;
     end
     for (int k = 1; k < FEED_STAGES; k++) begin
-      feed_tag[k] <= feed_tag[k - 1];
-      feed_data[k] <= feed_data[k - 1];
+      feed_tag[k] <= ~feed_tag[k - 1];
+      feed_data[k] <= ~feed_data[k - 1];
     end
   end
+
+  assign feed_out_tag = FEED_INVERTED ? ~feed_tag[FEED_STAGES - 1] : feed_tag[FEED_STAGES - 1];
+  assign feed_out_data = FEED_INVERTED ? ~feed_data[FEED_STAGES - 1] : feed_data[FEED_STAGES - 1];
 
   // The FFT frame index runs freely at the feed's phase, so it keeps
   // counting through the cycles without a sample.
@@ -434,10 +451,10 @@ module spectrum_store (
   end
 
   assign fft_in_valid = feed_valid[FEED_STAGES - 1];
-  assign fft_in_tag = feed_tag[FEED_STAGES - 1];
-  assign fft_in_inverse = feed_tag[FEED_STAGES - 1][2:0] >= 3'd5;
-  assign fft_in_re = feed_data[FEED_STAGES - 1][35:18];
-  assign fft_in_im = feed_data[FEED_STAGES - 1][17:0];
+  assign fft_in_tag = feed_out_tag;
+  assign fft_in_inverse = feed_out_tag[2:0] >= 3'd5;
+  assign fft_in_re = feed_out_data[35:18];
+  assign fft_in_im = feed_out_data[17:0];
 
   // CHECKS
     // The checks start after the first reset, since a random power-up state
