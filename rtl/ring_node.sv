@@ -22,8 +22,10 @@ module ring_node (
       slot_valid <= ring_in_valid;
   end
 
+  // The data loads only with a valid slot, so that it stays still while the ring is empty.
   always_ff @(posedge clk) begin
-    slot_data <= ring_in_data;
+    if (ring_in_valid)
+      slot_data <= ring_in_data;
   end
 
   // INSERTION

@@ -401,8 +401,11 @@ module spectrum_store (
   // The scan flip-flop has only an inverted output, so odd stages of the pad and the
   // feed hold tag and sample inverted, and no inverter sits between stages.
   always_ff @(posedge clk) begin
-    pad_tag[0] <= steer_tag;
-    pad_data[0] <= steer_tag[2:0] == 3'd3 ? steer_ref : steer_cur;
+    // The pad loads only the samples that take it, so that it rests in pass 5.
+    if (steer_valid && !steer_cross) begin
+      pad_tag[0] <= steer_tag;
+      pad_data[0] <= steer_tag[2:0] == 3'd3 ? steer_ref : steer_cur;
+    end
     for (int k = 1; k < PAD_STAGES; k++) begin
       pad_tag[k] <= ~pad_tag[k - 1];
       pad_data[k] <= ~pad_data[k - 1];
