@@ -200,6 +200,8 @@ signoff: gds
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory power-report || failed="$$failed power-report"; \
+	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory -o place check-floorplan CHECK_DESIGN=$(abspath $(RESULTS))/6_final.odb || failed="$$failed floorplan"; \

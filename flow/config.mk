@@ -54,13 +54,21 @@ export GME_SCAN_CHAINS = 16
 
 # CLOCK TREE
 # LVT buffers, with the skew bounded so that the builder does not spend it on data paths.
+# The clusters are driven by BUFx6f, which draws half the energy of a BUFx12f a cycle, with up
+# to 40 sinks and 55 ps of slew at SS, so that the clock pins stay under sign-off's 60 ps at every
+# corner. The flop's clock-pin energy rises by under 1% from 40 to 80 ps.
 export PRE_CTS_TCL = $(GME_HOME)/flow/cts.tcl
+# The trunk takes only BUFx12f and BUFx16f: a weak trunk buffer (BUFx4 at 65 ps) left one branch
+# 40 ps behind the mean register after routing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
-  -max_skew 50 -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-export GME_SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
-# Designed lead (ps at SS, placement parasitics) of each SRAM clock over the mean register
-export GME_SRAM_CLOCK_LEAD = 45
+  -max_skew 50 -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_size 40 -max_slew 55
+# Sizes of each SRAM's own clock buffer, tried with each level above its pin registers' leaf
+export GME_SRAM_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Designed lead (ps at SS, placement parasitics) of each SRAM clock over the mean register. The
+# routed leads came out 15 ps below to 14 ps above this estimate, and the check wants 10 to 55,
+# so the aim is the middle of 25 to 41 ps.
+export GME_SRAM_CLOCK_LEAD = 34
 
 # TIMING REPAIR
 # Repair after the tree runs in the post-tree hook, once the port budgets follow the tree.

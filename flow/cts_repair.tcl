@@ -95,7 +95,7 @@ dict for {sram_name port} $::sram_clock_nets {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_BUFFER)] "${sram_name}_clock_buffer"]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(GME_SRAM_CLOCK_BUFFERS) 0]] "${sram_name}_clock_buffer"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${sram_name}_clock"]
@@ -103,8 +103,10 @@ dict for {sram_name port} $::sram_clock_nets {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Try the branches one and two levels above the leaf buffer's input, and keep the one whose
-  # lead over the mean register at the slow corner comes nearest the designed lead.
+  # Try the branches one and two levels above the leaf buffer's input, each with every size of
+  # the SRAM's own buffer, and keep the one whose lead over the mean register at the slow corner
+  # comes nearest the designed lead. One level of the tree is 45 to 70 ps at SS, so the size of
+  # the buffer sets the lead within a level.
   set candidates {}
   for {set level 1} {$level <= 2} {incr level} {
     set driver [driver_of $feed]
@@ -112,18 +114,29 @@ dict for {sram_name port} $::sram_clock_nets {
     set feed [[[$driver getInst] findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
-    set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
-    lappend candidates [list [expr {abs($lead - $::env(GME_SRAM_CLOCK_LEAD))}] $level $feed $lead]
+    foreach size $::env(GME_SRAM_CLOCK_BUFFERS) {
+      $buffer swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
+      lappend candidates [list [expr {abs($lead - $::env(GME_SRAM_CLOCK_LEAD))}] $level $feed $size $lead]
+    }
   }
   if {![llength $candidates]} {
     error "$sram_name: the tree above its pin registers' leaf has no buffer level"
   }
-  lassign [lindex [lsort -real -index 0 $candidates] 0] miss level feed lead
+  # The wires of the trunk are estimated long, so a tap two levels up came out up to 22 ps further
+  # ahead after routing. The first level is kept wherever it comes within 10 ps of the aim.
+  set candidates [lsort -real -index 0 $candidates]
+  set near [lsearch -all -inline -index 1 $candidates 1]
+  if {[llength $near] && [lindex $near 0 0] <= 10.0} {
+    set candidates $near
+  }
+  lassign [lindex $candidates 0] miss level feed size lead
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
-  puts [format "Clock tree: %s on %s, %d levels above its pin registers' leaf, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
-    $sram_name [$feed getName] $level $lead [expr {$nearest / 1000.0}]]
+  $buffer swapMaster [$db findMaster $size]
+  puts [format "Clock tree: %s on %s, %d levels above its pin registers' leaf through %s, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
+    $sram_name [$feed getName] $level $size $lead [expr {$nearest / 1000.0}]]
 }
 global_connect
 set_dont_touch [get_cells *_clock_buffer]
