@@ -29,6 +29,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GME_UTILIZATION = 0.56
 export GME_ASPECT = 1.2
 export GME_DIE_MARGIN = 1.08
+# The core of release 1.1 (die 206.604 x 247.590 um). Without it the core is sized from the
+# cell area, which release 1.2's smaller netlist would have shrunk by 96 um2.
+export GME_CORE_SIZE = 204.444 245.430
 # Taps and placement repair add about this share to the synthesized cell area.
 export GME_CELL_ALLOWANCE = 0.03
 export PRE_FLOORPLAN_TCL = $(GME_HOME)/flow/core_size.tcl

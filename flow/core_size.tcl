@@ -36,9 +36,18 @@ set width [expr {sqrt($core_area / $::env(GME_ASPECT))}]
 set height [expr {$width * $::env(GME_ASPECT)}]
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
+puts [format "Core size: %.3f x %.3f um from %.0f um2 of cells at scan size and %.0f um2 of macros" \
+  $width $height $cell_area $macro_area]
+
+# A released outline stays, so that a new layout drops in where the last one stood.
+if {[info exists ::env(GME_CORE_SIZE)] && $::env(GME_CORE_SIZE) ne ""} {
+  lassign $::env(GME_CORE_SIZE) width height
+  if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "GME_CORE_SIZE $width x $height is not whole sites and rows"
+  }
+  puts [format "Core size: %.3f x %.3f um, the released outline" $width $height]
+}
 
 set margin $::env(GME_DIE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-puts [format "Core size: %.3f x %.3f um from %.0f um2 of cells at scan size and %.0f um2 of macros" \
-  $width $height $cell_area $macro_area]
