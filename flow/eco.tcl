@@ -43,22 +43,43 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# SLEW
+# The functional constraints hold scan_en at 0, so the timer gives its tree no slew and no repair
+# sees it, while sign-off judges the slew of every pin (run power-5 found an INVx1 driving ten
+# INVx4 of the tree at 380 ps). The case is lifted for this repair. Nets over the limit get
+# buffers, and a cell is resized only within its footprint.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators -digits 1
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set existing [instance_names]
+global_route -start_incremental
+repair_design -match_cell_footprint
+report_check_types -max_slew -violators -digits 1
+set_case_analysis 0 [get_ports scan_en]
+
 # HOLD
 report_worst_slack -min -digits 1
-remove_fillers
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end > $reports/5_eco_hold_before.rpt
-set existing [instance_names]
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $delay_cells
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(GME_ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 legalize_new $existing
 
-# The router keeps the wires of every net whose pins stayed where they were.
+# The router keeps the wires of every net whose pins stayed where they were. New and resized
+# cells lose the wires of their nets.
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} continue
-  incr added
+  if {[dict exists $existing [$inst getName]]} {
+    if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+    incr resized
+  } else {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -71,6 +92,6 @@ global_connect
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-puts "Hold ECO: $added cells added"
+puts "Hold ECO: $added cells added, $resized resized"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
