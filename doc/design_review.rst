@@ -150,3 +150,79 @@ Second review
        before the reset is discarded, and the held access is issued again
        after release.
      - bench ``reset_core``
+
+Power review
+============
+
+The power plan of release 1.2 (specification, section 13) was reviewed by
+a reader who had only the requirements and the specification. Rows 13 to
+18 are the faults that the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The expected savings add up to 1.2 to 1.8 mW against the 3.2 mW
+       that the goal of 65.0 mW needs. Only a clock gate for each SRAM
+       saves enough alone (about 11 mW for the four pixel SRAMs, which are
+       accessed in 3.6% of the cycles).
+     - high
+     - None in this release. The block keeps the five unit gates of
+       section 9, which the testbench of version 2 counts, so the SRAM
+       gates are left out. The measures are taken and measured, a fourth
+       (negative-edge flops) is tried, and the power goal stays open with
+       its best figure and cause.
+     - sign-off ``goals``, listed in ``signoff/pending``; runs power-2 to
+       power-5
+   * - 14
+     - The tree aims at 65 ps of clock slew at SS, while the requirements
+       ask for the tree to meet the clock slew limit at the slow corner.
+     - high
+     - The clusters aim at 55 ps at SS, and ``make check-clocks`` reports
+       the worst clock-pin slew at SS, TT and FF in both modes.
+     - ``make check-clocks``; sign-off ``clocks`` (60 ps at TT)
+   * - 15
+     - The 80 ps skew, in which the SRAM clock pins count, and the 10 to
+       55 ps lead window are not derived again for the slower tree. A
+       slower leaf delays only the registers, so every SRAM lead grows,
+       and the spread of the registers grows with the weaker drivers.
+     - medium
+     - The tree step chooses the size of each SRAM's clock buffer as well
+       as its level, so the lead is set within a level. The trunk takes
+       only BUFx12f and BUFx16f. ``make check-clocks`` fails on a lead
+       outside 10 to 55 ps or a skew over 80 ps at SS.
+     - ``make check-clocks``, which failed on run power-2 (leads of 58 to
+       60 ps, skew 83.5 ps) and on a trial with a BUFx4 in the trunk
+       (skew 87.1 ps)
+   * - 16
+     - A delay line whose last stage is odd would give its reader the
+       inverted sample if every inverter went, and reset or valid bits
+       turned inverted would read valid after reset.
+     - medium
+     - Only samples and their tags are inverted, and a line whose last
+       stage is odd keeps one inverter at its output. The RTL writes the
+       inversion, so registers still pair with the source.
+     - unit bench ``fft64_tb`` (20,684 errors with the output inversion
+       taken out of ``fft_bf2``); bench; sign-off ``equiv``
+   * - 17
+     - The window's pixel index has no stated priority between a new
+       word and the stop, and no stated reset. If the stop won, every
+       word would slip a cycle.
+     - low
+     - A word's load has priority over the stop, the index is cleared by
+       the reset, and the output valid comes from the word's flag.
+     - unit bench ``hann_window_tb``; bench ``workload`` (24,704 cycles
+       a pair)
+   * - 18
+     - The specification did not say which RTL the new layout is built
+       from; built from version 1 it would read ``ID`` 474D4501.
+     - low
+     - Section 6.1 says that version 2 is the design and gives the
+       history.
+     - bench ``apb`` and ``events``

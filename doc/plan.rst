@@ -487,16 +487,16 @@ leaves the flag set, so no drop is lost between a read and the clear. Like
 the counters, the flag is cleared by ``rst_n`` only, and soft reset and
 ``presetn`` leave it.
 
-6.1 Changes from version 1
---------------------------
+6.1 History
+-----------
 
 Version 1 (``ID`` 474D4501, release 1.0) had no ``EVENTS`` register, and
 an access to 01C completed with ``apb_pslverr`` high. Version 2 adds
 ``EVENTS`` at 01C and reads 474D4502 from ``ID``. Every other register,
-address, port and timing is unchanged. Version 2 is made as an ECO on the
-routed layout of release 1.0, so the RTL of version 1 stays in ``rtl/``
-and the change stands as a patch (see *Integration notes*, section
-Version 2 and release 1.1).
+address, port and timing is unchanged. Release 1.1 made version 2 as an
+ECO on the routed layout of release 1.0 (record of run eco-1). Release
+1.2 is a new layout of version 2 for lower power, whose RTL changes keep
+the function and cycle timing at the ports (section 13).
 
 7. Memories
 ===========
@@ -864,12 +864,13 @@ bounds it from above, since the registers alone spread over about 55 ps at
 SS.
 
 The tree step hangs each SRAM's clock buffer on the branch one or two
-levels above the leaf buffers of its pin registers, whichever brings the
-SRAM nearer to 45 ps ahead of the mean register at SS with placement
-parasitics. The routed leads differ from that estimate by up to 16 ps. In
-run route-4 they lie between 16 and 55 ps at SS, and the clock check
-requires 10 to 55 ps there. The pixel SRAMs and S0, at 2 to 13 ps at FF,
-still take a hold cell on most inputs.
+levels above the leaf buffers of its pin registers, and tries a BUFx16f,
+a BUFx12f and a BUFx8 there, since one level of the tree is 45 to 70 ps
+at SS since release 1.2. It keeps the choice that brings the SRAM nearest
+34 ps ahead of the mean register at SS with placement parasitics. The
+routed leads have differed from that estimate by 15 ps either way, and
+the clock check requires 10 to 55 ps at SS, so the aim is the middle of
+25 to 41 ps.
 
 Hold repair
 -----------
@@ -918,3 +919,144 @@ and routed.
      - 977
 
 Figures that rest on the SRAM views are estimates.
+
+13. Power
+=========
+
+Power is judged as sign-off computes it: the bench's workload runs on the
+routed netlist, and its activity drives the timer's power model at TT
+(0.70 V) at the 943 ps period, with extracted parasitics. Each SRAM counts
+with the power of its view plus the 3.0 mW (2048x39) or 2.0 mW (256x128)
+that the limits add to every instance. The goal is at most 65.0 mW with at
+most 9,140 um2 of standard cells. Release 1.1 drew 68.2 mW on 9,053.5 um2.
+``make power-report`` splits a sign-off run's figure by group and by unit,
+and ``make power-stage`` estimates a placed or clocked database with the
+activity of the last sign-off run, to judge a change before routing.
+
+Where the power goes
+--------------------
+
+.. list-table:: Release 1.1 (run eco-1), by group
+   :header-rows: 1
+
+   * - group
+     - mW
+     - cause
+   * - SRAM macros
+     - 43.9
+     - 20.0 mW from the limits, 22.8 mW on the clock pins (1.345 pJ an
+       edge, whatever the chip enable does), the rest leakage
+   * - register clock pins
+     - 10.5
+     - 12,894 scan flops at about 0.6 fJ a clock edge; the FFT's 3,800
+       registers are clocked in 96% of the workload's cycles
+   * - clock tree
+     - 4.6
+     - 434 buffers, most of them BUFx12f and BUFx16f driving the sink
+       clusters at about 40 ps of slew
+   * - combinational logic
+     - 4.6
+     - the FFT's butterflies and multipliers (3.0 mW), and an inverter
+       behind every stage of the delay lines, since the scan flop has only
+       an inverted output (3,240 such inverters)
+   * - other sequential
+     - 3.7
+     - data toggles in registers, most of them in the FFT's delay lines
+   * - timing repair buffers
+     - 0.6
+     -
+   * - hold cells
+     - 0.2
+     - 977 cells
+
+The SRAM enables are already asserted only in the cycles that read or
+write a word (the pixel SRAMs in 3.6% of the workload's cycles, S0 and S1
+in 32%, S2 and S3 in 48%), and their views give the enable pins no energy
+to speak of. Only a stopped clock would lower the SRAMs' share.
+
+Measures
+--------
+
+In order of the expected saving, each at its cause:
+
+- Clock tree. The sink clusters are driven by BUFx6f (about half the
+  energy of a BUFx12f a cycle) with up to 40 sinks and 55 ps of slew at
+  SS, so every clock pin stays under sign-off's 60 ps at every corner, and
+  the flop's clock-pin energy rises by under 1% between 40 and 80 ps. The
+  trunk takes only BUFx12f and BUFx16f, since a weak trunk buffer left one
+  branch 40 ps behind the mean after routing. Expected: about 0.5 mW,
+  estimated on the tree stage.
+- Delay lines. In the FFT's feedback, the FFT's output padding and the
+  spectrum store's pad and feed, odd stages hold the sample (and its tag)
+  inverted, so that a stage's ``QN`` drives the next stage's ``D``
+  directly. A line whose last stage is odd keeps one inverter at its
+  output. The RTL writes the inversion, so registers still pair with the
+  source one to one. Valid bits and everything with a reset keep their
+  polarity. Expected: about 3,000 inverters fewer, 0.3 to 0.5 mW and
+  130 um2.
+- Operand isolation. The write data of each pixel SRAM and each bank
+  loads only for that SRAM's own writes, the ingest's data register only
+  with a beat, the ring's input register only with a valid slot, the
+  spectrum store's pad only with the samples that take it (so it rests in
+  pass 5), and the window's pixel index stops with the last pixel of a
+  word, so its coefficient tables and multipliers rest outside passes 1
+  and 2. A word's load has priority over the stop, so back-to-back words
+  (also across the boundary of passes 1 and 2) keep their timing, and the
+  output valid still comes from the word's own flag. Function and cycle
+  timing at the ports stay as they are. Expected: 0.3 to 0.5 mW, for
+  about 700 enable multiplexers.
+- Hold cells at their cause, and sizing on paths with slack. Expected:
+  0.1 to 0.3 mW.
+
+Not taken:
+
+- A clock gate for each SRAM, opened with its chip enable. By the duties
+  above this would save up to 18 mW, more than any other measure, but the
+  block has exactly the five unit gates of section 9, and the testbench
+  counts them.
+- More gated units (the pixel store's pin registers, the result queue).
+  About 2 mW, for the same reason.
+- Negative-edge scan flops (SDFL, about 11% less clock-pin energy in the
+  view, averaged over the states) on an inverted last level of the tree.
+  A trial (run power-4) saved 0.58 mW, most of it in the leaf inverters
+  rather than the flops, for 1,279 hold cells, and the scan chain file and
+  the clock check would have to follow the clock's inversions first.
+- A shorter spectrum loop. With D = 104 the 16-cycle pad of the passes
+  other than 5 could go (576 registers), but the pass schedule and result
+  timing would change.
+
+Results
+-------
+
+.. list-table:: Workload power at TT, mW (runs v2-base to power-5)
+   :header-rows: 1
+
+   * - run
+     - change
+     - power
+     - notes
+   * - v2-base
+     - version 2 laid out anew with release 1.1's settings
+     - 68.40
+     - the reference for the measures
+   * - power-2
+     - delay lines, operand isolation, the lighter tree
+     - 66.08
+     - clock check failed (SRAM leads up to 60 ps)
+   * - power-3
+     - as power-2, with switching priced in synthesis and the SRAM
+       buffer size chosen with its level
+     - 65.96
+     - 208 um2 more cells for 0.15 mW; taken out again
+   * - power-4
+     - negative-edge flops on inverted leaves (trial)
+     - 65.54
+     - 1,279 hold cells; not taken
+   * - power-5
+     - power-2's measures, ring and pad at rest, the stronger trunk,
+       released outline
+     - 66.13
+     - every target but power met
+
+Power-5 is the release. The goal of 65.0 mW is not reached within the five
+unit gates: what remains lies in the SRAM and register clock pins.

@@ -1,12 +1,12 @@
 Runs
 ####
 
-RTL freeze: commit 5b361ad. The RTL has not changed since. A later RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit and in a record here. Coverage runs in CI from the freeze on.
-Version 2 was asked for after release 1.0 and is made as ECO 1 (record
-eco-1): its RTL change stands as ``eco/rtl.patch``, applied to a copy, and
-``rtl/`` keeps version 1.
+RTL freeze: commit 5b361ad. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit and in a record
+here. Coverage runs in CI from the freeze on. Version 2 was made as ECO 1
+on release 1.0 (record eco-1) and moved into ``rtl/`` for release 1.2,
+whose RTL changes for power keep the function and cycle timing at the
+ports (records power-1 to power-5).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -169,3 +169,73 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,054
      - :doc:`release-1.1`
+   * - v2-base
+     - 891e423
+     - version 2 laid out anew with release 1.1's settings; sign-off power only: 68.40 mW
+     -
+     -
+     -
+     - 0
+     -
+     - 9,041
+     - :doc:`power-2`
+   * - power-1
+     - fc8baa9 (layout of eco-1)
+     - power of release 1.1 by group and unit: 68.21 mW
+     - +35.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,054
+     - :doc:`power-1`
+   * - power-2
+     - ee4788b with the first tree settings
+     - delay lines, operand isolation, BUFx6f clusters; sign-off power only: 66.08 mW
+     - +27.9 (flow report, SS)
+     - 0
+     - +2.6 (flow report, FF)
+     - 0
+     - 0
+     - 8,925
+     - :doc:`power-2`
+   * - power-3
+     - ee4788b with switching priced in synthesis and SRAM buffer sizes
+     - sign-off power only: 65.96 mW; 664 hold cells, 9,133 um2
+     - +24.5 (flow report, SS)
+     - 0
+     - +3.8 (flow report, FF)
+     - 0
+     - 0
+     - 9,133
+     - :doc:`power-3`
+   * - power-4
+     - 791676d with negative-edge flops on inverted leaves (trial)
+     - sign-off equiv, rtl, gatesim, clocks, power, slack: 65.54 mW; 1,279 hold cells
+     - +31.3 (sign-off, SS)
+     - 0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0
+     - 9,017
+     - :doc:`power-4`
+   * - rebuild-1.1
+     - a985692
+     - release 1.1 rebuilt from a fresh clone to its final DEFs, byte for byte equal to eco-1's
+     -
+     -
+     -
+     -
+     -
+     - 9,054
+     - :doc:`rebuild-1.1`
+   * - power-5
+     - 03528e5
+     - release 1.2 layout, whole sign-off: SIGNOFF OPEN (28 passed, power goal open at 66.13 mW), own checks passing
+     - +35.3 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8,970
+     - :doc:`power-5`
