@@ -239,3 +239,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 8,970
      - :doc:`power-5`
+   * - release-1.2
+     - 77709a1
+     - release 1.2 from a fresh clone with the release bars: SIGNOFF FAIL on the open power goal alone (29 passed), own checks passing, DEF equal to power-5's
+     - +35.3 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8,970
+     - :doc:`release-1.2`

@@ -11,13 +11,15 @@ copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
 **Status.** Release 1.2 is a new layout of version 2 (`ID` 474D4502) for
-lower power, whose release run from a fresh clone is recorded in
-`runs/release-1.2.rst`. It drops in where release 1.1 stood: outline,
+lower power: commit 77709a1, run release-1.2 (`runs/release-1.2.rst`). From
+a fresh clone, `make signoff SIGNOFF_ARGS=--release` passes 29 checks and
+every own check, and fails only the open power goal, so release 1.2 is not
+signed off. It drops in where release 1.1 stood: outline,
 pins, supply straps and ring x offsets are release 1.1's, and the abstract
 is byte for byte release 1.1's. On the workload it draws 66.1 mW against
 release 1.1's 68.2 mW, which misses the goal of 65.0 mW; that goal stays
-open in `signoff/pending` (see Known weaknesses). Every other check of the
-sign-off and every own check passes (run power-5).
+open in `signoff/pending` (see Known weaknesses). Without the release bars
+the whole sign-off ends SIGNOFF OPEN (run power-5).
 
 Releases 1.0 (commit b411499) and 1.1 (commit a985692) are rebuilt from
 their commits (see Earlier releases). The run records are in `runs/`.
