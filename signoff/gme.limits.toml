@@ -83,10 +83,11 @@ min = 19165
 figure = "die_area_um2"        # outline at 56% utilization: 28,369 um2 of cells and SRAMs at RTL freeze, plus the pin margin
 max = 51700
 
-# POWER RECOVERY (version 2 at release 1.1: 68.2 mW on the workload at TT, cell area 9,053.5 um2)
+# POWER RECOVERY (version 2 at release 1.1: 68.2 mW on the workload at TT, cell area 9,053.5 um2;
+# at release 1.2: 66.1 mW, of which 22.8 mW is SRAM clock pins charged in cycles without an access)
 [[goal]]
-figure = "power_mw"            # workload at TT, at 943 ps; about 13% of the logic and clock power removed
-max = 65.0
+figure = "power_mw"            # workload at TT, at 943 ps; the SRAM clocks gated to their access cycles
+max = 55.0
 
 [[goal]]
 figure = "cell_area_um2"       # power is not bought with area: at most 1% above version 2's
