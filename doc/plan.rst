@@ -569,9 +569,82 @@ one cycle) and lowers the request, and the ``clk`` side lowers the
 acknowledge. A new request waits until the acknowledge is seen low.
 
 Clock gates stop ``fft64``, ``cross_power``, ``verifier``, ``log_polar``
-and ``peak_top4`` while they are idle. Each gate's enable is the unit's
-activity OR its reset, so a synchronous reset always reaches the unit's
-flops.
+and ``peak_top4`` while they are idle. Each of these unit gates has the
+unit's activity OR its reset as its enable, so a synchronous reset always
+reaches the unit's flops.
+
+Since release 1.3, thirteen more gates stop each SRAM in every cycle
+without an access and the register banks that load in few cycles, so the
+block has 18 instances of ``clock_gate``: six at the top (the five unit
+gates and ``u_gate_queue``), eight in ``u_pixel`` and four in
+``u_spectrum``. Every enable includes a reset: the reset of the flops
+behind the gate where they have one, else the core reset (the output of
+``reset_sync``), so that every gated clock rises after each chip reset.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enable
+     - open in the workload
+   * - ``u_gate_fft``, ``u_gate_cross``, ``u_gate_verifier``,
+       ``u_gate_logpolar``, ``u_gate_peak``
+     - the units
+     - ``in_valid`` or ``busy`` (FFT, cross-power), ``start`` or
+       ``busy`` (verifier, log-polar), ``peak_valid`` or ``busy`` (peak
+       unit), each OR its reset
+     - 96% (FFT) to under 10%
+   * - ``u_pixel.u_gate_p0`` to ``p3``
+     - SRAM P0 to P3
+     - its chip-enable pin register, or the core reset
+     - 3.6% each
+   * - ``u_spectrum.u_gate_s0`` to ``s3``
+     - bank S0 to S3
+     - its chip-enable pin register, or the core reset
+     - 32% (S0, S1), 48% (S2, S3)
+   * - ``u_pixel.u_gate_pins0`` to ``pins3``
+     - the write-data and read-data pin registers of P0 to P3 (256 flops
+       each)
+     - a write to that SRAM in the next cycle, a read data load, or the
+       core reset
+     - 3.6% each, one cycle for each access
+   * - ``u_gate_queue``
+     - ``result_queue`` (522 flops)
+     - ``push_valid`` with ``push_ready``, or ``pop``, or the job reset
+     - under 2%
+
+An SRAM samples its pins at the rising edges of its clock. Its chip-enable
+pin register is high in exactly the cycle before each edge at which the
+SRAM is read or written, so with that register as the gate's enable the
+SRAM's clock rises at exactly its access edges. The chip reset adds the
+edges from the fall of ``rst_n`` up to and including the second rising
+edge of ``clk`` after ``rst_n`` rises, while ``reset_sync`` still holds
+the core in reset. In those edges the chip enable is low from the first
+edge on, so they neither read nor write. The soft reset does not open the
+SRAM gates. The macro's output holds its last read word while its clock
+is stopped. No reader depends on that, because every data pin register
+loads only in the cycle after a read of its SRAM.
+
+The other gates follow the same rule: a gated register bank gets a clock
+edge in each cycle in which one of its registers loads, and the gate
+opens for no other reason but a reset. The data pin registers of a pixel
+SRAM load write data in the cycle before the SRAM's write edge and read
+data in the cycle after its read edge. The result queue changes only
+when it takes or gives a message.
+
+The banks were chosen from the activity of release 1.1 (section 13).
+The spectrum banks' own pin registers (288 flops) load in 32 to 48% of
+the cycles, and the spectrum store's pad and feed and the window run in
+half or more of a pair's passes, so gates there would save under
+0.3 mW each and were not added.
+
+With ``scan_en`` high every gate is open (its test enable), so every flop
+shifts and every SRAM is clocked in every shift cycle with whatever its
+pin registers hold. The SRAM contents are therefore not kept across a
+scan test. In capture (``scan_en`` low, ``rst_n`` held high) each gate follows
+its enable, which comes from scanned registers, so a capture cycle clocks
+exactly the SRAMs and banks whose enable the loaded state asserts.
 
 A gate's enable falls a fixed number of cycles after the unit's last work.
 The gating cell latches the enable while ``clk`` is low, so the last edge
@@ -604,12 +677,13 @@ enable low. A cycle count of ``n`` below means that for work in cycle
      - last map write
      - 1 cycle
 
-Every enable is low in each cycle in which all ``STATUS`` fields are 0
-and neither the chip reset nor a soft reset is asserted. With ``scan_en``
-low the gates therefore stay closed while the block is idle. ``STATUS`` is
-0 from the cycle in which the block's last result is on
-``ring_out_valid``, so no gated unit receives a clock edge after the start
-of that cycle until a new pair fills a slot.
+Every enable, the thirteen gates of release 1.3 included, is low in each
+cycle in which all ``STATUS`` fields are 0, no pair is being received, and
+neither the core reset nor a soft reset is asserted. With ``scan_en`` low
+the gates therefore stay closed while the block is idle. ``STATUS`` is 0
+from the cycle in which the block's last result is on ``ring_out_valid``,
+so no gated clock rises after the start of that cycle until the next pair
+arrives or a reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +791,8 @@ at 10 ns in ``shift``.
      - APB slave, crossing, registers, soft reset pulse
    * - ``u_gate_*``
      - ``clock_gate``
-     - one a gated unit
+     - one a gated unit, and ``u_gate_queue`` for the result queue; the
+       stores hold the gates of their SRAMs and pin registers
    * - ``u_rst_core``
      - ``reset_sync``
      - ``rst_n`` in ``clk``
@@ -863,14 +938,31 @@ paths gain it. The 80 ps clock skew, in which the SRAM clock pins count,
 bounds it from above, since the registers alone spread over about 55 ps at
 SS.
 
-The tree step hangs each SRAM's clock buffer on the branch one or two
-levels above the leaf buffers of its pin registers, and tries a BUFx16f,
-a BUFx12f and a BUFx8 there, since one level of the tree is 45 to 70 ps
-at SS since release 1.2. It keeps the choice that brings the SRAM nearest
-34 ps ahead of the mean register at SS with placement parasitics. The
-routed leads have differed from that estimate by 15 ps either way, and
-the clock check requires 10 to 55 ps at SS, so the aim is the middle of
-25 to 41 ps.
+Since release 1.3 each SRAM's clock passes through its gate. The gate
+is placed beside the SRAM's clock pin, and the SRAM's own clock buffer
+sits after the gate and drives the pin. Only the gate's clock pin and
+the wire from the tap to it then switch in the cycles without an
+access. The tree step takes the gate and its SRAM off the tree before
+the tree is built and hangs the gate on the branch one to three levels
+above the leaf buffers of the SRAM's pin registers, since the gate adds
+about one level's delay. It tries a BUFx16f, a BUFx12f and a BUFx8 as the
+SRAM's buffer at each level (one level of the tree is 45 to 70 ps at
+SS), and keeps the choice that brings the SRAM nearest 34 ps ahead of
+the mean register at SS with placement parasitics. The routed leads have
+differed from that estimate by 15 ps either way, and the clock check
+requires 10 to 55 ps at SS, so the aim is the middle of 25 to 41 ps.
+The gate stays an ``ICGx1``, since its load is only the buffer's input.
+
+The gate latches its enable while ``clk`` is low, so the enable must
+settle before the rising edge at the gate. The gate is clocked ahead of
+the registers by the SRAM's lead plus the buffer's delay, about 34 + 20
+ps at SS, and the chip-enable pin register launches at the mean register
+arrival. Its path to the gate (clock to ``QN``, the inverter, the OR with
+the chip reset and a few um of wire, about 100 ps) therefore has about
+943 - 28 - 54 - 100, some 760 ps, to spare at SS, and the enable needs no
+decode a cycle ahead. The chip reset reaches the OR through its buffer
+tree in under 400 ps. Hold at the gate gains the same 54 ps, since the
+enable changes only after the registers' edge.
 
 Hold repair
 -----------
@@ -927,8 +1019,10 @@ Power is judged as sign-off computes it: the bench's workload runs on the
 routed netlist, and its activity drives the timer's power model at TT
 (0.70 V) at the 943 ps period, with extracted parasitics. Each SRAM counts
 with the power of its view plus the 3.0 mW (2048x39) or 2.0 mW (256x128)
-that the limits add to every instance. The goal is at most 65.0 mW with at
-most 9,140 um2 of standard cells. Release 1.1 drew 68.2 mW on 9,053.5 um2.
+that the limits add to every instance. The goal is at most 55.0 mW with at
+most 9,140 um2 of standard cells and at most 600 hold cells (65.0 mW up to
+release 1.2). Release 1.1 drew 68.2 mW on 9,053.5 um2, release 1.2
+66.1 mW.
 ``make power-report`` splits a sign-off run's figure by group and by unit,
 and ``make power-stage`` estimates a placed or clocked database with the
 activity of the last sign-off run, to judge a change before routing.
@@ -1008,14 +1102,19 @@ In order of the expected saving, each at its cause:
 - Hold cells at their cause, and sizing on paths with slack. Expected:
   0.1 to 0.3 mW.
 
-Not taken:
+Taken in release 1.3, with the gates of section 9:
 
-- A clock gate for each SRAM, opened with its chip enable. By the duties
-  above this would save up to 18 mW, more than any other measure, but the
-  block has exactly the five unit gates of section 9, and the testbench
-  counts them.
-- More gated units (the pixel store's pin registers, the result queue).
-  About 2 mW, for the same reason.
+- A clock gate for each SRAM, open in its access cycles. By the duties
+  above it saves 2.75 mW at each pixel SRAM, 1.94 mW at S0 and S1 and
+  1.48 mW at S2 and S3: 17.8 mW in all, less the gates' own clock pins.
+- Gates for the pixel SRAMs' data pin registers and the result queue,
+  whose 1,546 flops load in 3.6% and under 2% of the cycles. About
+  1.9 mW, from their clock pins in the release 1.1 report.
+
+Up to release 1.2 these gates were not taken, since the block then had
+exactly the five unit gates and the testbench counted them.
+
+Not taken:
 - Negative-edge scan flops (SDFL, about 11% less clock-pin energy in the
   view, averaged over the states) on an inverted last level of the tree.
   A trial (run power-4) saved 0.58 mW, most of it in the leaf inverters
@@ -1058,5 +1157,6 @@ Results
      - 66.13
      - every target but power met
 
-Power-5 is the release. The goal of 65.0 mW is not reached within the five
-unit gates: what remains lies in the SRAM and register clock pins.
+Power-5 is release 1.2. The goal of 65.0 mW was not reached within the
+five unit gates: what remained lay in the SRAM and register clock pins,
+which the gates of release 1.3 take.

@@ -48,6 +48,7 @@ module gme_top #(
   logic         verifier_clk;
   logic         logpolar_clk;
   logic         peak_clk;
+  logic         queue_clk;
 
   // configuration
   logic         cfg_enable;
@@ -227,6 +228,14 @@ module gme_top #(
     .gclk        (peak_clk)
   );
 
+  // The queue changes only when it takes or gives a message.
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      ((push_valid && push_ready) || pop || job_rst),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
   // CONFIGURATION
   apb_regs #(
     .LANES (LANES)
@@ -287,6 +296,8 @@ module gme_top #(
   pixel_store u_pixel (
     .clk          (clk),
     .rst          (job_rst),
+    .core_rst     (rst),
+    .scan_en      (scan_en),
     .in_wr_en     (in_wr_en),
     .in_wr_slot   (in_wr_slot),
     .in_wr_which  (in_wr_which),
@@ -400,6 +411,8 @@ module gme_top #(
   spectrum_store u_spectrum (
     .clk             (clk),
     .rst             (job_rst),
+    .core_rst        (rst),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_pass      (issue_pass),
     .issue_pos       (issue_pos),
@@ -516,7 +529,7 @@ module gme_top #(
   assign rot_ready = push_ready && !ver_msg_valid;
 
   result_queue u_queue (
-    .clk        (clk),
+    .clk        (queue_clk),
     .rst        (job_rst),
     .push_valid (push_valid),
     .push_data  (push_data),

@@ -2,6 +2,8 @@
 module pixel_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst,
+  input  logic         scan_en,
 
   // ingest writes
   input  logic         in_wr_en,
@@ -44,6 +46,9 @@ module pixel_store (
   logic [127:0] ram_rdata [4];
   logic [3:0]   read_done;
   logic [127:0] data_pin [4];
+  logic [3:0]   write_load;
+  logic [3:0]   ram_clk;
+  logic [3:0]   pin_clk;
 
   logic [1:0]   window_select [2];
   logic [1:0]   window_held;
@@ -82,8 +87,14 @@ module pixel_store (
         pin_addr[j] <= win_rd_addr;
       else
         pin_addr[j] <= ver_rd_addr;
+    end
+  end
 
-      // The write data of an SRAM loads only for its own writes.
+  assign write_load = ingest_hit | map_hit;
+
+  // The write data of an SRAM loads only for its own writes, on that SRAM's pin clock.
+  for (genvar j = 0; j < 4; j++) begin : g_write_data
+    always_ff @(posedge pin_clk[j]) begin
       if (map_hit[j])
         pin_wdata[j] <= j[0] ? lp_wr_cur : lp_wr_ref;
       else if (ingest_hit[j])
@@ -91,9 +102,69 @@ module pixel_store (
     end
   end
 
+  // CLOCK GATES
+  // Each SRAM is clocked only in the cycles in which its pin registers hold an access, and its
+  // data pin registers only when one of them loads. The chip reset opens every gate, so that each
+  // gated clock rises after every chip reset.
+  clock_gate u_gate_p0 (
+    .clk         (clk),
+    .enable      (pin_ce[0] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[0])
+  );
+
+  clock_gate u_gate_p1 (
+    .clk         (clk),
+    .enable      (pin_ce[1] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[1])
+  );
+
+  clock_gate u_gate_p2 (
+    .clk         (clk),
+    .enable      (pin_ce[2] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[2])
+  );
+
+  clock_gate u_gate_p3 (
+    .clk         (clk),
+    .enable      (pin_ce[3] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[3])
+  );
+
+  clock_gate u_gate_pins0 (
+    .clk         (clk),
+    .enable      (write_load[0] || read_done[0] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (pin_clk[0])
+  );
+
+  clock_gate u_gate_pins1 (
+    .clk         (clk),
+    .enable      (write_load[1] || read_done[1] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (pin_clk[1])
+  );
+
+  clock_gate u_gate_pins2 (
+    .clk         (clk),
+    .enable      (write_load[2] || read_done[2] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (pin_clk[2])
+  );
+
+  clock_gate u_gate_pins3 (
+    .clk         (clk),
+    .enable      (write_load[3] || read_done[3] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (pin_clk[3])
+  );
+
   // SRAMS
   sram_256x128 u_p0 (
-    .clk   (clk),
+    .clk   (ram_clk[0]),
     .ce    (pin_ce[0]),
     .we    (pin_we[0]),
     .addr  (pin_addr[0]),
@@ -102,7 +173,7 @@ module pixel_store (
   );
 
   sram_256x128 u_p1 (
-    .clk   (clk),
+    .clk   (ram_clk[1]),
     .ce    (pin_ce[1]),
     .we    (pin_we[1]),
     .addr  (pin_addr[1]),
@@ -111,7 +182,7 @@ module pixel_store (
   );
 
   sram_256x128 u_p2 (
-    .clk   (clk),
+    .clk   (ram_clk[2]),
     .ce    (pin_ce[2]),
     .we    (pin_we[2]),
     .addr  (pin_addr[2]),
@@ -120,7 +191,7 @@ module pixel_store (
   );
 
   sram_256x128 u_p3 (
-    .clk   (clk),
+    .clk   (ram_clk[3]),
     .ce    (pin_ce[3]),
     .we    (pin_we[3]),
     .addr  (pin_addr[3]),
@@ -138,8 +209,8 @@ module pixel_store (
       read_done <= pin_ce & ~pin_we;
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : g_read_data
+    always_ff @(posedge pin_clk[j]) begin
       if (read_done[j])
         data_pin[j] <= ram_rdata[j];
     end

@@ -2,6 +2,8 @@
 module spectrum_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        core_rst,
+  input  logic        scan_en,
 
   // pass stream
   input  logic        issue_valid,
@@ -115,6 +117,7 @@ module spectrum_store (
   logic [38:0]  ram_rdata [4];
   logic [3:0]   read_done;
   logic [35:0]  data_pin [4];
+  logic [3:0]   ram_clk;
 
   // read control from the pin stage to the steering stage
   logic         ctl_valid [3];
@@ -277,9 +280,41 @@ module spectrum_store (
     end
   end
 
+  // CLOCK GATES
+  // Each bank is clocked only in the cycles in which its pin registers hold an access. The chip
+  // reset opens every gate, so that each gated clock rises after every chip reset.
+
+  clock_gate u_gate_s0 (
+    .clk         (clk),
+    .enable      (pin_ce[0] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[0])
+  );
+
+  clock_gate u_gate_s1 (
+    .clk         (clk),
+    .enable      (pin_ce[1] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[1])
+  );
+
+  clock_gate u_gate_s2 (
+    .clk         (clk),
+    .enable      (pin_ce[2] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[2])
+  );
+
+  clock_gate u_gate_s3 (
+    .clk         (clk),
+    .enable      (pin_ce[3] || core_rst),
+    .test_enable (scan_en),
+    .gclk        (ram_clk[3])
+  );
+
   // BANKS
   sram_2048x39 u_s0 (
-    .clk   (clk),
+    .clk   (ram_clk[0]),
     .ce    (pin_ce[0]),
     .we    (pin_we[0]),
     .addr  (pin_addr[0]),
@@ -288,7 +323,7 @@ module spectrum_store (
   );
 
   sram_2048x39 u_s1 (
-    .clk   (clk),
+    .clk   (ram_clk[1]),
     .ce    (pin_ce[1]),
     .we    (pin_we[1]),
     .addr  (pin_addr[1]),
@@ -297,7 +332,7 @@ module spectrum_store (
   );
 
   sram_2048x39 u_s2 (
-    .clk   (clk),
+    .clk   (ram_clk[2]),
     .ce    (pin_ce[2]),
     .we    (pin_we[2]),
     .addr  (pin_addr[2]),
@@ -306,7 +341,7 @@ module spectrum_store (
   );
 
   sram_2048x39 u_s3 (
-    .clk   (clk),
+    .clk   (ram_clk[3]),
     .ce    (pin_ce[3]),
     .we    (pin_we[3]),
     .addr  (pin_addr[3]),

@@ -27,7 +27,7 @@ module gme_tb;
   localparam int PAIR_SPEC_CYCLES = 24704;
   localparam int PAIR_GOAL_CYCLES = 26000;
   localparam int FLOOD_FRAMES     = 1 << 18; // one-beat frames, enough to carry DROP_COUNT into bit 18
-  localparam int GATED_UNITS      = 5;
+  localparam int GATED_UNITS      = 18;
   localparam logic [159:0] SENTINEL = {160{1'b1}};
 
   // PORTS
