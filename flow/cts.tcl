@@ -5,17 +5,32 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The builder puts macros on a tree of their own, which clocks the SRAMs well ahead of their pin
-# registers and costs hundreds of hold buffers. Their clock pins are taken off the net here and
-# hung on the register tree in the post-tree hook.
-set ::sram_clock_nets {}
+# registers and costs hundreds of hold buffers. Each SRAM's clock comes from its own clock gate,
+# so the gate's clock pin is taken off the net here, which leaves the gate and its SRAM out of the
+# tree. The post-tree hook hangs the gate on the register tree.
+set ::sram_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
+  set gated [$pin getNet]
+  if {$gated eq "NULL"} {
     error "SRAM [$inst getName] has no clock"
   }
-  dict set ::sram_clock_nets [$inst getName] [$net getName]
-  $pin disconnect
+  set gate NULL
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM [$inst getName] is not clocked by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$gate getName] of SRAM [$inst getName] has no clock"
+  }
+  dict set ::sram_clock_gates [$inst getName] [list [$gate getName] [$net getName]]
+  $gate_clock disconnect
 }
-puts "Clock tree: [dict size $::sram_clock_nets] SRAM clock pins held back"
+puts "Clock tree: [dict size $::sram_clock_gates] SRAM clock gates held back"

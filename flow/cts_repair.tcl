@@ -1,9 +1,10 @@
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a strong buffer of its own beside its clock pin, which lies at the top end of
-# the macro's pin edge. The buffer is fed from the branch nearest the clock pin of the tree that
-# clocks the SRAM's pin registers, one or two levels above their leaf buffers, so that the SRAM is
-# clocked about GME_SRAM_CLOCK_LEAD ahead of the registers that launch into it. The lead covers
-# the macro's 50 ps of hold at FF, and the setup into the SRAM has hundreds of ps to spare.
+# Each SRAM's clock gate is placed beside the SRAM's clock pin, which lies at the top end of the
+# macro's pin edge, and drives a strong buffer there that drives the pin. The gate is fed from the
+# branch nearest the clock pin of the tree that clocks the SRAM's pin registers, one to three
+# levels above their leaf buffers, so that the SRAM is clocked about GME_SRAM_CLOCK_LEAD ahead of
+# the registers that launch into it. The lead covers the macro's 50 ps of hold at FF, and the setup
+# into the SRAM and into the gate's enable has hundreds of ps to spare.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -62,8 +63,10 @@ foreach inst [$block getInsts] {
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS" $register_mean [llength $arrivals]]
 
-dict for {sram_name port} $::sram_clock_nets {
+dict for {sram_name gate_and_port} $::sram_clock_gates {
+  lassign $gate_and_port gate_name port
   set sram [$block findInst $sram_name]
+  set gate [$block findInst $gate_name]
 
   # Count the leaf nets of the registers that drive the SRAM's inputs. The scan flops have only
   # QN, so an inverter or buffer may stand between a register and its pin.
@@ -95,25 +98,32 @@ dict for {sram_name port} $::sram_clock_nets {
     }
   }
 
+  # The gate drives the buffer, and the buffer the pin.
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  set gated [$pin getNet]
+  $pin disconnect
   set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(GME_SRAM_CLOCK_BUFFERS) 0]] "${sram_name}_clock_buffer"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
   set net [odb::dbNet_create $block "${sram_name}_clock"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  set gate_clock [$gate findITerm CLK]
 
-  # Try the branches one and two levels above the leaf buffer's input, each with every size of
-  # the SRAM's own buffer, and keep the one whose lead over the mean register at the slow corner
-  # comes nearest the designed lead. One level of the tree is 45 to 70 ps at SS, so the size of
-  # the buffer sets the lead within a level.
+  # Try the branches one to three levels above the leaf buffer's input, each with every size of
+  # the SRAM's buffer, and keep the one whose lead over the mean register at the slow corner comes
+  # nearest the designed lead. One level of the tree is 45 to 70 ps at SS, and the gate adds about
+  # one more, so the size of the buffer sets the lead within a level.
   set candidates {}
-  for {set level 1} {$level <= 2} {incr level} {
+  for {set level 1} {$level <= 3} {incr level} {
     set driver [driver_of $feed]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
     set feed [[[$driver getInst] findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
+    $gate_clock disconnect
+    $gate_clock connect $feed
     foreach size $::env(GME_SRAM_CLOCK_BUFFERS) {
       $buffer swapMaster [$db findMaster $size]
       estimate_parasitics -placement
@@ -124,22 +134,25 @@ dict for {sram_name port} $::sram_clock_nets {
   if {![llength $candidates]} {
     error "$sram_name: the tree above its pin registers' leaf has no buffer level"
   }
-  # The wires of the trunk are estimated long, so a tap two levels up came out up to 22 ps further
-  # ahead after routing. The first level is kept wherever it comes within 10 ps of the aim.
+  # The wires of the trunk are estimated long, so a tap one level further up came out up to 22 ps
+  # further ahead after routing. The lowest level is kept wherever it comes within 10 ps of the aim.
   set candidates [lsort -real -index 0 $candidates]
-  set near [lsearch -all -inline -index 1 $candidates 1]
-  if {[llength $near] && [lindex $near 0 0] <= 10.0} {
-    set candidates $near
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    if {[lindex $candidate 0] <= 10.0} {
+      set candidates [lsearch -all -inline -index 1 $candidates [lindex $candidate 1]]
+      break
+    }
   }
   lassign [lindex $candidates 0] miss level feed size lead
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
+  $gate_clock disconnect
+  $gate_clock connect $feed
   $buffer swapMaster [$db findMaster $size]
-  puts [format "Clock tree: %s on %s, %d levels above its pin registers' leaf through %s, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
-    $sram_name [$feed getName] $level $size $lead [expr {$nearest / 1000.0}]]
+  puts [format "Clock tree: %s gated by %s on %s, %d levels above its pin registers' leaf, buffer %s, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
+    $sram_name $gate_name [$feed getName] $level $size $lead [expr {$nearest / 1000.0}]]
 }
 global_connect
 set_dont_touch [get_cells *_clock_buffer]
+set_dont_touch [get_cells [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]]
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival of the built tree.
