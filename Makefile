@@ -26,7 +26,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/b
 PLACE_SCRIPTS := flow/config.mk flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/export.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts.tcl flow/cts_repair.tcl
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco_slew.tcl flow/eco_rc.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_rc.tcl flow/final_report.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -109,9 +109,16 @@ do-grt:
 route: grt
 	$(call staged,route,$(STAMPS)/grt $(ROUTE_SCRIPTS))
 
+# The routed design gets a slew ECO at both corners, then two rounds of hold ECO at the fast corner
+# alone, each from parasitics that OpenROAD extracts as sign-off does. The second round sees the
+# wires that the first one changed.
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_4_eco_slew
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_5_eco_rc OPENROAD_EXE=$(shell command -v openroad)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_6_eco CORNERS=fast GME_ECO_ROUND=1
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_7_eco_rc OPENROAD_EXE=$(shell command -v openroad)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco CORNERS=fast GME_ECO_ROUND=2
 
 final: route
 	$(call staged,final,$(STAMPS)/route $(FINAL_SCRIPTS))

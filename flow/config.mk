@@ -81,7 +81,7 @@ export POST_CTS_TCL = $(GME_HOME)/flow/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # The hold ECO on the routed design repairs to this margin, from extracted parasitics
-export GME_ECO_HOLD_MARGIN = 3
+export GME_ECO_HOLD_MARGIN = 4
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(GME_HOME)/flow/global_route.tcl

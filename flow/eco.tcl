@@ -1,17 +1,23 @@
 # HOLD ECO ON THE ROUTED DESIGN
 # Hold is repaired after the tree from placement parasitics. Global-route parasitics read the hold
 # paths far worse than the extracted layout does, so that stage repairs setup only, and the few
-# misses that are left are repaired here from the extracted layout of each corner.
+# misses that are left are repaired here. The session holds the fast corner alone, as sign-off's
+# hold run does: each port budget counts from the register that the constraints pick from the
+# arrivals they see, and with both corners loaded that pick moved the port paths by 2 to 3 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# CONSTRAINTS AND PARASITICS
+# PARASITICS AND CONSTRAINTS
+# The parasitics come from the extraction of the slew ECO's layout (flow/eco_rc.tcl), read before
+# the constraints so that the port budgets see them. The flow's own constraints file is not read,
+# since it names the slow corner's library.
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 set ::clock_tree_built 1
 source $::env(GME_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
 # New cells are legalized with every other cell locked, so nothing else moves.
 proc legalize_new {existing} {
@@ -36,20 +42,9 @@ proc instance_names {} {
   return $names
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
-# SLEW
-# The functional constraints hold scan_en at 0, so the timer gives its tree no slew and no repair
-# sees it, while sign-off judges the slew of every pin (run power-5 found an INVx1 driving ten
-# INVx4 of the tree at 380 ps). The case is lifted for this repair. Nets over the limit get
-# buffers, and a cell is resized only within its footprint.
-unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -violators -digits 1
+# HOLD
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end > $reports/5_eco_hold_before_$::env(GME_ECO_ROUND).rpt
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -57,13 +52,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 set existing [instance_names]
 global_route -start_incremental
-repair_design -match_cell_footprint
-report_check_types -max_slew -violators -digits 1
-set_case_analysis 0 [get_ports scan_en]
-
-# HOLD
-report_worst_slack -min -digits 1
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end > $reports/5_eco_hold_before.rpt
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(GME_ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
@@ -91,7 +79,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+if {$added || $resized} {
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+}
 puts "Hold ECO: $added cells added, $resized resized"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_eco.def
