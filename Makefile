@@ -214,6 +214,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -o place check-floorplan CHECK_DESIGN=$(abspath $(RESULTS))/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) --no-print-directory sram-gates || failed="$$failed sram-gates"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
@@ -279,7 +280,7 @@ RESET_NETLIST ?= $(RESULTS)/1_synth.v
 RESET_RTL ?= $(RTL_FILES)
 CHECK_ENV := SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS)
 
-.PHONY: scan-flush reset-xcheck
+.PHONY: scan-flush reset-xcheck sram-gates
 scan-flush:
 	$(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
 	  --record $(REPORTS)/scan_chains.txt --kit-models $(KIT_MODELS) --models $(SRAM_MODELS) \
@@ -292,6 +293,26 @@ reset-xcheck:
 	  --rtl-models tb/reset/gate_model.v $(SRAM_MODELS) --lanes $(LANES) \
 	  --netlist $(RESET_NETLIST) --kit-models $(KIT_MODELS) --netlist-models $(SRAM_MODELS) \
 	  --testbench tb/reset/reset_x_tb.sv --simulator $(SIM_HOOK) --work $(OWN)/reset
+
+# SRAM GATE CHECK
+# The second bench, with the monitor of every SRAM's gated clock bound into the macros, runs in
+# the simulator on the RTL. Sign-off runs that bench only for coverage and mutants, where a fault
+# that fails it cannot be told apart, so the check has a target of its own.
+SRAM_GATE_RUNS ?= workload soft_reset
+sram-gates:
+	@mkdir -p $(OWN)/gates
+	@printf '%s\n' $(abspath $(RTL_FILES) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
+	  tb/gme_tb.sv tb/gate_monitor.sv tb/sram_gate_monitor.sv) > $(OWN)/gates/files.f
+	@failed=""; \
+	for run in $(SRAM_GATE_RUNS); do \
+	  $(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/gates/files.f gme_tb $(OWN)/gates/$$run.log rtl +gates +test=$$run \
+	    || failed="$$failed $$run"; \
+	  grep -h -m 10 'gme_tb.dut.*: \(clock rose\|no clock edge\)' $(OWN)/gates/$$run.log \
+	    | sed "s/.*gme_tb.dut.\([^:]*\): /SRAM gates: $$run: \1: /"; \
+	  grep -c '^SRAM gate check .* 0 errors' $(OWN)/gates/$$run.log | sed "s/^/SRAM gates: $$run: monitors without an error: /"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SRAM gates: FAIL in$$failed"; exit 1; fi; \
+	echo "SRAM gates: PASS"
 
 # HAND-OFF VIEWS
 # The views are written from the routed design as it stands and never start the flow: run make

@@ -21,7 +21,7 @@ name = "fakeram_256x128"
 # design's own bench may not do.
 [[extra_bench]]
 top = "gme_tb"
-files = ["tb/gme_tb.sv", "tb/gate_monitor.sv"]
+files = ["tb/gme_tb.sv", "tb/gate_monitor.sv", "tb/sram_gate_monitor.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+gates +test=workload", "+gates +test=rotation", "+gates +test=reset_core +seed=3", "+gates +test=soft_reset +seed=6", "+gates +test=ring +seed=8", "+gates +test=idle"]
 
@@ -141,6 +141,20 @@ fails = "bench:run/test=events,seed=9"
 name = "events_soft_reset_clears"
 build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind soft_reset_clears"
 fails = "bench:run/test=events,seed=9"
+
+# One SRAM's gate stays open a cycle after each read, which changes no result, or closes at the
+# SRAM's write edges. The SRAM gate monitor of the second bench must name the SRAM in both.
+[[fault]]
+name = "sram_gate_open_after_read"
+build = "python3 tests/faults/sram_gate.py rtl/pixel_store.sv --kind held_open --sram p3"
+command = "make sram-gates SIM_THREADS=2"
+says = "SRAM gates: workload: u_pixel.u_p3.u_ram: clock rose without an access or a reset"
+
+[[fault]]
+name = "sram_gate_closed_on_write"
+build = "python3 tests/faults/sram_gate.py rtl/spectrum_store.sv --kind closed_on_access --sram s2"
+command = "make sram-gates SIM_THREADS=2"
+says = "SRAM gates: workload: u_spectrum.u_s2.u_ram: no clock edge where chip enable was high"
 
 # One ring input moves a tenth of the ring pitch east in the abstract, so it no longer meets the
 # output of the copy to its north.
