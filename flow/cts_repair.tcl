@@ -113,22 +113,49 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
   $pin connect $net
   set gate_clock [$gate findITerm CLK]
 
-  # Try the branches one to three levels above the leaf buffer's input, each with every size of
-  # the SRAM's buffer, and keep the one whose lead over the mean register at the slow corner comes
-  # nearest the designed lead. One level of the tree is 45 to 70 ps at SS, and the gate adds about
-  # one more, so the size of the buffer sets the lead within a level.
+  # Up to two delay buffers may stand between the tap and the gate.
+  set delays {}
+  set delay_nets {}
+  foreach stage {1 2} {
+    set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "${sram_name}_clock_delay_$stage"]
+    $delay setLocation $pin_x $pin_y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block "${sram_name}_clock_delay_$stage"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm Y] connect $delay_net
+    lappend delays $delay
+    lappend delay_nets $delay_net
+  }
+  proc hang_gate {gate_clock delays delay_nets feed stages} {
+    foreach iterm [concat [list $gate_clock] [lmap delay $delays {$delay findITerm A}]] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    set net $feed
+    foreach delay [lrange $delays 0 [expr {$stages - 1}]] delay_net [lrange $delay_nets 0 [expr {$stages - 1}]] {
+      [$delay findITerm A] connect $net
+      set net $delay_net
+    }
+    $gate_clock connect $net
+  }
+
+  # Try the branches one to three levels above the leaf buffer's input, with none, one or two
+  # delay buffers before the gate and every size of the SRAM's buffer, and keep the choice whose
+  # lead over the mean register at the slow corner comes nearest the designed lead. One level of
+  # the tree is 45 to 80 ps at SS and the gate adds about one more, a delay buffer about 20 ps and
+  # the size of the SRAM's buffer up to 12 ps.
   set candidates {}
   for {set level 1} {$level <= 3} {incr level} {
     set driver [driver_of $feed]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
     set feed [[[$driver getInst] findITerm A] getNet]
-    $gate_clock disconnect
-    $gate_clock connect $feed
-    foreach size $::env(GME_SRAM_CLOCK_BUFFERS) {
-      $buffer swapMaster [$db findMaster $size]
-      estimate_parasitics -placement
-      set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
-      lappend candidates [list [expr {abs($lead - $::env(GME_SRAM_CLOCK_LEAD))}] $level $feed $size $lead]
+    foreach stages {0 1 2} {
+      hang_gate $gate_clock $delays $delay_nets $feed $stages
+      foreach size $::env(GME_SRAM_CLOCK_BUFFERS) {
+        $buffer swapMaster [$db findMaster $size]
+        estimate_parasitics -placement
+        set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
+        lappend candidates [list [expr {abs($lead - $::env(GME_SRAM_CLOCK_LEAD))}] $level $feed $size $lead $stages]
+      }
     }
   }
   if {![llength $candidates]} {
@@ -143,15 +170,18 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
       break
     }
   }
-  lassign [lindex $candidates 0] miss level feed size lead
-  $gate_clock disconnect
-  $gate_clock connect $feed
+  lassign [lindex $candidates 0] miss level feed size lead stages
+  hang_gate $gate_clock $delays $delay_nets $feed $stages
   $buffer swapMaster [$db findMaster $size]
-  puts [format "Clock tree: %s gated by %s on %s, %d levels above its pin registers' leaf, buffer %s, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
-    $sram_name $gate_name [$feed getName] $level $size $lead [expr {$nearest / 1000.0}]]
+  foreach delay [lrange $delays $stages end] delay_net [lrange $delay_nets $stages end] {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+  puts [format "Clock tree: %s gated by %s on %s, %d levels above its pin registers' leaf, %d delay buffers, buffer %s, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
+    $sram_name $gate_name [$feed getName] $level $stages $size $lead [expr {$nearest / 1000.0}]]
 }
 global_connect
-set_dont_touch [get_cells *_clock_buffer]
+set_dont_touch [get_cells {*_clock_buffer *_clock_delay_*}]
 set_dont_touch [get_cells [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]]
 
 # CONSTRAINTS AFTER THE TREE
