@@ -226,3 +226,88 @@ a reader who had only the requirements and the specification. Rows 13 to
      - Section 6.1 says that version 2 is the design and gives the
        history.
      - bench ``apb`` and ``events``
+
+Clock gating review
+===================
+
+The clock gates of release 1.3 (specification, sections 9, 10, 12 and 13)
+were reviewed by a reader who had only the requirements and the
+specification, and who worked through enable timing at SS with the SRAM's
+lead, hold at FF, reads used later, writes as a gate closes, each reset in
+mid-pass, idle and restart, scan shift and capture, the tree and the power
+estimate. Rows 19 to 24 are the faults that the review showed. The rest was
+found sound: the enable setup at SS (570 ps or more to spare even with the
+gate up to three levels ahead), hold at every gate, the edges of an access
+and of a write as a gate closes, the data pin registers' load cycles, the
+soft reset in mid-pass, ``presetn``, restart after idle, scan shift, the
+flop counts and the power estimate (about 46 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The SRAM's lead must be at least 17 ps at FF for its inputs'
+       hold, and at most about 52 ps at SS for the 80 ps skew, while the
+       routed leads differ from the tree step's estimate by 15 ps either
+       way. An SRAM that lands low pads all its inputs with hold cells.
+       With the gate in the branch the lead moves by a whole tree level
+       (45 to 80 ps) between taps, so the buffer size alone cannot set it.
+     - medium
+     - The tree step may put up to two delay buffers (BUFx4, about 20 ps
+       each) before the gate, besides choosing the tap and the SRAM's
+       buffer, so the estimate comes within a few ps of the aim. The lead
+       is still measured against the mean register. Hold cells on the
+       inputs of an SRAM that lands low are counted against the bar of
+       600.
+     - ``make check-clocks`` (leads 10 to 55 ps and skew at SS),
+       ``make hold-report``, sign-off hold at FF; run power-6
+   * - 20
+     - The rule that every enable is low when all ``STATUS`` fields are 0
+       fails while a pair is being received (the pixel SRAMs and their pin
+       gates open with ``STATUS`` 0), for 128 cycles after a soft reset
+       written while idle, and for two edges after ``rst_n`` rises, which
+       the text called the chip reset.
+     - medium
+     - Section 9 excludes a pair being received and every reset, and
+       names the core reset (the output of ``reset_sync``) wherever the
+       gates' reset term is meant, with the exact edges after ``rst_n``
+       rises.
+     - bench runs ``idle`` and the idle checks of every run of the second
+       bench; ``make sram-gates`` (reset edges)
+   * - 21
+     - With the ring saturated the queue fills, the verifier holds
+       ``push_valid`` high, and the queue's gate opened in every cycle
+       although no register loads.
+     - low
+     - The queue's enable is ``push_valid`` with ``push_ready``, or
+       ``pop``, or the job reset.
+     - bench ``ring`` (function); no monitor checks the queue gate's
+       edges cycle by cycle
+   * - 22
+     - The pixel pin gates open once for every access of their SRAM, 3.6%
+       of the cycles, not under 2%.
+     - low
+     - The table gives 3.6%. The saving barely moves (1.9 mW for pin
+       registers and queue together).
+     - ``make power-report``; run power-6
+   * - 23
+     - The specification did not say how many gates the block has, so a
+       count of the ``u_gate_*`` instances at the top (six) matches
+       neither the five of release 1.2 nor the eighteen of the RTL.
+     - low
+     - Section 9 lists the 18 instances and where they sit.
+     - the gate count of the second bench (18 in every run)
+   * - 24
+     - Section 9 gave only when each unit gate's enable falls. Read as the
+       unit's ``busy``, the FFT's first sample would meet a closed gate
+       and the pass would never start.
+     - low
+     - The gate table names each opening term (``in_valid``, ``start``,
+       ``peak_valid``) with ``busy`` and the reset.
+     - every bench run (each pass starts with a closed gate)
