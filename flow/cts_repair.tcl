@@ -120,7 +120,7 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
     set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "${sram_name}_clock_delay_$stage"]
     $delay setLocation $pin_x $pin_y
     $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block "${sram_name}_clock_delay_$stage"]
+    set delay_net [odb::dbNet_create $block "${sram_name}_gate_clock_$stage"]
     $delay_net setSigType CLOCK
     [$delay findITerm Y] connect $delay_net
     lappend delays $delay
