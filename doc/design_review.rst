@@ -261,9 +261,10 @@ flop counts and the power estimate (about 46 mW).
      - medium
      - The tree step may put up to two delay buffers (BUFx4, about 20 ps
        each) before the gate, besides choosing the tap and the SRAM's
-       buffer, so the estimate comes within a few ps of the aim. The lead
-       is still measured against the mean register. Hold cells on the
-       inputs of an SRAM that lands low are counted against the bar of
+       buffer (BUFx8 or stronger, whose routed delay follows the
+       estimate), aims at 40 ps and counts a lead above the aim twice.
+       The lead is still measured against the mean register. Hold cells on
+       the inputs of an SRAM that lands low are counted against the bar of
        600.
      - ``make check-clocks`` (leads 10 to 55 ps and skew at SS),
        ``make hold-report``, sign-off hold at FF; run power-6
@@ -293,8 +294,9 @@ flop counts and the power estimate (about 46 mW).
      - The pixel pin gates open once for every access of their SRAM, 3.6%
        of the cycles, not under 2%.
      - low
-     - The table gives 3.6%. The saving barely moves (1.9 mW for pin
-       registers and queue together).
+     - The table gives the duty. The gates now clock only the read data
+       registers (3.1%), since the write data registers behind a gate cost
+       470 hold cells (trial p8).
      - ``make power-report``; run power-6
    * - 23
      - The specification did not say how many gates the block has, so a

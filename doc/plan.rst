@@ -603,12 +603,11 @@ behind the gate where they have one, else the core reset (the output of
      - bank S0 to S3
      - its chip-enable pin register, or the core reset
      - 32% (S0, S1), 48% (S2, S3)
-   * - ``u_pixel.u_gate_pins0`` to ``pins3``
-     - the write-data and read-data pin registers of P0 to P3 (256 flops
-       each)
-     - a write to that SRAM in the next cycle, a read data load, or the
+   * - ``u_pixel.u_gate_read0`` to ``read3``
+     - the read data pin register of P0 to P3 (128 flops each)
+     - a read data load (the cycle after a read of that SRAM), or the
        core reset
-     - 3.6% each, one cycle for each access
+     - 3.1% each
    * - ``u_gate_queue``
      - ``result_queue`` (522 flops)
      - ``push_valid`` with ``push_ready``, or ``pop``, or the job reset
@@ -628,10 +627,12 @@ loads only in the cycle after a read of its SRAM.
 
 The other gates follow the same rule: a gated register bank gets a clock
 edge in each cycle in which one of its registers loads, and the gate
-opens for no other reason but a reset. The data pin registers of a pixel
-SRAM load write data in the cycle before the SRAM's write edge and read
-data in the cycle after its read edge. The result queue changes only
-when it takes or gives a message.
+opens for no other reason but a reset. The read data pin register of a
+pixel SRAM loads in the cycle after the SRAM's read edge. The result
+queue changes only when it takes or gives a message. The write data pin
+registers of the pixel SRAMs load as seldom but stay on the free clock:
+behind a gate their clock came early against the SRAM's, and 470 hold
+cells stood on the SRAMs' write data inputs (trial p8).
 
 The banks were chosen from the activity of release 1.1 (section 13).
 The spectrum banks' own pin registers (288 flops) load in 32 to 48% of
@@ -945,24 +946,33 @@ the wire from the tap to it then switch in the cycles without an
 access. The tree step takes the gate and its SRAM off the tree before
 the tree is built and hangs the gate on the branch one to three levels
 above the leaf buffers of the SRAM's pin registers, since the gate adds
-about one level's delay. It tries a BUFx16f, a BUFx12f and a BUFx8 as the
-SRAM's buffer at each level (one level of the tree is 45 to 70 ps at
-SS), and keeps the choice that brings the SRAM nearest 34 ps ahead of
-the mean register at SS with placement parasitics. The routed leads have
-differed from that estimate by 15 ps either way, and the clock check
-requires 10 to 55 ps at SS, so the aim is the middle of 25 to 41 ps.
+about one level's delay. One level of the tree is 45 to 80 ps at SS, so
+the tap alone sets the lead only to within a level. At each level the
+step tries none, one or two delay buffers (BUFx4, about 20 ps each)
+before the gate and a BUFx16f, BUFx12f or BUFx8 as the SRAM's buffer,
+and keeps the choice that brings the SRAM nearest 40 ps ahead of the mean
+register at SS with placement parasitics, a lead above the aim counting
+twice. It keeps the lowest level that comes within 10 ps of that aim.
+Weaker buffers read up to 23 ps slower into the SRAM's clock pin after
+routing than in the estimate (BUFx4), or left the pin at 77 ps of slew at
+TT (BUFx3, BUFx2). The routed leads have
+differed from that estimate by up to 19 ps either way. The clock check
+requires 10 to 55 ps at SS, and an SRAM input needs a lead of about
+17 ps at FF, some 30 ps at SS, to go without hold cells, so the aim
+lies above the middle of the check's window and a lead above it is
+avoided.
 The gate stays an ``ICGx1``, since its load is only the buffer's input.
 
 The gate latches its enable while ``clk`` is low, so the enable must
 settle before the rising edge at the gate. The gate is clocked ahead of
-the registers by the SRAM's lead plus the buffer's delay, about 34 + 20
-ps at SS, and the chip-enable pin register launches at the mean register
-arrival. Its path to the gate (clock to ``QN``, the inverter, the OR with
-the chip reset and a few um of wire, about 100 ps) therefore has about
-943 - 28 - 54 - 100, some 760 ps, to spare at SS, and the enable needs no
-decode a cycle ahead. The chip reset reaches the OR through its buffer
-tree in under 400 ps. Hold at the gate gains the same 54 ps, since the
-enable changes only after the registers' edge.
+the registers by the SRAM's lead plus the gate's and the buffer's own
+delays, about 34 + 45 ps at SS, and the chip-enable pin register launches
+at the mean register arrival. Its path to the gate (clock to ``QN``, the
+inverter, the OR with the core reset and a few um of wire, about 100 ps)
+therefore has about 943 - 28 - 79 - 100, some 730 ps, to spare at SS,
+and the enable needs no decode a cycle ahead. The core reset reaches the
+OR through its buffer tree in under 400 ps. Hold at the gate gains the
+same 79 ps, since the enable changes only after the registers' edge.
 
 Hold repair
 -----------
@@ -1107,9 +1117,9 @@ Taken in release 1.3, with the gates of section 9:
 - A clock gate for each SRAM, open in its access cycles. By the duties
   above it saves 2.75 mW at each pixel SRAM, 1.94 mW at S0 and S1 and
   1.48 mW at S2 and S3: 17.8 mW in all, less the gates' own clock pins.
-- Gates for the pixel SRAMs' data pin registers and the result queue,
-  whose 1,546 flops load in 3.6% and under 2% of the cycles. About
-  1.9 mW, from their clock pins in the release 1.1 report.
+- Gates for the pixel SRAMs' read data pin registers and the result
+  queue, whose 1,034 flops load in 3.1% and under 2% of the cycles. About
+  1.3 mW, from their clock pins in the release 1.1 report.
 
 Up to release 1.2 these gates were not taken, since the block then had
 exactly the five unit gates and the testbench counted them.

@@ -46,9 +46,8 @@ module pixel_store (
   logic [127:0] ram_rdata [4];
   logic [3:0]   read_done;
   logic [127:0] data_pin [4];
-  logic [3:0]   write_load;
   logic [3:0]   ram_clk;
-  logic [3:0]   pin_clk;
+  logic [3:0]   read_clk;
 
   logic [1:0]   window_select [2];
   logic [1:0]   window_held;
@@ -90,11 +89,9 @@ module pixel_store (
     end
   end
 
-  assign write_load = ingest_hit | map_hit;
-
-  // The write data of an SRAM loads only for its own writes, on that SRAM's pin clock.
-  for (genvar j = 0; j < 4; j++) begin : g_write_data
-    always_ff @(posedge pin_clk[j]) begin
+  // The write data of an SRAM loads only for its own writes.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
       if (map_hit[j])
         pin_wdata[j] <= j[0] ? lp_wr_cur : lp_wr_ref;
       else if (ingest_hit[j])
@@ -102,9 +99,24 @@ module pixel_store (
     end
   end
 
+  // READ DATA PIN REGISTERS
+  // Each SRAM's read data register runs on that SRAM's pin clock and loads only in the cycle after
+  // a read, since the macro output is undefined after a write or an idle cycle. Each stands in a
+  // block of its own, since an array whose words had different clocks would read as a memory.
+  for (genvar j = 0; j < 4; j++) begin : g_read
+    logic [127:0] read_data;
+
+    always_ff @(posedge read_clk[j]) begin
+      if (read_done[j])
+        read_data <= ram_rdata[j];
+    end
+
+    assign data_pin[j] = read_data;
+  end
+
   // CLOCK GATES
   // Each SRAM is clocked only in the cycles in which its pin registers hold an access, and its
-  // data pin registers only when one of them loads. The chip reset opens every gate, so that each
+  // read data register only when it loads. The chip reset opens every gate, so that each
   // gated clock rises after every chip reset.
   clock_gate u_gate_p0 (
     .clk         (clk),
@@ -134,32 +146,32 @@ module pixel_store (
     .gclk        (ram_clk[3])
   );
 
-  clock_gate u_gate_pins0 (
+  clock_gate u_gate_read0 (
     .clk         (clk),
-    .enable      (write_load[0] || read_done[0] || core_rst),
+    .enable      (read_done[0] || core_rst),
     .test_enable (scan_en),
-    .gclk        (pin_clk[0])
+    .gclk        (read_clk[0])
   );
 
-  clock_gate u_gate_pins1 (
+  clock_gate u_gate_read1 (
     .clk         (clk),
-    .enable      (write_load[1] || read_done[1] || core_rst),
+    .enable      (read_done[1] || core_rst),
     .test_enable (scan_en),
-    .gclk        (pin_clk[1])
+    .gclk        (read_clk[1])
   );
 
-  clock_gate u_gate_pins2 (
+  clock_gate u_gate_read2 (
     .clk         (clk),
-    .enable      (write_load[2] || read_done[2] || core_rst),
+    .enable      (read_done[2] || core_rst),
     .test_enable (scan_en),
-    .gclk        (pin_clk[2])
+    .gclk        (read_clk[2])
   );
 
-  clock_gate u_gate_pins3 (
+  clock_gate u_gate_read3 (
     .clk         (clk),
-    .enable      (write_load[3] || read_done[3] || core_rst),
+    .enable      (read_done[3] || core_rst),
     .test_enable (scan_en),
-    .gclk        (pin_clk[3])
+    .gclk        (read_clk[3])
   );
 
   // SRAMS
@@ -199,21 +211,12 @@ module pixel_store (
     .rdata (ram_rdata[3])
   );
 
-  // OUTPUT PIN REGISTERS
-  // Each loads only in the cycle after a read of its SRAM, since the macro
-  // output is undefined after a write or an idle cycle.
+  // READ DONE
   always_ff @(posedge clk) begin
     if (rst)
       read_done <= '0;
     else
       read_done <= pin_ce & ~pin_we;
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : g_read_data
-    always_ff @(posedge pin_clk[j]) begin
-      if (read_done[j])
-        data_pin[j] <= ram_rdata[j];
-    end
   end
 
   // OUTPUT STEERING
