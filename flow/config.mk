@@ -68,13 +68,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_onl
   -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_size 40 -max_slew 55
 # Sizes of each SRAM's own clock buffer after its gate, tried with each level above its pin
 # registers' leaf. A BUFx3 or BUFx2 left the SRAM clock pin at 77 ps of slew at TT.
-export GME_SRAM_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export GME_SRAM_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Delay buffer that may stand between the tap and an SRAM's gate, to set the lead within a level
 export GME_SRAM_CLOCK_DELAY = BUFx4_ASAP7_75t_L
 # Designed lead (ps at SS, placement parasitics) of each SRAM clock over the mean register. The
 # routed leads came out 15 ps below to 14 ps above this estimate, and the check wants 10 to 55,
 # so the aim is the middle of 25 to 41 ps.
-export GME_SRAM_CLOCK_LEAD = 34
+export GME_SRAM_CLOCK_LEAD = 40
 
 # TIMING REPAIR
 # Repair after the tree runs in the post-tree hook, once the port budgets follow the tree.

@@ -154,7 +154,10 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
         $buffer swapMaster [$db findMaster $size]
         estimate_parasitics -placement
         set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
-        lappend candidates [list [expr {abs($lead - $::env(GME_SRAM_CLOCK_LEAD))}] $level $feed $size $lead $stages]
+        # A lead above the aim costs twice, since the clock check's upper bound and the skew
+        # limit lie nearer the aim than the hold margin does.
+        set miss [expr {$lead > $::env(GME_SRAM_CLOCK_LEAD) ? 2.0 * ($lead - $::env(GME_SRAM_CLOCK_LEAD)) : $::env(GME_SRAM_CLOCK_LEAD) - $lead}]
+        lappend candidates [list $miss $level $feed $size $lead $stages]
       }
     }
   }
