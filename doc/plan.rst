@@ -972,7 +972,9 @@ inverter, the OR with the core reset and a few um of wire, about 100 ps)
 therefore has about 943 - 28 - 79 - 100, some 730 ps, to spare at SS,
 and the enable needs no decode a cycle ahead. The core reset reaches the
 OR through its buffer tree in under 400 ps. Hold at the gate gains the
-same 79 ps, since the enable changes only after the registers' edge.
+same 79 ps, since the enable changes only after the registers' edge. In
+run power-7 the SRAM gates' enables had 248 to 518 ps of setup slack and
+228 ps or more of hold slack at SS.
 
 Hold repair
 -----------
@@ -1170,3 +1172,27 @@ Results
 Power-5 is release 1.2. The goal of 65.0 mW was not reached within the
 five unit gates: what remained lay in the SRAM and register clock pins,
 which the gates of release 1.3 take.
+
+.. list-table:: Workload power at TT, mW (release 1.3)
+   :header-rows: 1
+
+   * - run
+     - change
+     - power
+     - notes
+   * - power-6
+     - the 13 gates of section 9, the SRAM branch beside its pin
+     - 45.77
+     - 762 hold cells (write data registers behind the pixel gates); the
+       pixel registers read as a memory in sign-off's RTL check
+   * - power-7
+     - read data registers alone behind the pixel gates, BUFx8 or stronger
+       SRAM buffers, aim of 40 ps
+     - 46.60
+     - every target met; release 1.3
+
+By group, power-7 against power-5: SRAM macros 26.03 mW (43.86), register
+clock pins 9.23 mW (10.47), clock tree 3.77 mW (4.26), combinational logic
+3.75 mW (3.81), other sequential 3.19 mW (3.19), timing repair buffers
+0.60 mW (0.52), hold cells 0.03 mW (0.02). Of the SRAMs' 26.0 mW, 20.0 mW
+is the figure that the limits add and 1.0 mW leakage.

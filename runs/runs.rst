@@ -6,7 +6,9 @@ report, a review or a failing test, written in its commit and in a record
 here. Coverage runs in CI from the freeze on. Version 2 was made as ECO 1
 on release 1.0 (record eco-1) and moved into ``rtl/`` for release 1.2,
 whose RTL changes for power keep the function and cycle timing at the
-ports (records power-1 to power-5).
+ports (records power-1 to power-5). Release 1.3 adds clock gates for the
+SRAMs, the pixel read registers and the result queue (records power-6
+and power-7).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -249,3 +251,23 @@ eight SRAMs add 19,166 um2.
      - 0
      - 8,970
      - :doc:`release-1.2`
+   * - power-6
+     - fae278a
+     - SRAM gates, whole sign-off: SIGNOFF FAIL on ``rtl`` (multi-clock register arrays) and the stale power row, 45.77 mW, 762 hold cells
+     - +40.8 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,035
+     - :doc:`power-6`
+   * - power-7
+     - a7a13bd
+     - release 1.3 layout, whole sign-off: SIGNOFF PASS (29 passed), 46.60 mW, 522 hold cells, own checks passing
+     - +33.5 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0
+     - 9,028
+     - :doc:`power-7`
