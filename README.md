@@ -10,8 +10,9 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** Release 1.3 is signed off: commit RELEASE_COMMIT, run
-release-1.3 (`runs/release-1.3.rst`). It is version 2 (`ID` 474D4502)
+**Status.** Release 1.3 is signed off: run power-7 gave SIGNOFF PASS
+with every own check (`runs/power-7.rst`), and the release run from a
+fresh clone is run release-1.3 (`runs/release-1.3.rst`). It is version 2 (`ID` 474D4502)
 with clock gates for the eight SRAMs, the pixel SRAMs' read registers and
 the result queue, and draws 46.6 mW on the workload against the goal of
 55.0 mW. From a fresh clone, `make signoff SIGNOFF_ARGS=--release` gives
