@@ -23,6 +23,15 @@ What changed since power-5
   from the DEF with the database's via resistances (the router's own
   extraction read hold 2.3 ps kinder than sign-off on release 1.2).
 
+Before routing, ``make power-stage`` on p6's clocked database (placement
+parasitics, with the activity of trial g1's sign-off power run, which has
+the new gates' names) estimated 27.43 mW without the 20.0 mW that the
+limits add for the SRAMs, so 47.4 mW in all, against power-1's estimate of
+up to 18 mW off release 1.2's 66.1 mW. By the timer's groups: sequential
+11.91 mW, combinational 5.74 mW, clock 3.75 mW, macros 6.03 mW (release
+1.2's SRAM clock pins alone were 22.8 mW). The routed figure came within
+1.7 mW of it.
+
 Trial g1 (the first RTL, gates at the pin, one buffer after each) came to
 45.79 mW in sign-off's power check, and its FF hold read +4.4 ps in
 sign-off against the ECO's own +4.8 ps. A trial whose gate and buffer
