@@ -102,6 +102,11 @@ round read +4.8 ps on the same kind of parasitics. The two surviving
 mutants are the ones of earlier runs (FFT stage-2 direction, window tag
 bit 1); none lies in the new gating logic.
 
+``make power-stage`` with this run's own activity, on the same layout's
+earlier databases: 24.53 mW at placement (ideal clocks, no tree) and
+27.10 mW after the tree, each without the 20.0 mW that the limits add for
+the SRAMs, so 44.5 and 47.1 mW against the routed 46.60 mW.
+
 What was not checked
 ====================
 
