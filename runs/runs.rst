@@ -271,3 +271,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,028
      - :doc:`power-7`
+   * - release-1.3
+     - f39d9b4
+     - release 1.3 from a fresh clone with the release bars: SIGNOFF PASS (30 passed), own checks passing, DEF equal to power-7's
+     - +33.5 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0
+     - 9,028
+     - :doc:`release-1.3`

@@ -10,16 +10,16 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** Release 1.3 is signed off: run power-7 gave SIGNOFF PASS
-with every own check (`runs/power-7.rst`), and the release run from a
-fresh clone is run release-1.3 (`runs/release-1.3.rst`). It is version 2 (`ID` 474D4502)
-with clock gates for the eight SRAMs, the pixel SRAMs' read registers and
-the result queue, and draws 46.6 mW on the workload against the goal of
-55.0 mW. From a fresh clone, `make signoff SIGNOFF_ARGS=--release` gives
-SIGNOFF PASS, and every own check passes. Function, registers and cycle
-timing at the ports are version 2's, and the block drops in where
-releases 1.1 and 1.2 stood: outline, pins, supply straps and ring x
-offsets are release 1.1's (`make check-pins`).
+**Status.** Release 1.3 is signed off: commit f39d9b4, run release-1.3
+(`runs/release-1.3.rst`). From a fresh clone, `make signoff
+SIGNOFF_ARGS=--release` gives SIGNOFF PASS (30 checks, nothing open) and
+every own check passes; the layout is run power-7's. It is version 2 (`ID`
+474D4502) with clock gates for the eight SRAMs, the pixel SRAMs' read
+registers and the result queue, and draws 46.6 mW on the workload against
+the goal of 55.0 mW. Function, registers and cycle timing at the ports are
+version 2's, and the block drops in where releases 1.1 and 1.2 stood:
+outline, pins, supply straps and ring x offsets are release 1.1's (`make
+check-pins`).
 
 Release 1.2 (commit 77709a1, run release-1.2) was not signed off: it drew
 66.1 mW against the goal of 65.0 mW then in force, since the SRAM clock
