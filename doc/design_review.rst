@@ -267,7 +267,7 @@ flop counts and the power estimate (about 46 mW).
        the inputs of an SRAM that lands low are counted against the bar of
        600.
      - ``make check-clocks`` (leads 10 to 55 ps and skew at SS),
-       ``make hold-report``, sign-off hold at FF; run power-6
+       ``make hold-report``, sign-off hold at FF; runs power-6 and power-7
    * - 20
      - The rule that every enable is low when all ``STATUS`` fields are 0
        fails while a pair is being received (the pixel SRAMs and their pin
@@ -297,7 +297,7 @@ flop counts and the power estimate (about 46 mW).
      - The table gives the duty. The gates now clock only the read data
        registers (3.1%), since the write data registers behind a gate cost
        470 hold cells (trial p8).
-     - ``make power-report``; run power-6
+     - ``make power-report``; runs power-6 and power-7
    * - 23
      - The specification did not say how many gates the block has, so a
        count of the ``u_gate_*`` instances at the top (six) matches
