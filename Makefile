@@ -306,6 +306,7 @@ sram-gates:
 	@failed=""; \
 	for run in $(SRAM_GATE_RUNS); do \
 	  $(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/gates/files.f gme_tb $(OWN)/gates/$$run.log rtl +gates +test=$$run \
+	    +period_ns=$(CLK_PERIOD_NS) \
 	    || failed="$$failed $$run"; \
 	  grep -h -m 10 'gme_tb.dut.*: \(clock rose\|no clock edge\)' $(OWN)/gates/$$run.log \
 	    | sed "s/.*gme_tb.dut.\([^:]*\): /SRAM gates: $$run: \1: /"; \

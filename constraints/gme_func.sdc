@@ -1,7 +1,7 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # CLOCKS
-set clk_period 943
+set clk_period 833
 set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 # pclk is asynchronous to clk. Its crossings are bounded in the exceptions file, without clock groups.

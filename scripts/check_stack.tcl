@@ -31,7 +31,7 @@ link_design gme_stack
 # The clock is propagated over a net without wires, so it reaches both clk pins together and
 # each model adds the insertion delay that it carries. With an ideal clock the timer would take
 # that delay off the models' arcs again.
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -25,7 +25,7 @@ name = "FF"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.943              # 1.06 GHz
+period_ns = 0.833              # 1.2 GHz grade (release 1.3 closed the 1.06 GHz grade at 943 ps)
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -83,12 +83,14 @@ min = 19165
 figure = "die_area_um2"        # outline at 56% utilization: 28,369 um2 of cells and SRAMs at RTL freeze, plus the pin margin
 max = 51700
 
-# POWER RECOVERY (version 2 at release 1.1: 68.2 mW on the workload at TT, cell area 9,053.5 um2;
-# at release 1.2: 66.1 mW, of which 22.8 mW is SRAM clock pins charged in cycles without an access)
+# POWER AND AREA AT THE 1.2 GHz GRADE
+# Release 1.3: 46.6 mW on the workload at 943 ps, of which 20.0 mW is the SRAM figure above and does
+# not follow the clock; 26.6 mW at 833 ps is about 30.1 mW, so about 50 mW before the grade's own
+# registers, sizing and SLVT leakage.
 [[goal]]
-figure = "power_mw"            # workload at TT, at 943 ps; the SRAM clocks gated to their access cycles
+figure = "power_mw"            # workload at TT, at 833 ps; the 1.06 GHz grade's budget kept
 max = 55.0
 
 [[goal]]
-figure = "cell_area_um2"       # power is not bought with area: at most 1% above version 2's
-max = 9140
+figure = "cell_area_um2"       # release 1.1's core at 57%: 28,601 um2 less 19,166 um2 of SRAMs
+max = 9430
