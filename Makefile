@@ -33,7 +33,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture census
 .PHONY: do-synth do-floorplan do-place do-equivalence
 .PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture power-report power-stage
 .PHONY: do-cts do-grt do-route do-final do-gds
@@ -229,6 +229,15 @@ do-equivalence:
 # CHECKS
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_8_timing
+
+# Setup endpoints of a placed database below CENSUS_SLACK ps, by unit and cause, under CHECK_SDC.
+CENSUS_SLACK ?= 0
+census: place
+	@$(ORFS) run RUN_SCRIPT=$(abspath scripts/slack_census.tcl) RUN_LOG_NAME_STEM=3_11_census \
+	  CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SDC=$(FLOW_SDC) CENSUS_SLACK=$(CENSUS_SLACK) > /dev/null 2>&1; status=$$?; \
+	sed -n '/^Census/,$$p' $(LOGS)/3_11_census.log; \
+	grep -q '^Census' $(LOGS)/3_11_census.log || { echo "Census: FAIL, see $(LOGS)/3_11_census.log"; exit 1; }; \
+	exit $$status
 
 early: place
 	signoff run signoff/gme.toml --early $(RESULTS)/3_place.def
