@@ -109,16 +109,19 @@ do-grt:
 route: grt
 	$(call staged,route,$(STAMPS)/grt $(ROUTE_SCRIPTS))
 
-# The routed design gets a slew ECO at both corners, then two rounds of hold ECO at the fast corner
-# alone, each from parasitics that OpenROAD extracts as sign-off does. The second round sees the
-# wires that the first one changed.
+# The routed design gets a slew ECO at both corners, then rounds of hold ECO, one corner each as
+# flow/config.mk lists them, each from parasitics that OpenROAD extracts as sign-off does. Each
+# round sees the wires that the one before it changed.
+ECO_ROUNDS := $(shell seq 1 $(words $(shell sed -n 's/^export GME_ECO_CORNERS = //p' flow/config.mk)))
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_4_eco_slew
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_5_eco_rc OPENROAD_EXE=$(shell command -v openroad)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_6_eco CORNERS=fast GME_ECO_ROUND=1
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_7_eco_rc OPENROAD_EXE=$(shell command -v openroad)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco CORNERS=fast GME_ECO_ROUND=2
+	@test -n "$(ECO_ROUNDS)" || { echo "route: flow/config.mk lists no hold ECO corner"; exit 1; }
+	for round in $(ECO_ROUNDS); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_eco_rc_$$round \
+	    OPENROAD_EXE=$(shell command -v openroad) || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco_$$round GME_ECO_ROUND=$$round || exit 1; \
+	done
 
 final: route
 	$(call staged,final,$(STAMPS)/route $(FINAL_SCRIPTS))

@@ -75,6 +75,10 @@ export GME_SRAM_CLOCK_DELAY = BUFx4_ASAP7_75t_L
 # routed leads came out 15 ps below to 14 ps above this estimate, and the check wants 10 to 55,
 # so the aim is the middle of 25 to 41 ps.
 export GME_SRAM_CLOCK_LEAD = 40
+# A gated branch whose registers trail the mean register by more than this (ps at SS, placement
+# parasitics) is tried one level further up the tree, so that it does not spend the skew that the
+# SRAM leads need. In trial s1 the estimate read the worst branch 23 ps early (+17 for +40 routed).
+export GME_GATED_BRANCH_LAG = 10
 
 # TIMING REPAIR
 # Repair after the tree runs in the post-tree hook, once the port budgets follow the tree.
@@ -84,6 +88,9 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # The hold ECO on the routed design repairs to this margin, from extracted parasitics
 export GME_ECO_HOLD_MARGIN = 4
+# Its rounds, one corner each. The round at SS mends scan and port inputs into gated branches that
+# came out late after routing (scan_in[5] into the peak unit missed by 1.1 ps at SS in trial s2).
+export GME_ECO_CORNERS = fast fast slow
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(GME_HOME)/flow/global_route.tcl

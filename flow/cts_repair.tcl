@@ -63,6 +63,95 @@ foreach inst [$block getInsts] {
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS" $register_mean [llength $arrivals]]
 
+# LATE GATED BRANCHES
+# The tree builder hangs a clock gate like a register, on a leaf, and builds the gated branch
+# below it, so a gate on a late leaf can put its registers 40 ps behind the mean (the 128 read
+# registers of P0 in trial s1). That spread adds to the SRAMs' lead in the skew limit. A gate
+# whose registers trail the mean by more than GME_GATED_BRANCH_LAG is tried one level up the tree,
+# with none, one or two delay buffers before it, and the choice nearest the mean is kept.
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend sinks "[$inst getName]/CLK"
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc branch_lag {sinks mean} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [get_property [get_pins $sink] arrival_max_rise]}]
+  }
+  expr {$total / [llength $sinks] - $mean}
+}
+
+# Connects the gate's clock to the net through the first STAGES delay buffers.
+proc hang_on {gate_clock delays delay_nets net stages} {
+  foreach iterm [concat [list $gate_clock] [lmap delay $delays {$delay findITerm A}]] {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  }
+  foreach delay [lrange $delays 0 [expr {$stages - 1}]] delay_net [lrange $delay_nets 0 [expr {$stages - 1}]] {
+    [$delay findITerm A] connect $net
+    set net $delay_net
+  }
+  $gate_clock connect $net
+}
+
+set sram_gate_names [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $sram_gate_names} continue
+  set gate_clock [$gate findITerm CLK]
+  set feed [$gate_clock getNet]
+  set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} continue
+  set lag [branch_lag $sinks $register_mean]
+  set driver [driver_of $feed]
+  if {$lag <= $::env(GME_GATED_BRANCH_LAG) || $driver eq "NULL"
+      || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    puts [format "Clock tree: gate %s left on %s, its %d registers at %+.1f ps against the mean at SS" \
+      [$gate getName] [$feed getName] [llength $sinks] $lag]
+    continue
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set delays {}
+  set delay_nets {}
+  foreach stage {1 2} {
+    set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "[$gate getName]_clock_delay_$stage"]
+    $delay setLocation $gate_x $gate_y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block "[$gate getName]_gate_clock_$stage"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm Y] connect $delay_net
+    lappend delays $delay
+    lappend delay_nets $delay_net
+  }
+  set best [list [expr {abs($lag)}] $feed 0 $lag]
+  foreach stages {0 1 2} {
+    hang_on $gate_clock $delays $delay_nets $upper $stages
+    estimate_parasitics -placement
+    set moved [branch_lag $sinks $register_mean]
+    if {abs($moved) < [lindex $best 0]} {
+      set best [list [expr {abs($moved)}] $upper $stages $moved]
+    }
+  }
+  lassign $best miss net stages moved
+  hang_on $gate_clock $delays $delay_nets $net $stages
+  foreach delay [lrange $delays $stages end] delay_net [lrange $delay_nets $stages end] {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: gate %s moved from %s to %s with %d delay buffers, its %d registers from %+.1f to %+.1f ps against the mean at SS" \
+    [$gate getName] [$feed getName] [$net getName] $stages [llength $sinks] $lag $moved]
+}
+
 dict for {sram_name gate_and_port} $::sram_clock_gates {
   lassign $gate_and_port gate_name port
   set sram [$block findInst $sram_name]

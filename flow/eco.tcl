@@ -1,10 +1,12 @@
 # HOLD ECO ON THE ROUTED DESIGN
 # Hold is repaired after the tree from placement parasitics. Global-route parasitics read the hold
 # paths far worse than the extracted layout does, so that stage repairs setup only, and the few
-# misses that are left are repaired here. The session holds the fast corner alone, as sign-off's
-# hold run does: each port budget counts from the register that the constraints pick from the
-# arrivals they see, and with both corners loaded that pick moved the port paths by 2 to 3 ps.
+# misses that are left are repaired here. Each round holds one corner alone, as sign-off's hold
+# runs do: each port budget counts from the register that the constraints pick from the arrivals
+# they see, and with both corners loaded that pick moved the port paths by 2 to 3 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::env(CORNERS) [lindex $::env(GME_ECO_CORNERS) [expr {$::env(GME_ECO_ROUND) - 1}]]
+puts "Hold ECO: round $::env(GME_ECO_ROUND) at the $::env(CORNERS) corner"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]

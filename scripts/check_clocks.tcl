@@ -115,14 +115,21 @@ foreach clock [lsort [dict keys $clock_sinks]] {
   foreach pin [dict get $clock_sinks $clock] {
     set late [expr {max($late, [get_property [get_pins $pin] arrival_max_rise])}]
     set time [arrival $pin]
-    if {$earliest eq "" || $time < $earliest} { set earliest $time }
-    if {$latest eq "" || $time > $latest} { set latest $time }
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+      set earliest_pin $pin
+    }
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+      set latest_pin $pin
+    }
   }
   set skew [expr {$latest - $earliest}]
   set count [llength [dict get $clock_sinks $clock]]
   set text [format "%s insertion %.1f ps (limit %.0f) over %d sinks" $clock $late $insertion_limit $count]
   if {$late > $insertion_limit} { report_fault $text } else { report_pass $text }
-  set text [format "%s skew %.1f ps (limit %.0f), arrivals %.1f to %.1f ps" $clock $skew $skew_limit $earliest $latest]
+  set text [format "%s skew %.1f ps (limit %.0f), arrivals %.1f to %.1f ps (%s to %s)" $clock $skew $skew_limit \
+    $earliest $latest $earliest_pin $latest_pin]
   if {$skew > $skew_limit} { report_fault $text } else { report_pass $text }
 }
 
