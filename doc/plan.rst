@@ -1196,3 +1196,145 @@ clock pins 9.23 mW (10.47), clock tree 3.77 mW (4.26), combinational logic
 3.75 mW (3.81), other sequential 3.19 mW (3.19), timing repair buffers
 0.60 mW (0.52), hold cells 0.03 mW (0.02). Of the SRAMs' 26.0 mW, 20.0 mW
 is the figure that the limits add and 1.0 mW leakage.
+
+14. The 1.2 GHz grade
+=====================
+
+Release 1.4 runs ``clk`` at 833 ps (1.2 GHz) and drops in where releases
+1.1 to 1.3 stand. Function, registers, ``ID`` and the cycle timing at
+every port are version 2's, so the model, the interface note and the
+testbench hold unchanged. Release 1.3 (commit f39d9b4) stays the 943 ps
+grade and is rebuilt from its commit. The figures of this section are
+from the trials named, at SS with 5% derates and 28 ps of setup
+uncertainty, with ideal clocks and placement parasitics before the tree.
+
+Paths at 833 ps
+---------------
+
+Release 1.3's placed netlist, synthesized for 943 ps, misses 833 ps at
+576 endpoints, by up to 101.3 ps (``make census``, record speed-1). Every
+miss lies in arithmetic. The multipliers' partial products are the
+deepest, then the sums and compares behind them. No SRAM read path, bank
+steering path or clock gate enable fails, and control misses by at most
+14.3 ps.
+
+.. list-table:: Endpoints below 0 ps at 833 ps, release 1.3's netlist
+   :header-rows: 1
+
+   * - unit
+     - cause
+     - endpoints
+     - worst (ps)
+   * - ``fft64``
+     - twiddle multipliers' partial products, butterfly sums
+     - 155
+     - -96.8
+   * - ``cross_power``
+     - the four products and the squares, partial sums, normalize
+     - 192
+     - -78.9
+   * - ``log_polar``
+     - position product, byte products, level search
+     - 80
+     - -101.3
+   * - ``hann_window``
+     - coefficient and pixel products
+     - 46
+     - -81.0
+   * - ``verifier``
+     - SAD compression and carry adders, best-value compare
+     - 89
+     - -66.8
+   * - ``pixel_store``, ``pass_sequencer``, ``peak_top4``, ``axis_ingest``
+     - write data steering, pass control, sample compare
+     - 14
+     - -17.8
+
+The same RTL synthesized for 833 ps (trial s1) meets it at placement,
+with a worst slack of +4.7 ps and 39 endpoints within 20 ps, all in the
+same multipliers and SAD adders. Synthesis maps the products for the
+shorter period with faster adder structures and more LVT and SLVT cells.
+After the tree, routing and the ECO the trial had +32.1 ps of setup slack
+at SS in sign-off, against +33.5 ps for release 1.3 at 943 ps.
+
+Pipeline, latency and throughput
+--------------------------------
+
+Sizing and Vt are enough for every group, so no pipeline register is
+added and every unit keeps its stages:
+
+- ``fft64``: 88 cycles. Each twiddle multiplier has four stages (pre-add,
+  partial products, partial sums, rounded result) and the output padding
+  ten plain registers.
+- ``cross_power``: exactly 16 cycles, with two plain registers at the end.
+- ``hann_window``: six stages. ``log_polar``: seven stages for the levels.
+  ``sad_lane``: two stages.
+
+The spectrum loop keeps D = 120, so every pass keeps its bank map and a
+pair takes 24,704 cycles (at most 26,000). If a later grade needs a stage
+in a multiplier, the FFT's padding and the cross-power unit's two plain
+registers can take it without a change of latency.
+
+No timing exception is added. The existing ones (the crossings' bounds
+and the scan mode's case analysis) do not depend on the period.
+
+Budgets and Vt
+--------------
+
+- Area: at most 9,430 um2 of standard cells. Synthesis for 833 ps and the
+  repairs add about 3% to release 1.3's cells (trial s2 at routing: see
+  record speed-2). Hold cells stay within 600.
+- Power: at most 55.0 mW on the workload at TT at 833 ps. The SRAMs'
+  20.0 mW from the limits and their leakage do not follow the clock. The
+  rest (26.6 mW in release 1.3) scales with the clock to about 30.1 mW,
+  and the faster cells add their own share, so about 50 mW is expected.
+- Vt: synthesis maps with RVT first, then LVT and SLVT where a path needs
+  them. The flops and clock buffers keep their release 1.3 flavours. The
+  SLVT share may reach 32% of the cells. Trial s1 used 11.0%.
+
+SRAM clocks at 833 ps
+---------------------
+
+The lead of each SRAM clock is set as in section 12, and the shorter
+period does not move its bounds. From below, an SRAM input needs about
+17 ps of lead at FF to go without hold cells. From above, the lead is
+bounded by the clock check's 55 ps and by the skew limit of 80 ps less
+the latest register's lag behind the mean. The paths that the lead costs
+still have ample margin at 833 ps:
+
+- A write path (pin register to SRAM input) has the period less the lead,
+  the SRAM's 50 ps of setup with its 10% derate, the uncertainty and about
+  100 ps of clock to output, inverter and wire: 833 - 55 - 55 - 28 - 100,
+  about 595 ps, at the largest lead.
+- A read path gains the lead. The SRAM's 218 ps access with its derate
+  (240 ps) and the wire to the data pin register leave over 450 ps.
+- A gate's enable has the period less the gate's clock lead (the SRAM's
+  lead plus about 45 ps) and about 100 ps of path, some 620 ps at a lead
+  of 40 ps.
+
+The aim stays at 40 ps with placement parasitics. In trial s2 the routed
+leads came out 4 ps above to 29 ps below that estimate, 10.3 to 27.2 ps
+in all, within the check's 10 to 55 ps.
+
+The tree builder hangs a unit or bank gate on a leaf like a register and
+builds the gated branch below it, which can put the gated registers a
+whole gate delay behind the mean. In trial s1 the 128 read registers of
+P0 trailed the mean by 40 ps, and with S3 leading by 54.7 ps the skew
+with the SRAM pins counted was 93.5 ps. The tree step therefore tries
+every gate whose registers trail the mean by more than 10 ps at its
+estimate one level further up the tree, with none, one or two delay
+buffers before it, and keeps the choice nearest the mean. In trial s2 it
+moved three of the pixel read gates, and the skew fell to 46.5 ps.
+
+Testbench at 833 ps
+-------------------
+
+Every bench run takes ``+period_ns`` from the design description, so the
+runs and the workload's activity are at 833 ps. The ``events`` run sweeps
+a drop across each cycle of an APB transfer and starts each timed access
+at a ``pclk`` edge with a chosen phase to the next ``clk`` edge. At
+833 ps, 12 ``clk`` periods are 9,996 ps, so that phase moves by only
+4 ps a ``pclk`` cycle and each access waits up to 180 ``pclk`` cycles for
+it. The run then needs about 410,000 cycles (99,499 at 943 ps), and its
+watchdog of 150,000 cycles ends it. With only that watchdog raised, in a
+copy of the bench, the run passes at 833 ps (``make events-833``).
