@@ -53,13 +53,17 @@ proc reaches_port {net port} {
 # the clk registers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals {}
-foreach inst [$block getInsts] {
-  if {![is_flop $inst]} continue
-  set clock_pin [get_pins "[$inst getName]/CLK"]
-  if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} continue
-  lappend arrivals [get_property $clock_pin arrival_max_rise]
+proc clk_register_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flop $inst]} continue
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} continue
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+  }
+  return $arrivals
 }
+set arrivals [clk_register_arrivals]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS" $register_mean [llength $arrivals]]
 
@@ -103,53 +107,79 @@ proc hang_on {gate_clock delays delay_nets net stages} {
   $gate_clock connect $net
 }
 
+# A move changes the load of the net that the gate leaves and of the one it joins, and the mean,
+# so the gates not yet moved are judged again after a pass that moved one, up to three passes. A
+# gate moves once at most, since a level is more than any lag.
 set sram_gate_names [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]
+set gates {}
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $sram_gate_names} continue
-  set gate_clock [$gate findITerm CLK]
-  set feed [$gate_clock getNet]
-  set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-  if {![llength $sinks]} continue
-  set lag [branch_lag $sinks $register_mean]
-  set driver [driver_of $feed]
-  if {$lag <= $::env(GME_GATED_BRANCH_LAG) || $driver eq "NULL"
-      || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    puts [format "Clock tree: gate %s left on %s, its %d registers at %+.1f ps against the mean at SS" \
-      [$gate getName] [$feed getName] [llength $sinks] $lag]
-    continue
+  if {[string match ICG* [[$gate getMaster] getName]] && [$gate getName] ni $sram_gate_names
+      && [llength [gated_sinks [[$gate findITerm GCLK] getNet]]]} {
+    lappend gates $gate
   }
-  set upper [[[$driver getInst] findITerm A] getNet]
-  lassign [$gate getLocation] gate_x gate_y
-  set delays {}
-  set delay_nets {}
-  foreach stage {1 2} {
-    set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "[$gate getName]_clock_delay_$stage"]
-    $delay setLocation $gate_x $gate_y
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block "[$gate getName]_gate_clock_$stage"]
-    $delay_net setSigType CLOCK
-    [$delay findITerm Y] connect $delay_net
-    lappend delays $delay
-    lappend delay_nets $delay_net
-  }
-  set best [list [expr {abs($lag)}] $feed 0 $lag]
-  foreach stages {0 1 2} {
-    hang_on $gate_clock $delays $delay_nets $upper $stages
+}
+set lifted [dict create]
+set moves 1
+for {set pass 1} {$pass <= 3 && $moves} {incr pass} {
+  set moves 0
+  set arrivals [clk_register_arrivals]
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach gate $gates {
+    if {[dict exists $lifted [$gate getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set feed [$gate_clock getNet]
+    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+    set lag [branch_lag $sinks $register_mean]
+    set driver [driver_of $feed]
+    if {$lag <= $::env(GME_GATED_BRANCH_LAG) || $driver eq "NULL"
+        || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    set delays {}
+    set delay_nets {}
+    foreach stage {1 2} {
+      set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "[$gate getName]_clock_delay_${pass}_$stage"]
+      $delay setLocation $gate_x $gate_y
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block "[$gate getName]_gate_clock_${pass}_$stage"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm Y] connect $delay_net
+      lappend delays $delay
+      lappend delay_nets $delay_net
+    }
+    set best [list [expr {abs($lag)}] $feed 0 $lag]
+    foreach stages {0 1 2} {
+      hang_on $gate_clock $delays $delay_nets $upper $stages
+      estimate_parasitics -placement
+      set moved [branch_lag $sinks $register_mean]
+      if {abs($moved) < [lindex $best 0]} {
+        set best [list [expr {abs($moved)}] $upper $stages $moved]
+      }
+    }
+    lassign $best miss net stages moved
+    hang_on $gate_clock $delays $delay_nets $net $stages
+    foreach delay [lrange $delays $stages end] delay_net [lrange $delay_nets $stages end] {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+    }
     estimate_parasitics -placement
-    set moved [branch_lag $sinks $register_mean]
-    if {abs($moved) < [lindex $best 0]} {
-      set best [list [expr {abs($moved)}] $upper $stages $moved]
+    if {$net ne $feed} {
+      incr moves
+      dict set lifted [$gate getName] 1
+      puts [format "Clock tree: pass %d, gate %s moved from %s to %s with %d delay buffers, its %d registers from %+.1f to %+.1f ps against the mean at SS" \
+        $pass [$gate getName] [$feed getName] [$net getName] $stages [llength $sinks] $lag $moved]
     }
   }
-  lassign $best miss net stages moved
-  hang_on $gate_clock $delays $delay_nets $net $stages
-  foreach delay [lrange $delays $stages end] delay_net [lrange $delay_nets $stages end] {
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-  }
-  estimate_parasitics -placement
-  puts [format "Clock tree: gate %s moved from %s to %s with %d delay buffers, its %d registers from %+.1f to %+.1f ps against the mean at SS" \
-    [$gate getName] [$feed getName] [$net getName] $stages [llength $sinks] $lag $moved]
+}
+
+# The gates as they stand, against the mean that the SRAMs' leads count from.
+set arrivals [clk_register_arrivals]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS after the gated branches" $register_mean [llength $arrivals]]
+foreach gate $gates {
+  set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+  puts [format "Clock tree: gate %s on %s, its %d registers at %+.1f ps against the mean at SS" \
+    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $sinks] [branch_lag $sinks $register_mean]]
 }
 
 dict for {sram_name gate_and_port} $::sram_clock_gates {
