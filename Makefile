@@ -192,11 +192,13 @@ power-stage:
 	  || { echo "Stage power: FAIL, see $(LOGS)/power_$(POWER_STAGE).log"; exit 1; }; \
 	exit $$status
 
-# The router draws no picture, so OpenROAD itself reads the routed DEF.
+# The router draws no picture, so OpenROAD itself reads the routed DEF. The records take
+# PICTURE_RESOLUTION=0.5 (um a pixel).
+PICTURE_RESOLUTION ?= 0.2
 layout-picture: final
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
-	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png)
+	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
 
 # SIGN-OFF
 # The views come first, since the faults of the views and stack checks damage copies of them,
