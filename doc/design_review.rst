@@ -313,3 +313,107 @@ flop counts and the power estimate (about 46 mW).
      - The gate table names each opening term (``in_valid``, ``start``,
        ``peak_valid``) with ``busy`` and the reset.
      - every bench run (each pass starts with a closed gate)
+
+1.2 GHz grade review
+====================
+
+The plan of the 833 ps grade (specification, section 14) was reviewed by a
+reader who had only the requirements and the specification, and who
+worked through the pipeline depths against the pass schedule, the gate
+counts, each reset in mid-pass, the ring, the SRAM leads, the budgets, the
+crossings at the new clock ratio and the bench. Rows 25 to 30 are the
+faults that the review showed. The rest was found sound: D = 120 and
+24,704 cycles a pair (no stage was added, so every cycle figure holds),
+the verifier's 4,544 cycles at three lanes and 1,984 at nine against
+8,192, the gates' cycle counts, the reset lengths (128 ``clk`` cycles are
+106.6 ns, over 4 ``pclk`` cycles), the level handshake of the crossings,
+the ring's two cycles, and the ring registers within 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - At 833 ps, 12 ``clk`` periods are 9,996 ps, so the ``pclk`` phase
+       that each timed access of the bench's ``events`` run waits for
+       moves by 4 ps a ``pclk`` cycle (worst wait 183 cycles, against 23
+       at 943 ps). The run needs 410,657 cycles and its watchdog of
+       150,000 ends it, so the bench, gatesim, coverage and mutants fail
+       in every sign-off run and in CI's bench check.
+     - high
+     - None in the design. The bench and the period are both locked, so
+       the rows stand in the pending list with the cause. A copy of the
+       bench with only that watchdog raised runs the same test on the
+       RTL and both netlists (``make events-long``), and the two
+       ``EVENTS`` faults are judged by it. The reviewer ran the unchanged
+       bench at 830 ps, where the phase moves 40 ps a cycle, and every run
+       passed (``events`` in 112,021 cycles); a locked period of 0.830 ns
+       or a bench whose phase search does not rest on the drift would
+       close the rows.
+     - ``make events-long`` (sign-off faults ``events_clear_wins`` and
+       ``events_soft_reset_clears``); the pending list
+   * - 26
+     - The routed SRAM leads of trial s2 lay 29 ps below to 4 ps above
+       the tree step's estimate, and S0 ended at 10.3 ps against the
+       check's floor of 10 ps (4.7 ps at FF). The step's choices move in
+       steps of a delay buffer (about 20 ps) or a level (45 to 80 ps), so
+       a higher aim only moved S3 over the ceiling (trial s3: 57.8 ps).
+       Steps and spread need about 53 ps of window, and 45 ps is there.
+     - medium
+     - Not fixed in release 1.4. The aim stays at 40 ps, and every routed
+       lead of the release passes the check. Hold cells on the inputs of
+       an SRAM that lands low are counted against the bar of 600. A trim
+       of each SRAM's buffer size on the routed layout, from extracted
+       parasitics, is the next measure; it is listed in the README.
+     - ``make check-clocks``, ``make hold-report``; records speed-2 and
+       speed-3
+   * - 27
+     - The step for late gated branches judged every gate once against
+       the mean of the tree before any move. Moving P0's read gate put
+       it on the net of the peak and queue gates, which it had already
+       judged, and the queue's registers came out 19 ps late after
+       routing, where the peak unit's missed hold at SS by 1.1 ps
+       (scan_in[5], trial s2).
+     - medium
+     - The step judges the gates not yet moved again after each pass
+       that moved one, with the mean taken anew, up to three passes, and
+       logs every gate's lag at the end. The hold ECO on the routed
+       layout adds a round at SS after its two at FF (section 12). The
+       lead bound is the smaller of 55 ps and the skew limit less the
+       latest routed lag.
+     - the tree step's log; ``make check-clocks``; sign-off hold at SS;
+       records speed-2 and speed-3
+   * - 28
+     - Sections 12 and 14 gave about 620 ps of margin for a gate's enable
+       and 595 ps for an SRAM write path, while trial s2 measured
+       +192.8 ps on ``u_gate_fft`` from the core reset, +299.4 ps on the
+       SRAM gates and +430.8 ps on P0's write data. The estimate left out
+       the core reset's buffer tree.
+     - low
+     - The sections quote the measured slacks and name the core reset as
+       the term that sets them.
+     - sign-off slack at SS on the gate enables and SRAM inputs
+   * - 29
+     - Section 14 gave about 3% more cell area, while trial s2 had 9,068
+       um2 against release 1.3's 9,028 um2 (0.4%). Its power estimate
+       counted the 1.0 mW of SRAM leakage with the part that follows the
+       clock (25.6 mW, not 26.6 mW, which scales to 29.0 mW and about
+       50.0 mW in all).
+     - low
+     - The figures are corrected, and the area bar is named as the
+       limits' (release 1.1's core at 57%).
+     - sign-off goals ``power_mw`` and ``cell_area_um2``
+   * - 30
+     - Section 14 said that the crossings' bounds do not depend on the
+       period, that the interface note holds unchanged, and named a
+       target ``make events-833``. The bounds are one ``clk`` period
+       (833 ps), the interface note gives the clock rate, and the target
+       is ``make events-long``.
+     - low
+     - The three statements are corrected.
+     - reading of the documents

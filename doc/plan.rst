@@ -5,7 +5,7 @@ The block estimates the translation between a reference and a current 64x64
 window of 8-bit luma by phase correlation, checks the four strongest
 candidates by block matching, and once per frame estimates rotation and scale
 from log-polar maps of the two magnitude spectra. It is one hard macro on
-ASAP7, clocked at 1.06 GHz (943 ps), and eight copies are stacked north to
+ASAP7, clocked at 1.2 GHz (833 ps), and eight copies are stacked north to
 south on the chip, one per 2160p60 channel analysed at half resolution.
 
 This document is the specification. Everything that the testbench and the
@@ -83,7 +83,7 @@ scale in one message.
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 833 ps (943 ps up to release 1.3)
    * - ``rst_n``
      - in
      - 1
@@ -968,13 +968,14 @@ settle before the rising edge at the gate. The gate is clocked ahead of
 the registers by the SRAM's lead plus the gate's and the buffer's own
 delays, about 34 + 45 ps at SS, and the chip-enable pin register launches
 at the mean register arrival. Its path to the gate (clock to ``QN``, the
-inverter, the OR with the core reset and a few um of wire, about 100 ps)
-therefore has about 943 - 28 - 79 - 100, some 730 ps, to spare at SS,
-and the enable needs no decode a cycle ahead. The core reset reaches the
-OR through its buffer tree in under 400 ps. Hold at the gate gains the
-same 79 ps, since the enable changes only after the registers' edge. In
-run power-7 the SRAM gates' enables had 248 to 518 ps of setup slack and
-228 ps or more of hold slack at SS.
+inverter, the OR with the core reset and a few um of wire) is about
+100 ps, so the enable needs no decode a cycle ahead. The core reset,
+which reaches the OR through its buffer tree in under 400 ps, sets the
+margin. Hold at the gate gains the same 79 ps, since the enable changes
+only after the registers' edge. At 943 ps (run power-7) the SRAM gates'
+enables had 248 to 518 ps of setup slack and 228 ps or more of hold
+slack at SS; at 833 ps (trial s5) they have 297.6 ps or more and 214 ps
+or more (section 14).
 
 Hold repair
 -----------
@@ -997,8 +998,11 @@ than the extracted layout does: in run route-3 that stage added 585 cells,
 and without it a trial layout missed hold at only two endpoints, by up to
 7 ps (run route-4). The global-route stage therefore repairs setup
 only, and an ECO on the routed design repairs the few misses that remain,
-from the extracted layout of each corner, with only the new cells placed
-and routed.
+from the extracted layout, with only the new cells placed and routed. It
+runs two rounds at FF and, since release 1.4, one at SS, each with one
+corner loaded as sign-off times it. The round at SS mends scan and port
+inputs into a gated branch that came out late after routing (trial s2:
+``scan_in[5]`` into the peak unit, -1.1 ps at SS with +4.1 ps at FF).
 
 .. list-table:: Hold cells by the pin that they pad
    :header-rows: 1
@@ -1029,7 +1033,8 @@ Figures that rest on the SRAM views are estimates.
 
 Power is judged as sign-off computes it: the bench's workload runs on the
 routed netlist, and its activity drives the timer's power model at TT
-(0.70 V) at the 943 ps period, with extracted parasitics. Each SRAM counts
+(0.70 V) at the clock period (833 ps since release 1.4, 943 ps before),
+with extracted parasitics. Each SRAM counts
 with the power of its view plus the 3.0 mW (2048x39) or 2.0 mW (256x128)
 that the limits add to every instance. The goal is at most 55.0 mW with at
 most 9,140 um2 of standard cells and at most 600 hold cells (65.0 mW up to
@@ -1202,11 +1207,12 @@ is the figure that the limits add and 1.0 mW leakage.
 
 Release 1.4 runs ``clk`` at 833 ps (1.2 GHz) and drops in where releases
 1.1 to 1.3 stand. Function, registers, ``ID`` and the cycle timing at
-every port are version 2's, so the model, the interface note and the
-testbench hold unchanged. Release 1.3 (commit f39d9b4) stays the 943 ps
-grade and is rebuilt from its commit. The figures of this section are
-from the trials named, at SS with 5% derates and 28 ps of setup
-uncertainty, with ideal clocks and placement parasitics before the tree.
+every port are version 2's, so the model and the testbench hold unchanged
+and the interface note changes only in the clock rate. Release 1.3
+(commit f39d9b4) stays the 943 ps grade and is rebuilt from its commit.
+The figures of this section are from the runs named, at SS with 5%
+derates and 28 ps of setup uncertainty, with ideal clocks and placement
+parasitics before the tree.
 
 Paths at 833 ps
 ---------------
@@ -1271,26 +1277,34 @@ added and every unit keeps its stages:
   ``sad_lane``: two stages.
 
 The spectrum loop keeps D = 120, so every pass keeps its bank map and a
-pair takes 24,704 cycles (at most 26,000). If a later grade needs a stage
-in a multiplier, the FFT's padding and the cross-power unit's two plain
-registers can take it without a change of latency.
+pair takes 24,704 cycles (at most 26,000), 20.6 us at 833 ps. If a later
+grade needs a stage in a multiplier, the FFT's padding and the
+cross-power unit's two plain registers can take it without a change of
+latency.
 
-No timing exception is added. The existing ones (the crossings' bounds
-and the scan mode's case analysis) do not depend on the period.
+No timing exception is added. The bounds on the crossings and the reset
+pins are one period of the clock that they reach, so they are 833 ps to
+``clk`` now. The worst crossing path in trial s2 had 169.9 ps to spare.
 
 Budgets and Vt
 --------------
 
-- Area: at most 9,430 um2 of standard cells. Synthesis for 833 ps and the
-  repairs add about 3% to release 1.3's cells (trial s2 at routing: see
-  record speed-2). Hold cells stay within 600.
-- Power: at most 55.0 mW on the workload at TT at 833 ps. The SRAMs'
-  20.0 mW from the limits and their leakage do not follow the clock. The
-  rest (26.6 mW in release 1.3) scales with the clock to about 30.1 mW,
-  and the faster cells add their own share, so about 50 mW is expected.
+- Area: at most 9,430 um2 of standard cells, the specification's bar for
+  this grade (release 1.1's core at 57%, less the SRAMs). Synthesis for
+  833 ps and the repairs add about 0.4% to release 1.3's 9,028 um2 (trial
+  s2: 9,068 um2). Hold cells stay within 600.
+- Power: at most 55.0 mW on the workload at TT at 833 ps. Of release
+  1.3's 46.6 mW, the SRAMs' 20.0 mW from the limits and their 1.0 mW of
+  leakage do not follow the clock. The other 25.6 mW scale with the
+  clock to about 29.0 mW, so about 50.0 mW is expected before the faster
+  cells' own share. Trial s2 drew 50.09 mW.
 - Vt: synthesis maps with RVT first, then LVT and SLVT where a path needs
   them. The flops and clock buffers keep their release 1.3 flavours. The
   SLVT share may reach 32% of the cells. Trial s1 used 11.0%.
+
+The layout of release 1.4 (run speed-3) has 9,068 um2 of cells, 422 hold
+cells and 8.7% SLVT cells, draws 50.09 mW, and has +25.7 ps of setup
+slack at SS and +4.1 ps of hold slack at FF.
 
 SRAM clocks at 833 ps
 ---------------------
@@ -1299,22 +1313,21 @@ The lead of each SRAM clock is set as in section 12, and the shorter
 period does not move its bounds. From below, an SRAM input needs about
 17 ps of lead at FF to go without hold cells. From above, the lead is
 bounded by the clock check's 55 ps and by the skew limit of 80 ps less
-the latest register's lag behind the mean. The paths that the lead costs
-still have ample margin at 833 ps:
+the latest register's lag behind the mean after routing (about 19 ps in
+trial s2, so 55 ps binds). The paths that the lead costs keep ample
+margin at 833 ps. In trial s5, whose layout is that of release 1.4, the
+worst SRAM input had +427.8 ps of setup slack at SS (P0's write data),
+the SRAM gates' enables +297.6 ps or more, and the other gates' enables
++191.4 ps or more (``u_gate_fft``), each with over 210 ps of hold slack.
+The core reset's buffer tree, which reaches every enable through its OR,
+sets the unit gates' margin.
 
-- A write path (pin register to SRAM input) has the period less the lead,
-  the SRAM's 50 ps of setup with its 10% derate, the uncertainty and about
-  100 ps of clock to output, inverter and wire: 833 - 55 - 55 - 28 - 100,
-  about 595 ps, at the largest lead.
-- A read path gains the lead. The SRAM's 218 ps access with its derate
-  (240 ps) and the wire to the data pin register leave over 450 ps.
-- A gate's enable has the period less the gate's clock lead (the SRAM's
-  lead plus about 45 ps) and about 100 ps of path, some 620 ps at a lead
-  of 40 ps.
-
-The aim stays at 40 ps with placement parasitics. In trial s2 the routed
-leads came out 4 ps above to 29 ps below that estimate, 10.3 to 27.2 ps
-in all, within the check's 10 to 55 ps.
+The aim stays at 40 ps with placement parasitics. The routed leads of
+trial s2 came out 4 ps above to 29 ps below that estimate, 10.3 to 27.2 ps
+in all, within the check's 10 to 55 ps. The step's choices move by a
+delay buffer (about 20 ps) or a level, so an aim of 45 ps only moved S3
+over the ceiling (trial s3, 57.8 ps), and the aim cannot centre the
+routed leads (design review, row 26).
 
 The tree builder hangs a unit or bank gate on a leaf like a register and
 builds the gated branch below it, which can put the gated registers a
@@ -1323,8 +1336,14 @@ P0 trailed the mean by 40 ps, and with S3 leading by 54.7 ps the skew
 with the SRAM pins counted was 93.5 ps. The tree step therefore tries
 every gate whose registers trail the mean by more than 10 ps at its
 estimate one level further up the tree, with none, one or two delay
-buffers before it, and keeps the choice nearest the mean. In trial s2 it
-moved three of the pixel read gates, and the skew fell to 46.5 ps.
+buffers before it, and keeps the choice nearest the mean. After a pass
+that moved a gate, the gates not yet moved are judged again against the
+new mean, up to three passes. In trial s2 the step moved three of the
+pixel read gates, and the skew fell to 46.5 ps. The estimate still reads
+a late leaf about 20 ps early: the queue's and peak unit's registers,
+at -3.0 and -0.2 ps at the estimate, came out about 18 ps late, and the
+peak unit's scan input missed hold at SS by 1.1 ps until the route ECO
+gained its round at SS (section 12).
 
 Testbench at 833 ps
 -------------------
@@ -1334,7 +1353,11 @@ runs and the workload's activity are at 833 ps. The ``events`` run sweeps
 a drop across each cycle of an APB transfer and starts each timed access
 at a ``pclk`` edge with a chosen phase to the next ``clk`` edge. At
 833 ps, 12 ``clk`` periods are 9,996 ps, so that phase moves by only
-4 ps a ``pclk`` cycle and each access waits up to 180 ``pclk`` cycles for
-it. The run then needs about 410,000 cycles (99,499 at 943 ps), and its
-watchdog of 150,000 cycles ends it. With only that watchdog raised, in a
-copy of the bench, the run passes at 833 ps (``make events-833``).
+4 ps a ``pclk`` cycle and each access waits up to 183 ``pclk`` cycles for
+it. The run then needs 410,657 cycles (99,499 at 943 ps), and its watchdog
+of 150,000 cycles ends it. The bench and the period are both fixed for
+this grade, so the bench, gatesim, coverage and mutants rows that this
+run fails stand open in the pending list. With only that watchdog raised,
+in a copy of the bench, the run passes at 833 ps on the RTL and on both
+netlists (``make events-long``). The coverage and mutant figures of run
+power-7 were measured with the same RTL and bench at 943 ps.
