@@ -10,8 +10,8 @@ eight. Behaviour at the ports is given in *Global motion and zoom
 estimator: interface*, and the function and registers in *Global motion
 and zoom estimator: specification*.
 
-Every figure below comes from run power-7 (release 1.3) unless another
-run is named.
+Every figure below comes from run speed-3 (release 1.4, 833 ps) unless
+another run is named.
 Figures of the layout stand in tables or in the generated pin tables, so
 that they can be found and replaced when a newer run takes its place.
 
@@ -47,12 +47,41 @@ compares the abstract's pins with release 1.1's list
      - 2 (474D4502)
      - f39d9b4, release-1.3
      - clock gates for the SRAMs, the pixel read registers and the result
-       queue; function, registers and cycle timing at the ports as in 1.1
+       queue; function, registers and cycle timing at the ports as in 1.1;
+       the 1.06 GHz grade (943 ps)
+   * - 1.4
+     - 2 (474D4502)
+     - e2a5060, release-1.4
+     - the 1.2 GHz grade (833 ps): the same RTL laid out for the shorter
+       period; function, registers and cycle timing at the ports as in 1.1;
+       not signed off (the testbench's ``events`` run, see below)
 
-What changes for the chip with release 1.3:
+What changes for the chip with release 1.4:
 
-- Power. The block draws 46.6 mW on the workload at TT, against 66.1 mW
-  for release 1.2. Each SRAM's clock is gated inside the block and rises
+- Clock. ``clk`` may run at 833 ps (1.2 GHz). Release 1.3 stays the
+  943 ps grade, and both drop into the same place.
+- Latency at the ports. None changes in cycles: a pair still takes 24,704
+  cycles with an empty ring, now 20.6 us, and every result leaves the
+  same number of cycles after its pair as before.
+- Models. Every view except the LEF is new. The clock insertion delay is
+  289.2 ps at SS (release 1.3: 307.4 ps), which the chip's tree balance
+  must take, and the port arcs move by a few ps (tables below). The scan
+  chain file is new; the chains keep their lengths.
+- Power. The block draws 50.1 mW on the workload at TT at 833 ps
+  (release 1.3: 46.6 mW at 943 ps). The part that switches scales with
+  the clock, and the SRAMs' figure from the specification does not.
+- The ring joint allows the southern pin to lead by 181 ps and to lag by
+  129 ps (release 1.3: 173 and 145 ps), see Clocks.
+- Nothing changes at the pins, in the register map or for firmware.
+- Release 1.4 is not signed off. Sign-off passes every check but the
+  four that rest on the testbench's ``events`` run, whose watchdog ends
+  it at this clock ratio (specification, section 14). The run passes with
+  only its watchdog raised, on the RTL and on both netlists.
+
+What changed for the chip with release 1.3:
+
+- Power. The block draws 46.6 mW on the workload at TT at 943 ps, against
+  66.1 mW for release 1.2. Each SRAM's clock is gated inside the block and rises
   only in the cycles in which the SRAM is read or written, so the SRAMs
   draw 26.0 mW (43.9 mW), most of it the figure that the specification
   adds for each active macro. The static drop is given under Power.
@@ -176,9 +205,9 @@ that copy.
 Clocks
 ======
 
-``clk`` enters at mid-height on the west edge on M6 and runs at 943 ps or
-slower. ``pclk`` runs at 10 ns or slower, with no phase relation to
-``clk``. Both trees are inside the block, and the timing models carry their
+``clk`` enters at mid-height on the west edge on M6 and runs at 833 ps or
+slower (release 1.3: 943 ps or slower). ``pclk`` runs at 10 ns or slower,
+with no phase relation to ``clk``. Both trees are inside the block, and the timing models carry their
 insertion delay, so the chip balances the ``clk`` pins of the eight copies
 and not their registers.
 
@@ -191,25 +220,25 @@ with the 28 ps and 8 ps of uncertainty and the 5% derates. ``STACK_SKEW``
 is negative, and ``make stack-tolerance`` searches both ways to the
 picosecond. The skew is nominal and the derate is applied on top of it.
 
-.. list-table:: Clock and ring joint, run power-7
+.. list-table:: Clock and ring joint, run speed-3
    :header-rows: 1
 
    * - figure
      - value
    * - insertion delay of ``clk`` at SS (``make check-clocks``)
-     - 307.4 ps
+     - 289.2 ps
    * - skew of ``clk`` at SS, SRAM clock pins counted
-     - 64.5 ps
+     - 46.5 ps
    * - north and south ring registers, arrival apart at SS
-     - 5.2 ps
+     - 4.6 ps
    * - joint slack with equal pins: setup at SS, hold at FF
-     - +182.3 ps, +152.4 ps
+     - +190.4 ps, +135.5 ps
    * - joint slack with equal pins: hold at SS, setup at FF
-     - +327.4 ps, +536.2 ps
+     - +288.0 ps, +472.1 ps
    * - southern ``clk`` pin may lag the northern one by
-     - 145 ps (hold at FF fails at 146 ps, -0.9 ps)
+     - 129 ps (hold at FF fails at 130 ps, -1.0 ps)
    * - southern ``clk`` pin may lead the northern one by
-     - 173 ps (setup at SS fails at 174 ps, -0.4 ps)
+     - 181 ps (setup at SS fails at 182 ps, -0.7 ps)
 
 Release 1.1 allowed a lead of 330 ps. In release 1.2 ``ring_in_valid``
 also enables the 64 data registers of the ring input, so that they rest
@@ -246,7 +275,7 @@ and it gives each copy its own ``CONTROL.CHANNEL`` so that messages on the
 shared ring can be told apart.
 
 Inside the block, each path from the two pins is bounded by one period of
-the clock that it reaches (943 ps to ``clk``, 10 ns to ``pclk``), counted
+the clock that it reaches (833 ps to ``clk``, 10 ns to ``pclk``), counted
 from the pin without the clock tree, and has no hold check. These bounds
 are met in sign-off and stand in both hand-off SDC files, and ``make
 views`` fails when a written file lacks one of them.
@@ -293,7 +322,7 @@ the mean clock arrival at SS.
    * - functional
      - ``gme_top_func.sdc``
      - 0
-     - ``clk`` 943 ps, ``pclk`` 10 ns
+     - ``clk`` 833 ps, ``pclk`` 10 ns
      - stream 425 ps, ring 330 ps, APB 5.0 ns, scan ports as the stream
        (chain 15 as APB)
    * - shift
@@ -322,7 +351,7 @@ routed netlist with its parasitics, both in OpenSTA, at three pairs of
 input transition and output load (0 ps and 10 fF, 30 ps and 5 fF, 90 ps and
 30 fF). The specification allows 10 ps.
 
-.. list-table:: Models against the routed block, run power-7
+.. list-table:: Models against the routed block, run speed-3
    :header-rows: 1
 
    * - corner
@@ -330,13 +359,13 @@ input transition and output load (0 ps and 10 fF, 30 ps and 5 fF, 90 ps and
      - worst difference
    * - SS
      - 4,365
-     - +1.2 ps (``ring_out_data[50]``, late fall, 90 ps and 30 fF)
+     - -1.7 ps (``ring_out_data[60]``, early fall, 30 ps and 5 fF)
    * - TT
      - 4,365
-     - -1.1 ps (``apb_prdata[20]``, late fall, 90 ps and 30 fF)
+     - -1.3 ps (``ring_out_data[56]``, early rise, 30 ps and 5 fF)
    * - FF
      - 4,365
-     - -1.1 ps (``apb_prdata[20]``, early fall, 90 ps and 30 fF)
+     - -1.3 ps (``ring_out_data[60]``, late fall, 90 ps and 30 fF)
 
 Not in the models or not checked:
 
@@ -356,7 +385,7 @@ flops of the reset synchronizers are not on any chain. ``make scan-flush``
 shifted every chain of the routed netlist in simulation, with both clocks
 in phase and both resets high.
 
-.. list-table:: Scan chains, run power-7
+.. list-table:: Scan chains, run speed-3
    :header-rows: 1
 
    * - chains
@@ -406,15 +435,15 @@ straps are fed from M9 inside the block and need no connection from the
 chip. The chip's own drop down to the M9 straps is not in the figures
 below and comes on top of them.
 
-.. list-table:: Power and drop, run power-7 (estimates)
+.. list-table:: Power and drop, run speed-3 (estimates)
    :header-rows: 1
 
    * - figure
      - value
-   * - power, workload at TT
-     - 46.6 mW (release 1.2: 66.1 mW, release 1.1: 68.2 mW)
+   * - power, workload at TT at 833 ps
+     - 50.1 mW (release 1.3 at 943 ps: 46.6 mW, release 1.2: 66.1 mW)
    * - static drop, worst rail
-     - 1.24% (8.7 mV)
+     - 1.17% (8.2 mV)
 
 SRAM views
 ==========

@@ -205,8 +205,8 @@ section 9. At the ports:
 Clocks and test
 ===============
 
-``clk`` runs at up to 1.06 GHz and ``pclk`` at up to 100 MHz, with no
-relation between them. In the ``shift`` mode both run at 100 MHz with
+``clk`` runs at up to 1.2 GHz in release 1.4 (1.06 GHz in release 1.3)
+and ``pclk`` at up to 100 MHz, with no relation between them. In the ``shift`` mode both run at 100 MHz with
 ``scan_en`` high. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]``
 leaves it; the chains, their lengths and their clock domains are listed by
 the layout flow. ``scan_en`` must be low in functional operation.
