@@ -8,7 +8,8 @@ on release 1.0 (record eco-1) and moved into ``rtl/`` for release 1.2,
 whose RTL changes for power keep the function and cycle timing at the
 ports (records power-1 to power-5). Release 1.3 adds clock gates for the
 SRAMs, the pixel read registers and the result queue (records power-6
-and power-7).
+and power-7). Release 1.4 lays out the same RTL for 833 ps (records
+speed-1 to speed-3).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -281,3 +282,63 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,028
      - :doc:`release-1.3`
+   * - speed-1
+     - f39d9b4 (layout), 2773f5d (constraints)
+     - placement: release 1.3's netlist timed at 833 ps (``make census``), 576 endpoints short, all arithmetic
+     - -101.3 (placed, ideal)
+     - not read
+     -
+     -
+     -
+     - 9,028 (release 1.3)
+     - :doc:`speed-1`
+   * - s1
+     - d34633f
+     - GDS at 833 ps, sign-off slack, clocks and electrical: PASS; own clock check FAIL (skew 93.5 ps with the SRAM pins counted)
+     - +32.1 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`speed-1`
+   * - s2
+     - a817876 without the hold round at SS
+     - GDS, whole sign-off: late gated branches lifted (skew 46.5 ps); hold at SS missed by 1.1 ps; bench rows on the events run's watchdog
+     - +25.7 (sign-off, SS)
+     - 0
+     - -1.1 (sign-off, SS)
+     - 0
+     - 0
+     - 9,068
+     - :doc:`speed-2`
+   * - s3
+     - s2 with a lead aim of 45 ps
+     - GDS, own clock check FAIL (S3 leads by 57.8 ps)
+     - not read
+     -
+     -
+     - 0
+     - 0
+     - not read
+     - :doc:`speed-2`
+   * - s4
+     - a817876
+     - GDS, sign-off slack PASS with the hold round at SS
+     - +25.7 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`speed-2`
+   * - speed-3
+     - 9705ce0
+     - 1.2 GHz layout, whole sign-off: SIGNOFF OPEN (25 passed; bench, gatesim, coverage and mutants open on the events run's watchdog), 50.09 mW, 422 hold cells, own checks passing
+     - +25.7 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,068
+     - :doc:`speed-3`

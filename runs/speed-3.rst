@@ -155,7 +155,8 @@ Not checked in this run
 =======================
 
 - Coverage and mutants measured nothing at 833 ps. The same RTL and bench
-  gave 99.8% of lines and 99.5% of branches, and 28 of 30 and 20 of 20
-  mutants caught, at 943 ps (run power-7).
+  gave 99.8% of lines and 99.5% of branches, and 28 of 30 and 18 of 20
+  mutants caught by the own bench (20 of 20 with the second bench), at
+  943 ps (run power-7).
 - The SRAM leads were read from the routed layout only. S0's 10.3 ps lies
   0.3 ps above the clock check's floor.

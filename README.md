@@ -1,7 +1,7 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.06 GHz. It estimates the translation between a reference and a current
+1.2 GHz (release 1.4) and 1.06 GHz (release 1.3). It estimates the translation between a reference and a current
 64x64 luma window by phase correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
 maps of the two magnitude spectra. One 64-point FFT pipeline does all six
@@ -10,27 +10,62 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** Release 1.3 is signed off: commit f39d9b4, run release-1.3
-(`runs/release-1.3.rst`). From a fresh clone, `make signoff
-SIGNOFF_ARGS=--release` gives SIGNOFF PASS (30 checks, nothing open) and
-every own check passes; the layout is run power-7's. It is version 2 (`ID`
-474D4502) with clock gates for the eight SRAMs, the pixel SRAMs' read
-registers and the result queue, and draws 46.6 mW on the workload against
-the goal of 55.0 mW. Function, registers and cycle timing at the ports are
-version 2's, and the block drops in where releases 1.1 and 1.2 stood:
-outline, pins, supply straps and ring x offsets are release 1.1's (`make
-check-pins`).
+**Status.** Two speed grades of version 2 (`ID` 474D4502) stand, with the
+same function, registers and cycle timing at the ports, and the outline,
+pins, supply straps and ring x offsets of release 1.1, so each drops in
+where the releases before it stood (`make check-pins`).
+
+- Release 1.4, 1.2 GHz (833 ps): commit e2a5060, runs speed-3 and
+  release-1.4 (`runs/speed-3.rst`, `runs/release-1.4.rst`). It is **not
+  signed off**. Sign-off gives SIGNOFF OPEN with 25 checks passed and
+  every own check passing; the bench, gatesim, coverage and mutants are
+  open, and all four fail only on the locked testbench's `events` run. At
+  833 ps twelve clock periods are 9,996 ps, so the `pclk` phase that each
+  of that run's timed accesses waits for moves by 4 ps a `pclk` cycle, and
+  the run's watchdog of 150,000 cycles ends it after a third of its
+  410,657 cycles (specification, section 14). With only that watchdog
+  raised, the run passes on the RTL and on both netlists (`make
+  events-long`). The rows stand in `signoff/pending`. The layout draws
+  50.1 mW and has +25.7 ps of setup slack at SS.
+- Release 1.3, 1.06 GHz (943 ps): commit f39d9b4, runs power-7 and
+  release-1.3, signed off (SIGNOFF PASS, 30 checks, nothing open). It is
+  rebuilt from its commit (see Earlier releases).
 
 Release 1.2 (commit 77709a1, run release-1.2) was not signed off: it drew
 66.1 mW against the goal of 65.0 mW then in force, since the SRAM clock
 pins draw their energy at every clock edge whatever the chip enable does,
 and version 2 had gates only for five units. Releases 1.0 (commit
-b411499), 1.1 (commit a985692) and 1.2 are rebuilt from their commits
-(see Earlier releases). The run records are in `runs/`.
+b411499), 1.1 (commit a985692) and 1.2 are rebuilt from their commits.
+The run records are in `runs/`.
 
-![Routed layout, run power-7](runs/power-7.png)
+![Routed layout, run speed-3](runs/speed-3.png)
 
-## Releases 1.1, 1.2 and 1.3
+## The two grades
+
+| figure | release 1.3, 943 ps (power-7) | release 1.4, 833 ps (speed-3) |
+|---|---|---|
+| setup at SS, 28 ps uncertainty, 5% OCV | +33.5 ps | +25.7 ps |
+| hold at FF, at SS | +4.3 ps, +20.2 ps | +4.1 ps, +10.8 ps |
+| power, workload at TT (at most 55.0 mW) | 46.60 mW | 50.09 mW |
+| cell area (release 1.3 at most 9,140 um2, release 1.4 at most 9,430 um2) | 9,027.8 um2 | 9,068.0 um2 |
+| SLVT share (at most 32%) | 4.2% | 8.7% |
+| hold cells (at most 600) | 522 | 422 |
+| clock insertion and skew at SS, SRAM pins counted | 307.4 ps, 64.5 ps | 289.2 ps, 46.5 ps |
+| SRAM clock leads at SS | 18.2 to 47.7 ps | 10.3 to 27.2 ps |
+| static IR drop, worst rail | 1.24% (8.7 mV) | 1.17% (8.2 mV) |
+| ring joint: southern clock may lag, lead | 145 ps, 173 ps | 129 ps, 181 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (the `events` run's watchdog) |
+
+Release 1.4 adds no pipeline register. Release 1.3's netlist misses
+833 ps at 576 endpoints by up to 101.3 ps, all of them in arithmetic, and
+the same RTL synthesized for 833 ps meets it (record speed-1). The tree
+step now lifts a clock gate whose registers trail the mean (P0's read
+registers were 40 ps late, and the skew with the SRAM pins counted was
+93.5 ps in trial s1), and the route ECO has a hold round at SS (record
+speed-2). Power rises with the clock: what switches draws 943/833 times
+as much, and the SRAMs' fixed 21.0 mW stays (record speed-3).
+
+## Releases 1.1, 1.2 and 1.3 (943 ps)
 
 | figure | release 1.1 (eco-1) | release 1.2 (power-5) | release 1.3 (power-7) |
 |---|---|---|---|
@@ -54,60 +89,75 @@ gate that opens only in the cycles in which the SRAM is read or written
 32 and 48%). The pixel read registers and the result queue, which load in
 under 4% of their cycles, sit behind gates too. Release 1.2 had cut the
 logic and tree power at its causes (runs power-1 to power-5). The route
-ECO now repairs hold against an extraction made as sign-off makes it, so
-the FF hold margin is +4.3 ps (release 1.2: +0.7 ps).
+ECO repairs hold against an extraction made as sign-off makes it, so the
+FF hold margin of release 1.3 is +4.3 ps (release 1.2: +0.7 ps).
 
 ## Targets and measured results
 
-Figures of run power-7 (the routed and extracted design of commit
-a7a13bd) unless another run is named.
+Release 1.4 at 833 ps: figures of run speed-3 (the routed and extracted
+design of commit 9705ce0, built again from a fresh clone in run
+release-1.4) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 26,000 cycles a pair | 24,704 | bench `workload`, power-7 |
-| power, workload at TT | at most 55.0 mW | 46.60 mW | power-7 |
-| cell area | at most 9,140 um2 | 9,027.8 um2 | power-7 |
-| setup at 943 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +33.5 ps (func) | power-7 |
-| hold at FF and SS, 8 ps uncertainty | slack not negative | +4.3 ps at FF, +20.2 ps at SS | power-7 |
-| clock insertion delay, SRAM clock pins counted | at most 350 ps | 307.4 ps at SS | power-7, `make check-clocks` |
-| clock skew, SRAM clock pins counted | at most 80 ps | 64.5 ps at SS | power-7, `make check-clocks` |
-| SRAM clock lead over the mean register | 10 to 55 ps at SS (plan) | 18.2 to 47.7 ps | power-7, `make check-clocks` |
-| north and south ring registers | within 30 ps | 5.2 ps at SS | power-7, `make check-clocks` |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 37.4 ps at TT, 55.2 ps at SS | power-7 |
-| port register skew | sign-off's clocks check | 17.3 ps | power-7 |
-| hold cells | at most 600 | 522 | power-7, `make hold-report` |
-| static IR drop | at most 2% per rail | 1.24% (8.7 mV), estimate | power-7 |
-| SLVT share | at most 32% | 4.2% | power-7, `make check-vt` |
-| cells | about 50,000 (ceiling 100,000) | 50,313 synthesized | power-7 |
-| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um | power-7, `make check-pins` |
-| macro area | at least 19,165 um2 | 19,166 um2 | power-7 |
-| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | power-7 |
-| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | power-7, `make check-floorplan`, `make check-pins` |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | power-7, `make scan-flush` |
-| reset | no control output unknown after reset | none, on RTL and netlist | power-7, `make reset-xcheck` |
-| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs | power-7, `make sram-gates` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | power-7 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 by the own bench (20 of 20 with the second bench) | power-7 |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.2 ps | power-7, `make check-views` |
-| two-high stack across the ring joint | setup at SS, hold at FF | +182.3 ps, +152.4 ps | power-7, `make check-stack` |
-| ring joint clock tolerance | none | southern clock may lag by 145 ps, lead by 173 ps | power-7, `make stack-tolerance` |
+| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, speed-3 |
+| power, workload at TT at 833 ps | at most 55.0 mW | 50.09 mW | speed-3 |
+| cell area | at most 9,430 um2 | 9,068.0 um2 | speed-3 |
+| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +25.7 ps (func) | speed-3 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +4.1 ps at FF, +10.8 ps at SS | speed-3 |
+| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | speed-3 |
+| clock insertion delay, SRAM clock pins counted | at most 350 ps | 289.2 ps at SS | speed-3, `make check-clocks` |
+| clock skew, SRAM clock pins counted | at most 80 ps | 46.5 ps at SS | speed-3, `make check-clocks` |
+| SRAM clock lead over the mean register | 10 to 55 ps at SS (plan) | 10.3 to 27.2 ps | speed-3, `make check-clocks` |
+| north and south ring registers | within 30 ps | 4.6 ps at SS | speed-3, `make check-clocks` |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 38.3 ps at TT, 54.1 ps at SS | speed-3 |
+| port register skew | sign-off's clocks check | 18.3 ps | speed-3 |
+| hold cells | at most 600 | 422 | speed-3, `make hold-report` |
+| static IR drop | at most 2% per rail | 1.17% (8.2 mV), estimate | speed-3 |
+| SLVT share | at most 32% | 8.7% | speed-3, `make check-vt` |
+| cells | about 50,000 (ceiling 100,000) | 50,538 synthesized | speed-3 |
+| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.7% used | speed-3, `make check-pins` |
+| macro area | at least 19,165 um2 | 19,166 um2 | speed-3 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | speed-3 |
+| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | speed-3, `make check-floorplan`, `make check-pins` |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | speed-3, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | speed-3, `make reset-xcheck` |
+| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | speed-3, `make sram-gates` |
+| testbench | every run passes at 833 ps | 11 of 12; `events` ends on its watchdog (open), and passes with only the watchdog raised | speed-3, `make events-long` |
+| coverage | 90% of lines and branches | not measured at 833 ps (open); 99.8% and 99.5% on the same RTL at 943 ps | power-7 |
+| mutants | 26 of 30 and 14 of 20 caught | not measured at 833 ps (open); 28 of 30 and 18 of 20 (20 of 20 with the second bench) on the same RTL at 943 ps | power-7 |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.7 ps | speed-3, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +190.4 ps, +135.5 ps | speed-3, `make check-stack` |
+| ring joint clock tolerance | none | southern clock may lag by 129 ps, lead by 181 ps | speed-3, `make stack-tolerance` |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
-limits file.
+limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
 
 ## Known weaknesses
 
-- Hold slack at FF is +4.3 ps. The route ECO repairs to 4 ps on an
-  extraction made as sign-off makes it, and its own reading came within
-  0.5 ps of sign-off's on run power-7.
-- The SRAM clock leads are chosen on placement estimates, which have
-  missed the routed lead by up to 19 ps either way; the clock check holds
-  them within 10 to 55 ps and the hold cells of an SRAM that lands low are
-  counted (design review row 19).
-- The ring joint tolerates less clock drift than in release 1.1 (lead 330
-  to 173 ps), since `ring_in_valid` also enables the 64 data flops of the
-  ring input (integration notes, Clocks).
+- Release 1.4 is not signed off, on one run of the locked testbench. Its
+  `events` run cannot end within its watchdog at 833 ps, so sign-off's
+  bench, gatesim, coverage and mutants stay open (`signoff/pending`), and
+  coverage and mutants were last measured at 943 ps on the same RTL (run
+  power-7). The stand-in, `make events-long`, runs a copy of the bench
+  with only that watchdog raised; it judges the two `EVENTS` faults. Both
+  the period and the bench are locked. A review found that the unchanged
+  bench passes every run at 830 ps (design review row 25).
+- The SRAM clock leads are chosen on placement estimates, which missed the
+  routed lead by 29 ps below to 4 ps above in trial s2, and the choices
+  move in steps of about 20 ps. S0 leads by 10.3 ps at SS against the
+  check's floor of 10 ps, and its inputs take most of the 56 hold cells on
+  SRAM inputs. A trim of each SRAM's buffer on the routed layout would
+  centre the leads (design review row 26).
+- The tree step's estimate reads a late leaf about 20 ps early: the result
+  queue's and the peak unit's registers came out 18 ps behind the mean.
+  The route ECO's round at SS mends the port and scan paths into them.
+- Hold slack at FF is +4.1 ps. The route ECO repairs to 4 ps on an
+  extraction made as sign-off makes it.
+- The ring joint tolerates less clock drift than in release 1.1 (lag 129
+  ps, lead 181 ps, against 330 ps then), since `ring_in_valid` also
+  enables the 64 data flops of the ring input (integration notes, Clocks).
 - The static drop is computed over every M9 strap; the chip's bumps are not
   known.
 - The timing models leave out the bounds on `rst_n` and `presetn`; the
@@ -122,9 +172,9 @@ limits file.
 - No monitor checks the edges of the pixel read gates and the queue gate
   cycle by cycle; the bench's idle check and the results cover them.
 - No drawn mutant lands in the `EVENTS` logic; two faults plant errors
-  there instead, and the bench catches both. No test drops `presetn`
-  during a clearing write, which the specification leaves open.
-- Sign-off's `rtl` check compares 982 of 39,558 points on 20,000 random
+  there instead. No test drops `presetn` during a clearing write, which
+  the specification leaves open.
+- Sign-off's `rtl` check compares 555 of 39,558 points on 20,000 random
   cycles rather than by proof (the cross-power unit's wide products).
 
 ## Earlier releases
@@ -136,6 +186,7 @@ so `FLOW_HOME` must be set in the environment there:
     git checkout b411499 && FLOW_HOME=/opt/orfs/flow make signoff          # release 1.0
     git checkout a985692 && FLOW_HOME=/opt/orfs/flow make signoff-eco1     # release 1.1
     git checkout 77709a1 && make signoff                                   # release 1.2
+    git checkout f39d9b4 && make signoff                                   # release 1.3, 943 ps
 
 `make eco` at a985692 rebuilds release 1.1's layout alone; run rebuild-1.1
 did so from a fresh clone with an empty environment, and both final DEFs
@@ -156,7 +207,7 @@ query-based insertion (`flow/eco_patch.tcl`) are kept for a next ECO.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, macros, power grid, scan and placement scripts for OpenROAD-flow-scripts |
 | `tools/` | the tool settings, synthesis script and equivalence job; see `tools/README.rst` |
-| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search and the ECO patch generator |
+| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run without its watchdog and the ECO patch generator |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
@@ -180,8 +231,10 @@ checks. `make power-report` splits a sign-off run's power by group and by
 unit, `make power-stage POWER_STAGE=place|cts|grt` estimates a database
 before routing with the last run's activity, `make hold-report` counts
 the routed design's hold cells by the pin that they pad, `make sram-gates`
-runs the second bench with the SRAM gate monitor in the simulator, and
-`make views`
+runs the second bench with the SRAM gate monitor in the simulator, `make
+events-long` runs the bench's `events` run with only its watchdog raised,
+`make census` lists the placed design's setup endpoints below a slack by
+unit and cause, and `make views`
 writes the hand-off views into `build/views/`:
 
 | file | contents |
@@ -210,7 +263,7 @@ buffers in front of S3's clock pin, two Liberty models with one arc made
 wrong, an abstract with one ring pin moved by a tenth of the pitch, and
 two RTL copies in which one SRAM's gate stays open a cycle after each read
 or closes at its write edges. Two more plant errors in the `EVENTS`
-logic, which the bench must catch.
+logic, which `make events-long` must catch.
 The whole sign-off runs them; the slow Liberty fault runs only at a
 release.
 
