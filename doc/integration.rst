@@ -63,10 +63,12 @@ What changes for the chip with release 1.4:
 - Latency at the ports. None changes in cycles: a pair still takes 24,704
   cycles with an empty ring, now 20.6 us, and every result leaves the
   same number of cycles after its pair as before.
-- Models. Every view except the LEF is new. The clock insertion delay is
-  289.2 ps at SS (release 1.3: 307.4 ps), which the chip's tree balance
-  must take, and the port arcs move by a few ps (tables below). The scan
-  chain file is new; the chains keep their lengths.
+- Models. The netlist, SPEF, Liberty, GDS and scan chain file are new.
+  The LEF's pins and shapes are release 1.1's (``make check-pins``); the
+  whole file was not compared with release 1.3's. The clock insertion
+  delay is 289.2 ps at SS (release 1.3: 307.4 ps), which the chip's tree
+  balance must take, and the port arcs move by a few ps (tables below).
+  The chains keep their lengths.
 - Power. The block draws 50.1 mW on the workload at TT at 833 ps
   (release 1.3: 46.6 mW at 943 ps). The part that switches scales with
   the clock, and the SRAMs' figure from the specification does not.

@@ -342,3 +342,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,068
      - :doc:`speed-3`
+   * - release-1.4
+     - e2a5060
+     - release 1.4 from a fresh clone with the release bars: SIGNOFF FAIL (26 passed; bench, gatesim, coverage and mutants on the events run's watchdog), own checks passing, DEF equal to speed-3's
+     - +25.7 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,068
+     - :doc:`release-1.4`
