@@ -1,8 +1,9 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.2 GHz (release 1.4) and 1.06 GHz (release 1.3). It estimates the translation between a reference and a current
-64x64 luma window by phase correlation, block-matches the four strongest
+1.2 GHz (release 1.4) and 1.06 GHz (release 1.3). It estimates the
+translation between a reference and a current 64x64 luma window by phase
+correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
 maps of the two magnitude spectra. One 64-point FFT pipeline does all six
 passes of a tile pair at one complex sample a cycle, with four 2048x39
@@ -18,12 +19,13 @@ where the releases before it stood (`make check-pins`).
 - Release 1.4, 1.2 GHz (833 ps): commit e2a5060, runs speed-3 and
   release-1.4 (`runs/speed-3.rst`, `runs/release-1.4.rst`). It is **not
   signed off**. Sign-off gives SIGNOFF OPEN with 25 checks passed and
-  every own check passing; the bench, gatesim, coverage and mutants are
-  open, and all four fail only on the locked testbench's `events` run. At
+  every own check passing (SIGNOFF FAIL with the release bars, which
+  allow nothing open); the bench, gatesim, coverage and mutants are open,
+  and all four fail only on the locked testbench's `events` run. At
   833 ps twelve clock periods are 9,996 ps, so the `pclk` phase that each
   of that run's timed accesses waits for moves by 4 ps a `pclk` cycle, and
-  the run's watchdog of 150,000 cycles ends it after a third of its
-  410,657 cycles (specification, section 14). With only that watchdog
+  the run's watchdog ends it at 150,000 of the 410,657 cycles that it
+  needs (specification, section 14). With only that watchdog
   raised, the run passes on the RTL and on both netlists (`make
   events-long`). The rows stand in `signoff/pending`. The layout draws
   50.1 mW and has +25.7 ps of setup slack at SS.
