@@ -367,9 +367,11 @@ the ring's two cycles, and the ring registers within 30 ps.
      - medium
      - Not fixed in release 1.4. The aim stays at 40 ps, and every routed
        lead of the release passes the check. Hold cells on the inputs of
-       an SRAM that lands low are counted against the bar of 600. A trim
-       of each SRAM's buffer size on the routed layout, from extracted
-       parasitics, is the next measure; it is listed in the README.
+       an SRAM that lands low are counted against the bar of 600. S0
+       stands behind two delay buffers and a BUFx8, so a trim on the
+       routed layout, from extracted parasitics (a stronger buffer or one
+       delay buffer fewer, 12 to 20 ps), is the next measure; it is listed
+       in the README.
      - ``make check-clocks``, ``make hold-report``; records speed-2 and
        speed-3
    * - 27

@@ -150,8 +150,9 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
   routed lead by 29 ps below to 4 ps above in trial s2, and the choices
   move in steps of about 20 ps. S0 leads by 10.3 ps at SS against the
   check's floor of 10 ps, and its inputs take most of the 56 hold cells on
-  SRAM inputs. A trim of each SRAM's buffer on the routed layout would
-  centre the leads (design review row 26).
+  SRAM inputs. S0 stands behind two delay buffers and a BUFx8, so a trim
+  on the routed layout (a stronger buffer or one delay buffer fewer) would
+  raise it (design review row 26).
 - The tree step's estimate reads a late leaf about 20 ps early: the result
   queue's and the peak unit's registers came out 18 ps behind the mean.
   The route ECO's round at SS mends the port and scan paths into them.
