@@ -220,8 +220,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) --no-print-directory sram-gates || failed="$$failed sram-gates"; \
-	$(MAKE) --no-print-directory events-long EVENTS_NETLISTS="$(RESULTS)/1_synth.v $(RESULTS)/6_final.v" \
-	  || failed="$$failed events-long"; \
+	$(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
@@ -296,7 +295,7 @@ RESET_NETLIST ?= $(RESULTS)/1_synth.v
 RESET_RTL ?= $(RTL_FILES)
 CHECK_ENV := SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS)
 
-.PHONY: scan-flush reset-xcheck sram-gates events-long
+.PHONY: scan-flush reset-xcheck sram-gates events-periods
 scan-flush:
 	$(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
 	  --record $(REPORTS)/scan_chains.txt --kit-models $(KIT_MODELS) --models $(SRAM_MODELS) \
@@ -331,20 +330,22 @@ sram-gates:
 	if [ -n "$$failed" ]; then echo "SRAM gates: FAIL in$$failed"; exit 1; fi; \
 	echo "SRAM gates: PASS"
 
-# EVENTS RUN WITHOUT ITS WATCHDOG
-# At 833 ps the events run of the locked bench waits for a pclk phase that moves by 4 ps a pclk
-# cycle, and its watchdog of 150,000 cycles ends it (specification, section 14). A copy of the
-# bench with only that watchdog raised runs it at the design's clock in the simulator, on the RTL
-# and on each netlist named in EVENTS_NETLISTS.
+# EVENTS RUN AT SEVERAL CLOCKS
+# The events run judges its steady pclk edges from the ratio of the two clock periods, so it runs
+# in the simulator on the RTL at the release 1.3 clock, the design's, 909 ps (a drift of 1 ps a
+# pclk cycle), 1,000 ps (an exact ratio) and 830 ps, with three seeds each. Seed 340 at 1,000 ps
+# and seed 149 at 875 ps put every pclk edge within the margin of a clk edge, so pclk must slip.
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-EVENTS_WATCHDOG := 600000
-EVENTS_NETLISTS ?=
-events-long:
-	$(CHECK_ENV) python3 scripts/events_long.py --rtl $(RTL_FILES) \
-	  --rtl-models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v tb/gate_monitor.sv tb/sram_gate_monitor.sv \
-	  --netlist $(EVENTS_NETLISTS) --kit-models $(KIT_MODELS) --netlist-models $(SRAM_MODELS) \
-	  tb/gate_monitor.sv tb/sram_gate_monitor.sv --testbench tb/gme_tb.sv --period-ns $(CLK_PERIOD_NS) \
-	  --watchdog $(EVENTS_WATCHDOG) --simulator $(SIM_HOOK) --work $(OWN)/events
+EVENTS_PERIODS ?= 0.943 $(CLK_PERIOD_NS) 0.909 1.000 0.830
+EVENTS_SEEDS ?= 9 21 47
+EVENTS_EXTRA ?= 1.000:340 0.875:149
+EVENTS_BENCH ?= tb/gme_tb.sv
+EVENTS_WORK ?= $(OWN)/events
+events-periods:
+	$(CHECK_ENV) python3 scripts/events_periods.py --rtl $(RTL_FILES) \
+	  --rtl-models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v --testbench $(EVENTS_BENCH) \
+	  --periods $(EVENTS_PERIODS) --seeds $(EVENTS_SEEDS) --extra $(EVENTS_EXTRA) \
+	  $(if $(EVENTS_WATCHDOG),--watchdog $(EVENTS_WATCHDOG)) --simulator $(SIM_HOOK) --work $(EVENTS_WORK)
 
 # HAND-OFF VIEWS
 # The views are written from the routed design as it stands and never start the flow: run make

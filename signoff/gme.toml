@@ -131,19 +131,16 @@ says = "FAIL SRAM u_spectrum.u_s3.u_ram"
 needs = ["$build/results/asap7/gme/base/6_final.def", "$build/results/asap7/gme/base/6_final.spef"]
 
 # The drawn mutants miss the EVENTS logic, so two faults of it are planted in the RTL, and the
-# bench's events run must fail on each. At 833 ps that run always ends on its watchdog in sign-off
-# (signoff/pending), so the faults are judged by the run with only the watchdog raised.
+# bench's events run must fail on each.
 [[fault]]
 name = "events_clear_wins"
 build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind clear_wins"
-command = "make events-long SIM_THREADS=2"
-says = "the drop in or after the cycle that performs it"
+fails = "bench:run/test=events,seed=9"
 
 [[fault]]
 name = "events_soft_reset_clears"
 build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind soft_reset_clears"
-command = "make events-long SIM_THREADS=2"
-says = "EVENTS after presetn: read 01c gave 00000000, expected 00000001"
+fails = "bench:run/test=events,seed=9"
 
 # One SRAM's gate stays open a cycle after each read, which changes no result, or closes at the
 # SRAM's write edges. The SRAM gate monitor of the second bench must name the SRAM in both.

@@ -1654,63 +1654,102 @@ module gme_tb;
   endtask
 
   // STEADY PCLK EDGES
-  // A transfer is performed a fixed number of clk cycles after the pclk edge
-  // that begins it only while no clk edge crosses one of the next pclk edges.
-  // Timed transfers therefore begin where the lead of the next clk edge keeps
-  // farthest from such a crossing over four pclk periods.
-  function automatic int clk_lead_ps();
+  // The slave first samples a transfer's access phase (psel and penable high) at its second pclk
+  // edge, and performs the access a fixed number of clk edges after the first clk edge that
+  // follows. The clk edges that a transfer sees follow from where the clk edges fall between its
+  // pclk edges, so a timed access begins at a pclk edge at which no clk edge comes within
+  // STEADY_MARGIN_PS of any pclk edge that the transfer spans. Those pclk edges lie whole pclk
+  // periods ahead, so their distances to clk follow from the present one and the two periods.
+  // Margin: RTL and netlists are simulated with no cell delay, and the bench samples the cycle
+  // count and drives the APB pins 1 ps after a pclk edge, so a clk edge 2 ps or more from each of
+  // those pclk edges shares a time step with none of them and with no sample or drive of the
+  // bench, and falls on a known side of each.
+  localparam int PCLK_PERIOD_PS   = 10000;
+  localparam int ACCESS_PCLK_EDGE = 2;
+  localparam int STEADY_MARGIN_PS = 2;
+  localparam int STEADY_SLIP_WAIT = 16;   // pclk cycles without a steady edge before pclk slips
+  localparam int STEADY_WAIT_MAX  = 64;
+
+  int pclk_slip_ps = 0;                   // added once to a low phase of pclk, then cleared
+  int steady_accesses = 0;
+  int steady_longest_wait = 0;
+  int steady_slips = 0;
+
+  // Time since the last rising clk edge, ahead_ps from now, 0 to clk_period_ps - 1.
+  function automatic int clk_since_ps(input longint ahead_ps);
     realtime at_ns;
     longint  since_ps;
-    // The simulator drops the fraction of $realtime in a product, so it is copied first.
+    // The simulator drops the fraction of $realtime in a product, so it is copied first. The
+    // cast to an integer rounds to the nearest picosecond.
     at_ns = $realtime;
-    since_ps = longint'(at_ns * 1000.0 + 0.5) - longint'(clk_period_ps - clk_period_ps / 2);
-    return clk_period_ps - int'(since_ps % longint'(clk_period_ps));
+    since_ps = longint'(at_ns * 1000.0) + ahead_ps - longint'(clk_period_ps - clk_period_ps / 2);
+    since_ps = since_ps % longint'(clk_period_ps);
+    if (since_ps < 0)
+      since_ps += longint'(clk_period_ps);
+    return int'(since_ps);
   endfunction
 
-  function automatic int steady_lead_ps();
-    int marks [$];
-    int gap;
-    int best_gap;
-    int best_lead;
-    for (int step = 0; step <= 4; step++)
-      marks.push_back(int'((longint'(step) * 10000) % longint'(clk_period_ps)));
-    marks.sort();
-    best_gap = -1;
-    best_lead = 0;
-    foreach (marks[index]) begin
-      gap = (index + 1 < marks.size() ? marks[index + 1] : marks[0] + clk_period_ps) - marks[index];
-      if (gap > best_gap) begin
-        best_gap = gap;
-        best_lead = (marks[index] + gap / 2) % clk_period_ps;
+  // Called at a pclk edge: no clk edge within the margin of it or of the next span pclk edges.
+  function automatic bit steady_pclk_edge(input int span);
+    int since;
+    for (int step = 0; step <= span; step++) begin
+      since = clk_since_ps(longint'(step) * PCLK_PERIOD_PS);
+      if (since < STEADY_MARGIN_PS || since > clk_period_ps - STEADY_MARGIN_PS)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Called at a steady pclk edge: how many clk edges more than at a start just after a clk edge
+  // come before the pclk edge that samples the access phase (0 or 1). A timed drop moves with
+  // them, so that its offset keeps one meaning at every phase.
+  function automatic int access_edge_shift();
+    longint access_ps;
+    access_ps = longint'(ACCESS_PCLK_EDGE) * PCLK_PERIOD_PS;
+    return int'((access_ps + longint'(clk_since_ps(0))) / longint'(clk_period_ps)
+                - access_ps / longint'(clk_period_ps));
+  endfunction
+
+  // Where the phase of pclk to clk repeats within a few pclk cycles (at an exact ratio of the
+  // periods it never moves), every edge can stay within the margin. Then one low phase of pclk
+  // is made longer by twice the margin and a picosecond, which moves the phase off it for good.
+  task automatic wait_steady_pclk(input int span);
+    for (int waited = 0; waited < STEADY_WAIT_MAX; waited++) begin
+      @(posedge pclk);
+      if (steady_pclk_edge(span)) begin
+        steady_accesses++;
+        if (waited > steady_longest_wait)
+          steady_longest_wait = waited;
+        return;
+      end
+      if (waited + 1 == STEADY_SLIP_WAIT) begin
+        pclk_slip_ps = 2 * STEADY_MARGIN_PS + 1;
+        steady_slips++;
+        $display("NOTE cycle %0d: no steady pclk edge in %0d pclk cycles, pclk slips by %0d ps", cycle,
+                 STEADY_SLIP_WAIT, pclk_slip_ps);
       end
     end
-    return best_lead;
-  endfunction
-
-  task automatic wait_steady_pclk();
-    int lead;
-    lead = steady_lead_ps();
-    repeat (1000) begin
-      @(posedge pclk);
-      if (clk_lead_ps() >= lead - clk_period_ps / 16 && clk_lead_ps() <= lead + clk_period_ps / 16)
-        return;
-    end
-    fail("bench: no pclk edge with the chosen lead to the next clk edge");
+    fail($sformatf("bench: no steady pclk edge in %0d pclk cycles", STEADY_WAIT_MAX));
   endtask
 
   // An access begun at a steady pclk edge, with a one-beat frame accepted
-  // offset clk edges after the first clk edge of the transfer.
+  // offset clk edges after the first clk edge of the transfer, counted as if
+  // the transfer began just after a clk edge. The span is the transfer's
+  // length in pclk cycles and one more, for an acknowledge that a crossing
+  // delays.
   task automatic access_with_drop(input bit write, input logic [11:0] address, input logic [31:0] data,
                                   input logic [3:0] strobe, input int serial, input int offset,
-                                  output logic [31:0] read_data);
+                                  input int span, output logic [31:0] read_data);
     longint accept_cycle;
+    int shift;
     bit slverr;
     bit aborted;
     // The previous acknowledge must be seen low first, or the request would wait for it.
     repeat (6) @(posedge pclk);
-    wait_steady_pclk();
+    wait_steady_pclk(span);
+    shift = access_edge_shift();
     #0.001;                                 // between edges, as apb_access expects with now set
-    accept_cycle = cycle + offset;
+    accept_cycle = cycle + offset + shift;
     fork
       drop_at(serial, accept_cycle);
     join_none
@@ -1843,17 +1882,17 @@ module gme_tb;
     for (int offset = 1; offset <= transfer_cycles + 4; offset++) begin
       check_write(ADDR_EVENTS, 32'h1, 4'h1, 1'b0);
       check_read(ADDR_EVENTS, 32'h0, "EVENTS before a timed drop");
-      access_with_drop(1'b0, ADDR_EVENTS, '0, 4'h0, drops, offset, flag_read);
+      access_with_drop(1'b0, ADDR_EVENTS, '0, 4'h0, drops, offset, transfer_pclk + 1, flag_read);
       check_read(ADDR_EVENTS, 32'h1, "EVENTS after a read with a timed drop");
 
       count = 32'(pairs_dropped);
-      access_with_drop(1'b0, ADDR_DROP_COUNT, '0, 4'h0, drops, offset, count_read);
+      access_with_drop(1'b0, ADDR_DROP_COUNT, '0, 4'h0, drops, offset, transfer_pclk + 1, count_read);
       if (count_read !== count && count_read !== count + 1)
         fail($sformatf("offset %0d: DROP_COUNT read %08h with %0d drops before the read's drop", offset,
                        count_read, count));
       drop_first = (count_read === count + 1);
 
-      access_with_drop(1'b1, ADDR_EVENTS, 32'h1, 4'h1, drops, offset, unused);
+      access_with_drop(1'b1, ADDR_EVENTS, 32'h1, 4'h1, drops, offset, transfer_pclk + 1, unused);
       read_register(ADDR_EVENTS, 1'b0, flag_after);
       if (flag_read !== 32'(drop_first))
         fail($sformatf("offset %0d: EVENTS read %08h, while the DROP_COUNT read %s the drop", offset,
@@ -1871,6 +1910,8 @@ module gme_tb;
       fail($sformatf("bench: the timed drops did not cross the cycle that performs the access (%0d)", crossing));
     else
       $display("NOTE a drop at offset %0d or later lands in or after the cycle that performs the access", crossing);
+    $display("NOTE %0d timed accesses began at steady pclk edges, after at most %0d pclk cycles of waiting, with %0d slips of pclk",
+             steady_accesses, steady_longest_wait, steady_slips);
 
     check_read(ADDR_DROP_COUNT, 32'(pairs_dropped), "DROP_COUNT after the timed drops");
     check_write(ADDR_EVENTS, 32'h1, 4'h1, 1'b0);
@@ -1915,7 +1956,9 @@ module gme_tb;
           pclk = 1'b1;
           #5.0;
           pclk = 1'b0;
-          #5.0;
+          #(real'(5000 + pclk_slip_ps) / 1000.0);
+          pclk_offset_ps += pclk_slip_ps;
+          pclk_slip_ps = 0;
         end
       end
     join_none
