@@ -220,6 +220,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) --no-print-directory sram-gates || failed="$$failed sram-gates"; \
+	$(MAKE) --no-print-directory register-gates || failed="$$failed register-gates"; \
 	$(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
@@ -295,7 +296,7 @@ RESET_NETLIST ?= $(RESULTS)/1_synth.v
 RESET_RTL ?= $(RTL_FILES)
 CHECK_ENV := SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS)
 
-.PHONY: scan-flush reset-xcheck sram-gates events-periods
+.PHONY: scan-flush reset-xcheck sram-gates register-gates events-periods
 scan-flush:
 	$(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
 	  --record $(REPORTS)/scan_chains.txt --kit-models $(KIT_MODELS) --models $(SRAM_MODELS) \
@@ -329,6 +330,29 @@ sram-gates:
 	done; \
 	if [ -n "$$failed" ]; then echo "SRAM gates: FAIL in$$failed"; exit 1; fi; \
 	echo "SRAM gates: PASS"
+
+# REGISTER GATE CHECK
+# The same second bench, with the monitor of the pixel read data registers' and the result queue's
+# gated clocks bound into the pixel store and the queue, runs in the simulator on the RTL.
+REGISTER_GATE_RUNS ?= workload soft_reset
+register-gates:
+	@mkdir -p $(OWN)/register-gates
+	@printf '%s\n' $(abspath $(RTL_FILES) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
+	  tb/gme_tb.sv tb/gate_monitor.sv tb/register_gate_monitor.sv) > $(OWN)/register-gates/files.f
+	@failed=""; \
+	for run in $(REGISTER_GATE_RUNS); do \
+	  $(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/register-gates/files.f gme_tb $(OWN)/register-gates/$$run.log rtl \
+	    +gates +test=$$run +period_ns=$(CLK_PERIOD_NS) \
+	    || failed="$$failed $$run"; \
+	  grep -h -m 10 'gme_tb.dut.*: \(clock rose\|no clock edge\|no clk edge\)' $(OWN)/register-gates/$$run.log \
+	    | sed "s/.*gme_tb.dut.\([^:]*\): /Register gates: $$run: \1: /"; \
+	  grep -h '^Register gate check ' $(OWN)/register-gates/$$run.log | sed "s/^Register gate check gme_tb.dut./Register gates: $$run: /"; \
+	  checks=$$(grep -c '^Register gate check .* 0 errors$$' $(OWN)/register-gates/$$run.log); \
+	  [ "$$checks" -eq 5 ] || { echo "Register gates: $$run: $$checks of 5 checks ran without an error"; \
+	    failed="$$failed $$run"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Register gates: FAIL in$$failed"; exit 1; fi; \
+	echo "Register gates: PASS"
 
 # EVENTS RUN AT SEVERAL CLOCKS
 # The events run judges its steady pclk edges from the ratio of the two clock periods, so it runs

@@ -17,11 +17,11 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x128"
 
-# The second bench watches the clock gates through a bind into the kit's gating cell, which the
-# design's own bench may not do.
+# The second bench watches the clock gates through binds into the kit's gating cell and SRAMs and
+# into the pixel store and the result queue, which the design's own bench may not do.
 [[extra_bench]]
 top = "gme_tb"
-files = ["tb/gme_tb.sv", "tb/gate_monitor.sv", "tb/sram_gate_monitor.sv"]
+files = ["tb/gme_tb.sv", "tb/gate_monitor.sv", "tb/sram_gate_monitor.sv", "tb/register_gate_monitor.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+gates +test=workload", "+gates +test=rotation", "+gates +test=reset_core +seed=3", "+gates +test=soft_reset +seed=6", "+gates +test=ring +seed=8", "+gates +test=idle"]
 
@@ -155,6 +155,34 @@ name = "sram_gate_closed_on_write"
 build = "python3 tests/faults/sram_gate.py rtl/spectrum_store.sv --kind closed_on_access --sram s2"
 command = "make sram-gates SIM_THREADS=2"
 says = "SRAM gates: workload: u_spectrum.u_s2.u_ram: no clock edge where chip enable was high"
+
+# A pixel read data register's gate shuts a cycle before the last load of each run of reads, or
+# stays open a cycle past each load; the queue's gate is shut in each cycle in which the queue gives
+# a message, or stays open a cycle past each load. The register gate monitor of the second bench
+# must name the gate in each.
+[[fault]]
+name = "read_gate_shut_early"
+build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind early --gate read1"
+command = "make register-gates SIM_THREADS=2"
+says = "Register gates: workload: u_pixel.u_gate_read1: no clock edge where the registers load"
+
+[[fault]]
+name = "read_gate_held_open"
+build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind held --gate read2"
+command = "make register-gates SIM_THREADS=2"
+says = "Register gates: workload: u_pixel.u_gate_read2: clock rose with no load and no reset"
+
+[[fault]]
+name = "queue_gate_shut_early"
+build = "python3 tests/faults/register_gate.py rtl/gme_top.sv --kind early --gate queue"
+command = "make register-gates SIM_THREADS=2"
+says = "Register gates: workload: u_gate_queue: no clock edge where the registers load"
+
+[[fault]]
+name = "queue_gate_held_open"
+build = "python3 tests/faults/register_gate.py rtl/gme_top.sv --kind held --gate queue"
+command = "make register-gates SIM_THREADS=2"
+says = "Register gates: workload: u_gate_queue: clock rose with no load and no reset"
 
 # One ring input moves a tenth of the ring pitch east in the abstract, so it no longer meets the
 # output of the copy to its north.
