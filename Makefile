@@ -333,23 +333,34 @@ sram-gates:
 
 # REGISTER GATE CHECK
 # The same second bench, with the monitor of the pixel read data registers' and the result queue's
-# gated clocks bound into the pixel store and the queue, runs in the simulator on the RTL.
-REGISTER_GATE_RUNS ?= workload soft_reset
+# gated clocks bound into the pixel store and the queue, runs in the simulator on the RTL, in the
+# second bench's runs that move data (the ring run fills the queue). A run passes only with the
+# bench's own verdict and all five checks free of errors, and in the workload every check must
+# have judged loads.
+REGISTER_GATE_RUNS ?= test=workload test=soft_reset,seed=6 test=ring,seed=8 test=reset_core,seed=3
 register-gates:
 	@mkdir -p $(OWN)/register-gates
 	@printf '%s\n' $(abspath $(RTL_FILES) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
 	  tb/gme_tb.sv tb/gate_monitor.sv tb/register_gate_monitor.sv) > $(OWN)/register-gates/files.f
 	@failed=""; \
 	for run in $(REGISTER_GATE_RUNS); do \
-	  $(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/register-gates/files.f gme_tb $(OWN)/register-gates/$$run.log rtl \
-	    +gates +test=$$run +period_ns=$(CLK_PERIOD_NS) \
+	  log=$(OWN)/register-gates/$$run.log; \
+	  $(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/register-gates/files.f gme_tb $$log rtl \
+	    +gates $$(echo "$$run" | sed 's/^/+/; s/,/ +/g') +period_ns=$(CLK_PERIOD_NS) \
 	    || failed="$$failed $$run"; \
-	  grep -h -m 10 'gme_tb.dut.*: \(clock rose\|no clock edge\|no clk edge\)' $(OWN)/register-gates/$$run.log \
+	  grep -h -m 10 'gme_tb.dut.*: \(clock rose\|no clock edge\|no clk edge\)' $$log \
 	    | sed "s/.*gme_tb.dut.\([^:]*\): /Register gates: $$run: \1: /"; \
-	  grep -h '^Register gate check ' $(OWN)/register-gates/$$run.log | sed "s/^Register gate check gme_tb.dut./Register gates: $$run: /"; \
-	  checks=$$(grep -c '^Register gate check .* 0 errors$$' $(OWN)/register-gates/$$run.log); \
+	  grep -h '^Register gate check ' $$log | sed "s/^Register gate check gme_tb.dut./Register gates: $$run: /"; \
+	  [ "$$(grep -v '^Register gate check ' $$log | grep '^BENCH ' | tail -1)" = "BENCH PASS" ] \
+	    || { echo "Register gates: $$run: the bench did not pass"; failed="$$failed $$run"; }; \
+	  checks=$$(grep -c '^Register gate check .* 0 errors$$' $$log); \
 	  [ "$$checks" -eq 5 ] || { echo "Register gates: $$run: $$checks of 5 checks ran without an error"; \
 	    failed="$$failed $$run"; }; \
+	  if [ "$$run" = test=workload ]; then \
+	    idle=$$(grep -c '^Register gate check .*edges checked, 0 load edges' $$log); \
+	    [ "$$idle" -eq 0 ] || { echo "Register gates: $$run: $$idle checks judged no load"; \
+	      failed="$$failed $$run"; }; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Register gates: FAIL in$$failed"; exit 1; fi; \
 	echo "Register gates: PASS"
@@ -358,7 +369,9 @@ register-gates:
 # The events run judges its steady pclk edges from the ratio of the two clock periods, so it runs
 # in the simulator on the RTL at the release 1.3 clock, the design's, 909 ps (a drift of 1 ps a
 # pclk cycle), 1,000 ps (an exact ratio) and 830 ps, with three seeds each. Seed 340 at 1,000 ps
-# and seed 149 at 875 ps put every pclk edge within the margin of a clk edge, so pclk must slip.
+# puts every pclk edge on a clk edge, and seed 149 at 875 ps one edge in every seven within 1 ps
+# of one, so that every transfer spans one; pclk must slip in both. EVENTS_BENCH and
+# EVENTS_WATCHDOG measure another bench, such as release 1.4's, whose run ends on its watchdog.
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 EVENTS_PERIODS ?= 0.943 $(CLK_PERIOD_NS) 0.909 1.000 0.830
 EVENTS_SEEDS ?= 9 21 47

@@ -156,33 +156,33 @@ build = "python3 tests/faults/sram_gate.py rtl/spectrum_store.sv --kind closed_o
 command = "make sram-gates SIM_THREADS=2"
 says = "SRAM gates: workload: u_spectrum.u_s2.u_ram: no clock edge where chip enable was high"
 
-# A pixel read data register's gate shuts a cycle before the last load of each run of reads, or
-# stays open a cycle past each load; the queue's gate is shut in each cycle in which the queue gives
-# a message, or stays open a cycle past each load. The register gate monitor of the second bench
-# must name the gate in each.
+# A pixel read data register's gate shuts one cycle early, so the last load of each run of reads
+# gets no edge, or stays open a cycle past each load; the queue's gate misses the pop that empties
+# the queue, or stays open a cycle past each load. The register gate monitor of the second bench
+# must name the gate in each. A missed edge also changes the results, so the bench fails as well.
 [[fault]]
 name = "read_gate_shut_early"
 build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind early --gate read1"
 command = "make register-gates SIM_THREADS=2"
-says = "Register gates: workload: u_pixel.u_gate_read1: no clock edge where the registers load"
+says = "Register gates: test=workload: u_pixel.u_gate_read1: no clock edge where the registers load"
 
 [[fault]]
 name = "read_gate_held_open"
 build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind held --gate read2"
 command = "make register-gates SIM_THREADS=2"
-says = "Register gates: workload: u_pixel.u_gate_read2: clock rose with no load and no reset"
+says = "Register gates: test=workload: u_pixel.u_gate_read2: clock rose with no load and no reset"
 
 [[fault]]
 name = "queue_gate_shut_early"
 build = "python3 tests/faults/register_gate.py rtl/gme_top.sv --kind early --gate queue"
 command = "make register-gates SIM_THREADS=2"
-says = "Register gates: workload: u_gate_queue: no clock edge where the registers load"
+says = "Register gates: test=workload: u_gate_queue: no clock edge where the registers load"
 
 [[fault]]
 name = "queue_gate_held_open"
 build = "python3 tests/faults/register_gate.py rtl/gme_top.sv --kind held --gate queue"
 command = "make register-gates SIM_THREADS=2"
-says = "Register gates: workload: u_gate_queue: clock rose with no load and no reset"
+says = "Register gates: test=workload: u_gate_queue: clock rose with no load and no reset"
 
 # One ring input moves a tenth of the ring pitch east in the abstract, so it no longer meets the
 # output of the copy to its north.

@@ -14,9 +14,8 @@ enable = re.search(r"(  clock_gate u_gate_" + re.escape(args.gate) + r" \(\n(?: 
 if not enable:
     raise SystemExit(f"register_gate: the gate u_gate_{args.gate} of {args.rtl} is not in the expected form")
 
-# A read data register's gate opens only while the next cycle loads too, so it is shut in the last
-# load of each run of reads. The queue's loads are single cycles with no earlier sign of a pop, so
-# its gate leaves out pop and is shut in each cycle in which the queue gives a message. A held gate
+# A read data register's gate opens only while the next cycle loads too, so the last load of each
+# run of reads gets no edge. The queue's gate misses the pop that empties the queue. A held gate
 # stays open one cycle past each load.
 if args.gate.startswith("read"):
     bank = args.gate[len("read"):]
@@ -33,7 +32,7 @@ else:
     if enable.group(2) != "(push_valid && push_ready) || pop || job_rst":
         raise SystemExit(f"register_gate: u_gate_{args.gate} has the enable {enable.group(2)}")
     if args.kind == "early":
-        changed = "(push_valid && push_ready) || job_rst"
+        changed = "(push_valid && push_ready) || (pop && queue_count != 4'd1) || job_rst"
         extra = ""
     else:
         changed = "(push_valid && push_ready) || pop || fault_queue_held || job_rst"
