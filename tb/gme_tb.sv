@@ -1656,14 +1656,14 @@ module gme_tb;
   // STEADY PCLK EDGES
   // The slave first samples a transfer's access phase (psel and penable high) at its second pclk
   // edge, and performs the access a fixed number of clk edges after the first clk edge that
-  // follows. The clk edges that a transfer sees follow from where the clk edges fall between its
-  // pclk edges, so a timed access begins at a pclk edge at which no clk edge comes within
-  // STEADY_MARGIN_PS of any pclk edge that the transfer spans. Those pclk edges lie whole pclk
-  // periods ahead, so their distances to clk follow from the present one and the two periods.
-  // Margin: RTL and netlists are simulated with no cell delay, and the bench samples the cycle
-  // count and drives the APB pins 1 ps after a pclk edge, so a clk edge 2 ps or more from each of
-  // those pclk edges shares a time step with none of them and with no sample or drive of the
-  // bench, and falls on a known side of each.
+  // follows. That edge is set by where clk falls at the first and the second pclk edge. A timed
+  // access begins at a pclk edge at which no clk edge comes within STEADY_MARGIN_PS of any pclk
+  // edge that the transfer spans, so that the whole transfer, its acknowledge included, runs at
+  // one known phase. Those pclk edges lie whole pclk periods ahead, so their distances to clk
+  // follow from the present one and the two periods.
+  // Margin: RTL and netlists are simulated with no cell delay. A clk edge in the time step of a
+  // pclk edge races between the two clock trees of a netlist, and one 1 ps after it races with the
+  // bench's own sample of the cycle count, so every clk edge is kept 2 ps clear of both.
   localparam int PCLK_PERIOD_PS   = 10000;
   localparam int ACCESS_PCLK_EDGE = 2;
   localparam int STEADY_MARGIN_PS = 2;
