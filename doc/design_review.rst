@@ -346,17 +346,19 @@ the ring's two cycles, and the ring registers within 30 ps.
        150,000 ends it, so the bench, gatesim, coverage and mutants fail
        in every sign-off run and in CI's bench check.
      - high
-     - None in the design. The bench and the period are both locked, so
-       the rows stand in the pending list with the cause. A copy of the
-       bench with only that watchdog raised runs the same test on the
-       RTL and both netlists (``make events-long``), and the two
-       ``EVENTS`` faults are judged by it. The reviewer ran the unchanged
-       bench at 830 ps, where the phase moves 40 ps a cycle, and every run
-       passed (``events`` in 112,021 cycles); a locked period of 0.830 ns
-       or a bench whose phase search does not rest on the drift would
-       close the rows.
-     - ``make events-long`` (sign-off faults ``events_clear_wins`` and
-       ``events_soft_reset_clears``); the pending list
+     - Fixed in release 1.4.1, in the bench alone. A timed access begins
+       at a ``pclk`` edge at which no ``clk`` edge comes within 2 ps of
+       any ``pclk`` edge that the transfer spans, computed from the
+       present phase and the two periods, and the drop moves with the
+       ``clk`` edges before the access phase. Where the phase repeats
+       within the margin, ``pclk`` slips by 5 ps once. The run takes
+       98,160 cycles at 833 ps (seed 9), waits at most 10 ``pclk``
+       cycles at the five clocks tried (16 where ``pclk`` slips), and
+       keeps its watchdog of 150,000 cycles. The ``EVENTS`` faults are judged by the sign-off
+       bench again, and ``make events-long`` is retired.
+     - sign-off bench and gatesim (``test=events,seed=9``), sign-off
+       faults ``events_clear_wins`` and ``events_soft_reset_clears``,
+       ``make events-periods``; record bench-1
    * - 26
      - The routed SRAM leads of trial s2 lay 29 ps below to 4 ps above
        the tree step's estimate, and S0 ended at 10.3 ps against the
@@ -419,3 +421,90 @@ the ring's two cycles, and the ring registers within 30 ps.
      - low
      - The three statements are corrected.
      - reading of the documents
+
+Testbench review
+================
+
+The steady-edge search of the ``events`` run and the register gate
+monitor of release 1.4.1 were reviewed by a reader who had the
+requirements, sections 9 and 14 of the specification and the interface
+note. The reader ran the ``events`` run at 13 clocks with a copy of the
+bench that logged the ``clk`` edge of each access, ran the monitor's
+bench in both simulators from several start states, and modelled the
+search over every phase from 300 to 3,400 ps. Every timed access landed
+on the edge that the sweep expects, the search found a steady edge
+within 20 ``pclk`` cycles at every period and phase modelled, the slip
+leaves the bench's other timing intact, and the monitor raised no false
+error. Rows 31 to 35 are the faults that the review showed, and row 36
+was found while the bench was open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - ``make register-gates`` ran the workload and soft reset runs
+       alone, in which the result queue never fills. A queue gate whose
+       enable left out ``push_ready`` passed it and the bench, and only
+       the second bench's ``ring`` run, which does not count at a
+       release, failed.
+     - medium
+     - The target runs every second-bench run that moves data: workload,
+       soft reset, ``ring`` (seed 8) and ``reset_core`` (seed 3).
+     - ``make register-gates``; the same gate fails it in ``ring``
+   * - 32
+     - The target judged only the monitor's errors. A run whose bench
+       failed early (no test cases) passed with every check at 0 loads.
+     - medium
+     - A run passes only with the bench's own verdict, and in the
+       workload every check must have judged loads.
+     - ``make register-gates``, seen to fail with the cases removed
+   * - 33
+     - The queue's early fault left ``pop`` out of the enable, so the
+       queue never gave a message. It showed the message but not an
+       early shut, and its comment said that no signal shows a pop a
+       cycle ahead (``slot_valid`` is ``ring_in_valid`` registered).
+     - low
+     - The fault misses the pop that empties the queue, and the comment
+       is corrected.
+     - sign-off fault ``queue_gate_shut_early``
+   * - 34
+     - The monitor expects no load after a read at an edge at which the
+       job reset is asserted, as the RTL does (``read_done`` resets on
+       it), while section 9 said that the register loads after every
+       read. No run reaches the case.
+     - low
+     - Section 9 states it. A run that asserts the soft reset in a read
+       is not added, which is listed in the README.
+     - none
+   * - 35
+     - The bench, the specification and the Makefile said that the
+       margin and the span make the sweep correct. The ``clk`` edge of
+       the access is set by the first and the second ``pclk`` edge alone,
+       through the shift of the drop; with no steady check at all the
+       run passed in both simulators, since a ``clk`` flop in the time
+       step of a ``pclk`` edge samples the old request.
+     - low
+     - The texts say what sets the edge, and that the margin keeps
+       ``clk`` edges clear of races between a netlist's clock trees and
+       of the bench's sample 1 ps after a ``pclk`` edge.
+     - reading of the documents
+   * - 36
+     - The bench's ``on_pclk_edge`` and ``off_pclk_edge``, which place
+       resets and an immediate APB drive off the ``pclk`` edges, convert
+       the time to picoseconds with ``+ 0.5`` before a rounding cast, one
+       picosecond late, and one simulator drops the fraction of
+       ``$realtime`` in a direct product, which leaves whole
+       nanoseconds. A reset can therefore land on a ``pclk`` edge. No run
+       was seen to fail on it.
+     - low
+     - Not fixed in release 1.4.1, whose bench change is held to the
+       ``events`` run and the gate checks. The steady-edge search has its
+       own conversion, which copies ``$realtime`` first and rounds once.
+       It is listed in the README.
+     - none

@@ -628,8 +628,10 @@ loads only in the cycle after a read of its SRAM.
 The other gates follow the same rule: a gated register bank gets a clock
 edge in each cycle in which one of its registers loads, and the gate
 opens for no other reason but a reset. The read data pin register of a
-pixel SRAM loads in the cycle after the SRAM's read edge. The result
-queue changes only when it takes or gives a message. The write data pin
+pixel SRAM loads in the cycle after the SRAM's read edge, except after a
+read at an edge at which the job reset is asserted, since that reset
+clears the read strobe. The result queue changes only when it takes or
+gives a message. The write data pin
 registers of the pixel SRAMs load as seldom but stay on the free clock:
 behind a gate their clock came early against the SRAM's, and 470 hold
 cells stood on the SRAMs' write data inputs (trial p8).
@@ -1350,14 +1352,65 @@ Testbench at 833 ps
 
 Every bench run takes ``+period_ns`` from the design description, so the
 runs and the workload's activity are at 833 ps. The ``events`` run sweeps
-a drop across each cycle of an APB transfer and starts each timed access
-at a ``pclk`` edge with a chosen phase to the next ``clk`` edge. At
-833 ps, 12 ``clk`` periods are 9,996 ps, so that phase moves by only
-4 ps a ``pclk`` cycle and each access waits up to 183 ``pclk`` cycles for
-it. The run then needs 410,657 cycles (99,499 at 943 ps), and its watchdog
-of 150,000 cycles ends it. The bench and the period are both fixed for
-this grade, so the bench, gatesim, coverage and mutants rows that this
-run fails stand open in the pending list. With only that watchdog raised,
-in a copy of the bench, the run passes at 833 ps on the RTL and on both
-netlists (``make events-long``). The coverage and mutant figures of run
-power-7 were measured with the same RTL and bench at 943 ps.
+a dropped frame across each ``clk`` cycle of an APB transfer. The slave
+first samples the access phase at the transfer's second ``pclk`` edge and
+performs the access a fixed number of ``clk`` edges after the first
+``clk`` edge that follows, so where ``clk`` falls at the first and the
+second ``pclk`` edge sets the edge of the access. Where the phase puts
+one more ``clk`` edge before the access phase than a start just after a
+``clk`` edge would, the drop moves one edge later with it, so each offset
+keeps one meaning at every phase. A timed access begins at a steady
+``pclk`` edge, at which no ``clk`` edge comes within 2 ps of it or of any
+of the next ``pclk`` edges that the transfer spans (its length in ``pclk``
+cycles and one more), so the whole transfer runs at one known phase.
+Those edges lie whole ``pclk`` periods ahead, so the bench computes their
+distance to ``clk`` from the present one and the two periods. RTL and
+netlists are simulated with no cell delay, and the margin keeps every
+``clk`` edge clear of a race between a netlist's two clock trees and of
+the bench's own sample 1 ps after a ``pclk`` edge.
+
+Where the phase of the two clocks repeats within a few ``pclk`` cycles
+(at an exact ratio it never moves), every edge can stay within the
+margin. After 16 ``pclk`` cycles without a steady edge, one low phase of
+``pclk`` is made 5 ps longer, which moves the phase off the margin for
+good. Seed 340 at 1,000 ps puts every ``pclk`` edge on a ``clk`` edge,
+and seed 149 at 875 ps one edge in seven within 1 ps of one, which every
+transfer spans, so both need it.
+
+Release 1.4's bench waited instead for one chosen phase, which at 833 ps
+moves by 4 ps a ``pclk`` cycle. Each access then waited up to 183
+``pclk`` cycles, the run needed 410,657 cycles against its watchdog of
+150,000, and at 1,000 ps it never came. ``make events-periods`` runs the
+``events`` run on the RTL at five clocks with three seeds each and the
+two seeds above. Cycles of seed 9, with the watchdog raised for the old
+bench (record bench-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - release 1.4 bench
+     - release 1.4.1 bench
+     - longest wait
+   * - 943 ps
+     - 99,499
+     - 84,069
+     - 7 ``pclk`` cycles
+   * - 833 ps
+     - 410,657
+     - 98,160
+     - 7 ``pclk`` cycles
+   * - 909 ps (1 ps drift a ``pclk`` cycle)
+     - 372,857
+     - 87,511
+     - 10 ``pclk`` cycles
+   * - 1,000 ps (exact ratio)
+     - fails, no edge with the chosen phase
+     - 79,007
+     - 0
+   * - 830 ps
+     - 112,021
+     - 98,021
+     - 0
+
+The longest wait is over all three seeds.
