@@ -55,6 +55,16 @@ compares the abstract's pins with release 1.1's list
      - the 1.2 GHz grade (833 ps): the same RTL laid out for the shorter
        period; function, registers and cycle timing at the ports as in 1.1;
        not signed off (the testbench's ``events`` run, see below)
+   * - 1.4.1
+     - 2 (474D4502)
+     - cdfb5fc, release-1.4.1
+     - release 1.4 with a corrected testbench; the layout and every view
+       are release 1.4's; signed off
+
+Release 1.4.1 changes only the testbench. Its views are release 1.4's,
+built from the same inputs, and its final DEF is byte for byte release
+1.4's, so nothing below changes for the chip. The chip takes release
+1.4.1 in place of release 1.4.
 
 What changes for the chip with release 1.4:
 
@@ -75,10 +85,10 @@ What changes for the chip with release 1.4:
 - The ring joint allows the southern pin to lead by 181 ps and to lag by
   129 ps (release 1.3: 173 and 145 ps), see Clocks.
 - Nothing changes at the pins, in the register map or for firmware.
-- Release 1.4 is not signed off. Sign-off passes every check but the
-  four that rest on the testbench's ``events`` run, whose watchdog ends
-  it at this clock ratio (specification, section 14). The run passes with
-  only its watchdog raised, on the RTL and on both netlists.
+- Release 1.4 is not signed off. Sign-off passed every check but the
+  four that rest on the testbench's ``events`` run, whose watchdog ended
+  it at this clock ratio. Release 1.4.1 corrects that run and is signed
+  off (specification, section 14).
 
 What changed for the chip with release 1.3:
 

@@ -9,7 +9,8 @@ whose RTL changes for power keep the function and cycle timing at the
 ports (records power-1 to power-5). Release 1.3 adds clock gates for the
 SRAMs, the pixel read registers and the result queue (records power-6
 and power-7). Release 1.4 lays out the same RTL for 833 ps (records
-speed-1 to speed-3).
+speed-1 to speed-3), and release 1.4.1 signs that layout off with a
+corrected testbench (record bench-1).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -352,3 +353,23 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,068
      - :doc:`release-1.4`
+   * - bench-1
+     - cdfb5fc
+     - release 1.4's layout signed off with the corrected testbench: SIGNOFF PASS (29 passed, nothing pending), events run at six clocks, register gate monitor, own checks passing
+     - +25.7 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,068
+     - :doc:`bench-1`
+   * - release-1.4.1
+     - cdfb5fc
+     - release 1.4.1 from a fresh clone with the release bars: SIGNOFF PASS (30 passed, faults 16 of 16, record 17 of 17), own checks passing, DEF equal to speed-3's
+     - +25.7 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,068
+     - :doc:`release-1.4.1`

@@ -1,7 +1,7 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.2 GHz (release 1.4) and 1.06 GHz (release 1.3). It estimates the
+1.2 GHz (release 1.4.1) and 1.06 GHz (release 1.3). It estimates the
 translation between a reference and a current 64x64 luma window by phase
 correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
@@ -16,22 +16,23 @@ same function, registers and cycle timing at the ports, and the outline,
 pins, supply straps and ring x offsets of release 1.1, so each drops in
 where the releases before it stood (`make check-pins`).
 
-- Release 1.4, 1.2 GHz (833 ps): commit e2a5060, runs speed-3 and
-  release-1.4 (`runs/speed-3.rst`, `runs/release-1.4.rst`). It is **not
-  signed off**. Sign-off gives SIGNOFF OPEN with 25 checks passed and
-  every own check passing (SIGNOFF FAIL with the release bars, which
-  allow nothing open); the bench, gatesim, coverage and mutants are open,
-  and all four fail only on the locked testbench's `events` run. At
-  833 ps twelve clock periods are 9,996 ps, so the `pclk` phase that each
-  of that run's timed accesses waits for moves by 4 ps a `pclk` cycle, and
-  the run's watchdog ends it at 150,000 of the 410,657 cycles that it
-  needs (specification, section 14). With only that watchdog
-  raised, the run passes on the RTL and on both netlists (`make
-  events-long`). The rows stand in `signoff/pending`. The layout draws
+- Release 1.4.1, 1.2 GHz (833 ps): commit cdfb5fc, runs bench-1 and
+  release-1.4.1 (`runs/bench-1.rst`, `runs/release-1.4.1.rst`), signed
+  off (SIGNOFF PASS, 30 checks with the release bars, nothing open). Its layout is release 1.4's, byte for
+  byte (run speed-3); only the testbench changed. The layout draws
   50.1 mW and has +25.7 ps of setup slack at SS.
 - Release 1.3, 1.06 GHz (943 ps): commit f39d9b4, runs power-7 and
   release-1.3, signed off (SIGNOFF PASS, 30 checks, nothing open). It is
   rebuilt from its commit (see Earlier releases).
+
+Release 1.4 (commit e2a5060, runs speed-3 and release-1.4) has the same
+layout but was not signed off. Its testbench's `events` run waited for
+one chosen `pclk` phase, which at 833 ps moves by 4 ps a `pclk` cycle, so
+the run needed 410,657 cycles against its watchdog of 150,000, and the
+bench, gatesim, coverage and mutants failed on that run alone. Release
+1.4.1 judges each `pclk` edge from the ratio of the two clocks instead
+(specification, section 14), and the run passes at 833 ps in 98,160
+cycles.
 
 Release 1.2 (commit 77709a1, run release-1.2) was not signed off: it drew
 66.1 mW against the goal of 65.0 mW then in force, since the SRAM clock
@@ -44,7 +45,7 @@ The run records are in `runs/`.
 
 ## The two grades
 
-| figure | release 1.3, 943 ps (power-7) | release 1.4, 833 ps (speed-3) |
+| figure | release 1.3, 943 ps (power-7) | release 1.4.1, 833 ps (speed-3, bench-1) |
 |---|---|---|
 | setup at SS, 28 ps uncertainty, 5% OCV | +33.5 ps | +25.7 ps |
 | hold at FF, at SS | +4.3 ps, +20.2 ps | +4.1 ps, +10.8 ps |
@@ -56,7 +57,7 @@ The run records are in `runs/`.
 | SRAM clock leads at SS | 18.2 to 47.7 ps | 10.3 to 27.2 ps |
 | static IR drop, worst rail | 1.24% (8.7 mV) | 1.17% (8.2 mV) |
 | ring joint: southern clock may lag, lead | 145 ps, 173 ps | 129 ps, 181 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (the `events` run's watchdog) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.4: OPEN, the `events` run's watchdog) |
 
 Release 1.4 adds no pipeline register. Release 1.3's netlist misses
 833 ps at 576 endpoints by up to 101.3 ps, all of them in arithmetic, and
@@ -96,9 +97,10 @@ FF hold margin of release 1.3 is +4.3 ps (release 1.2: +0.7 ps).
 
 ## Targets and measured results
 
-Release 1.4 at 833 ps: figures of run speed-3 (the routed and extracted
-design of commit 9705ce0, built again from a fresh clone in run
-release-1.4) unless another run is named.
+Release 1.4.1 at 833 ps: figures of run speed-3 (the routed and extracted
+design of commit 9705ce0, built again from a fresh clone in runs
+release-1.4 and release-1.4.1) unless another run is named. Run bench-1
+is the sign-off of that layout with release 1.4.1's testbench.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -124,10 +126,12 @@ release-1.4) unless another run is named.
 | pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | speed-3, `make check-floorplan`, `make check-pins` |
 | scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | speed-3, `make scan-flush` |
 | reset | no control output unknown after reset | none, on RTL and netlist | speed-3, `make reset-xcheck` |
-| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | speed-3, `make sram-gates` |
-| testbench | every run passes at 833 ps | 11 of 12; `events` ends on its watchdog (open), and passes with only the watchdog raised | speed-3, `make events-long` |
-| coverage | 90% of lines and branches | not measured at 833 ps (open); 99.8% and 99.5% on the same RTL at 943 ps | power-7 |
-| mutants | 26 of 30 and 14 of 20 caught | not measured at 833 ps (open); 28 of 30 and 18 of 20 (20 of 20 with the second bench) on the same RTL at 943 ps | power-7 |
+| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | bench-1, `make sram-gates` |
+| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's | 5 of 5 gates, workload, soft reset, ring and reset_core runs at 833 ps | bench-1, `make register-gates` |
+| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | bench-1 |
+| `events` run at other clocks | passes at any ratio of `clk` to `pclk` | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps, at most 98,285 of 150,000 cycles | bench-1, `make events-periods` |
+| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | bench-1 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench) at 833 ps | bench-1 |
 | Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.7 ps | speed-3, `make check-views` |
 | two-high stack across the ring joint | setup at SS, hold at FF | +190.4 ps, +135.5 ps | speed-3, `make check-stack` |
 | ring joint clock tolerance | none | southern clock may lag by 129 ps, lead by 181 ps | speed-3, `make stack-tolerance` |
@@ -138,14 +142,6 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
 
 ## Known weaknesses
 
-- Release 1.4 is not signed off, on one run of the locked testbench. Its
-  `events` run cannot end within its watchdog at 833 ps, so sign-off's
-  bench, gatesim, coverage and mutants stay open (`signoff/pending`), and
-  coverage and mutants were last measured at 943 ps on the same RTL (run
-  power-7). The stand-in, `make events-long`, runs a copy of the bench
-  with only that watchdog raised; it judges the two `EVENTS` faults. Both
-  the period and the bench are locked. A review found that the unchanged
-  bench passes every run at 830 ps (design review row 25).
 - The SRAM clock leads are chosen on placement estimates, which missed the
   routed lead by 29 ps below to 4 ps above in trial s2, and the choices
   move in steps of about 20 ps. S0 leads by 10.3 ps at SS against the
@@ -170,10 +166,18 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
   (`runs/mutants-3.rst`). The clock gate checks, which catch the mutants
   that only hold a gate open, run in a second bench, since the own bench
   may not bind into the block; a second bench does not count at a release.
-  Sign-off runs that bench only for coverage and mutants, so the SRAM gate
-  monitor also runs alone in `make sram-gates`.
-- No monitor checks the edges of the pixel read gates and the queue gate
-  cycle by cycle; the bench's idle check and the results cover them.
+  Sign-off runs that bench only for coverage and mutants, so the SRAM and
+  register gate monitors also run alone in `make sram-gates` and `make
+  register-gates`. The register gate monitor binds into the pixel store
+  and the result queue, which the mutants' flattened netlist does not
+  have, so no mutant is judged by it.
+- No run asserts the soft reset in the cycle of a pixel SRAM read, after
+  which the read register does not load (design review row 34).
+- The bench places resets and an immediate APB drive off the `pclk`
+  edges with a time conversion that is a picosecond late, and whole
+  nanoseconds in one simulator, so such a reset can land on a `pclk`
+  edge; no run was seen to fail on it (design review row 36). The
+  `events` run's steady-edge search has its own conversion.
 - No drawn mutant lands in the `EVENTS` logic; two faults plant errors
   there instead. No test drops `presetn` during a clearing write, which
   the specification leaves open.
@@ -190,6 +194,7 @@ so `FLOW_HOME` must be set in the environment there:
     git checkout a985692 && FLOW_HOME=/opt/orfs/flow make signoff-eco1     # release 1.1
     git checkout 77709a1 && make signoff                                   # release 1.2
     git checkout f39d9b4 && make signoff                                   # release 1.3, 943 ps
+    git checkout e2a5060 && make signoff                                   # release 1.4, not signed off
 
 `make eco` at a985692 rebuilds release 1.1's layout alone; run rebuild-1.1
 did so from a fresh clone with an empty environment, and both final DEFs
@@ -210,7 +215,7 @@ query-based insertion (`flow/eco_patch.tcl`) are kept for a next ECO.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, macros, power grid, scan and placement scripts for OpenROAD-flow-scripts |
 | `tools/` | the tool settings, synthesis script and equivalence job; see `tools/README.rst` |
-| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run without its watchdog and the ECO patch generator |
+| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks and the ECO patch generator |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
@@ -234,8 +239,9 @@ checks. `make power-report` splits a sign-off run's power by group and by
 unit, `make power-stage POWER_STAGE=place|cts|grt` estimates a database
 before routing with the last run's activity, `make hold-report` counts
 the routed design's hold cells by the pin that they pad, `make sram-gates`
-runs the second bench with the SRAM gate monitor in the simulator, `make
-events-long` runs the bench's `events` run with only its watchdog raised,
+and `make register-gates` run the second bench with the SRAM or the
+register gate monitor in the simulator, `make events-periods` runs the
+bench's `events` run at five clocks with three seeds each,
 `make census` lists the placed design's setup endpoints below a slack by
 unit and cause, and `make views`
 writes the hand-off views into `build/views/`:
@@ -265,8 +271,10 @@ that takes the result queue's count out of reset, a routed DEF with three
 buffers in front of S3's clock pin, two Liberty models with one arc made
 wrong, an abstract with one ring pin moved by a tenth of the pitch, and
 two RTL copies in which one SRAM's gate stays open a cycle after each read
-or closes at its write edges. Two more plant errors in the `EVENTS`
-logic, which `make events-long` must catch.
+or closes at its write edges, and four in which a pixel read register's or
+the queue's gate shuts a cycle early or stays open a cycle past each
+load. Two more plant errors in the `EVENTS` logic, which the bench's
+`events` run must catch.
 The whole sign-off runs them; the slow Liberty fault runs only at a
 release.
 
