@@ -23,7 +23,7 @@ FLOW_SDC := $(abspath constraints/gme_func.sdc)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/bands.tcl \
 	flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/export.tcl
+PLACE_SCRIPTS := flow/config.mk flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_groups.csv flow/spare_mix.csv flow/place_checks.tcl flow/export.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts.tcl flow/cts_repair.tcl
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco_slew.tcl flow/eco_rc.tcl flow/eco.tcl
@@ -116,6 +116,7 @@ ECO_ROUNDS := $(shell seq 1 $(words $(shell sed -n 's/^export GME_ECO_CORNERS = 
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_4_eco_slew
+	$(ORFS) run RUN_SCRIPT=$(abspath) RUN_LOG_NAME_STEM=5_5_clock_trim
 	@test -n "$(ECO_ROUNDS)" || { echo "route: flow/config.mk lists no hold ECO corner"; exit 1; }
 	for round in $(ECO_ROUNDS); do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_eco_rc_$$round \
@@ -170,6 +171,21 @@ hold-report: final
 	grep -h '^Hold cells' $(LOGS)/6_hold_cells.log || echo "Hold cells: FAIL, the session stopped"; \
 	exit $$status
 
+# SPARE CELLS
+# The spare groups of a layout against flow/spare_groups.csv and flow/spare_mix.csv. It reads what
+# the flow has built and never starts it. SPARE_DEF may name another placed or routed DEF.
+SPARE_DEF ?= $(RESULTS)/6_final.def
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef fakeram_256x128.lef)
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+.PHONY: check-spares
+check-spares:
+	@python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(KIT_LEFS) \
+	  --groups flow/spare_groups.csv --mix flow/spare_mix.csv \
+	  --tie "$(call config_value,GME_SPARE_TIE)" --tie-fanout "$(call config_value,GME_SPARE_TIE_FANOUT)" \
+	  --halo "$(firstword $(call config_value,MACRO_PLACE_HALO))" --row-width "$(call config_value,GME_SPARE_ROW_WIDTH)"
+
 # POWER
 # The routed design's power by group and by unit, from what the sign-off run recorded.
 power-report:
@@ -214,6 +230,7 @@ signoff: gds
 	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory power-report || failed="$$failed power-report"; \
 	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory check-spares || failed="$$failed spares"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed vt"; \
 	$(MAKE) --no-print-directory -o place check-floorplan CHECK_DESIGN=$(abspath $(RESULTS))/6_final.odb || failed="$$failed floorplan"; \
@@ -261,6 +278,7 @@ picture: place
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_10_picture GME_PICTURE=$(abspath $(BUILD)/gme_placed.png)
 
 ci-flow: synth floorplan place equivalence early check-floorplan
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(RESULTS)/3_place.def
 
 # Each step uses up to THREADS threads, so steps never run side by side.
 .NOTPARALLEL:
@@ -419,6 +437,9 @@ views:
 	@python3 scripts/scan_chains.py --netlist $(VIEWS)/gme_top.v --record $(SCAN_RECORD) \
 	  --kit-models $(KIT_MODELS) --models $(SRAM_MODELS) --out $(VIEWS)/gme_top_scan.txt
 	@echo "views: gme_top_scan.txt"
+	@python3 scripts/spare_map.py --def $(RESULTS)/6_final.def --groups flow/spare_groups.csv \
+	  --out $(VIEWS)/gme_top_spares.csv
+	@echo "views: gme_top_spares.csv"
 
 # The pin tables of the integration notes, rewritten from the abstract.
 pin-table:

@@ -54,6 +54,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GME_HOME)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(GME_HOME)/flow/place_checks.tcl
 export GME_SCAN_CHAINS = 16
+# Spare groups for metal-only fixes, added after the scan stitch (specification, section 15).
+# Each tie cell takes up to 24 spare inputs, and a group's cells stand in rows of 4.5 um.
+export GME_SPARE_TIE = TIELOx1_ASAP7_75t_L
+export GME_SPARE_TIE_FANOUT = 24
+export GME_SPARE_ROW_WIDTH = 4.5
+# The placement stage does not see MACRO_PLACE_HALO, which also keeps the groups off the macros.
+export GME_SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
 
 # CLOCK TREE
 # LVT buffers, with the skew bounded so that the builder does not spend it on data paths.

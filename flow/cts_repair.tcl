@@ -306,6 +306,14 @@ global_connect
 set_dont_touch [get_cells {*_clock_buffer *_clock_delay_*}]
 set_dont_touch [get_cells [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]]
 
+# SPARE FLOPS
+# Held from here on, like the other spares. The tree builder stops on a held flop.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdfh_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1

@@ -17,6 +17,25 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set report [open $setup_report]
 set text [string trim [read $report]]
 close $report
+
+# The spare flops' clocks are tied low by design, so their clock pins, and only those, may be
+# reported as unclocked.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdfh_* [$inst getName]]} { incr spare_flops }
+}
+set lines [split $text \n]
+set spare_clocks [lsearch -all -regexp $lines {^\s*spare_[a-z_]+_sdfh_[0-9]+/CLK\s*$}]
+set unclocked [lsearch -all -regexp $lines {unclocked register/latch pin}]
+if {[llength $spare_clocks] == $spare_flops && [llength $unclocked] == 1
+    && [regexp {There (is|are) ([0-9]+) unclocked} [lindex $lines $unclocked] -> verb count]
+    && $count == $spare_flops} {
+  foreach index [lsort -integer -decreasing [concat $unclocked $spare_clocks]] {
+    set lines [lreplace $lines $index $index]
+  }
+  set text [string trim [join $lines \n]]
+  puts "Placement check: $spare_flops spare flops with their clocks tied low"
+}
 if {$text ne ""} {
   puts $text
   fault "check_setup is not clean, see $setup_report"

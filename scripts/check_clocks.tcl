@@ -83,9 +83,15 @@ proc arrival {pin_name} {
 set registers [dict create]
 set clock_sinks [dict create]
 set srams {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_flop $inst]} {
     set pin "[$inst getName]/CLK"
+    # A spare flop's clock is tied low until an ECO connects it (specification, section 15).
+    if {[string match spare_* [$inst getName]] && ![llength [get_property [get_pins $pin] clocks]]} {
+      incr spare_flops
+      continue
+    }
   } elseif {[[$inst getMaster] isBlock]} {
     set pin "[$inst getName]/clk"
     lappend srams $pin
@@ -101,6 +107,7 @@ foreach inst [$block getInsts] {
     if {[is_flop $inst]} { dict lappend registers [get_name $clock] $pin }
   }
 }
+puts "Clock check: $label $spare_flops spare flops without a clock left out"
 if {[llength $srams] != 8} {
   report_fault "found [llength $srams] SRAM clock pins, expected 8"
 }

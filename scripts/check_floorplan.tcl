@@ -333,9 +333,18 @@ proc chain_loads {net scan_out} {
   return [list $flops $ends]
 }
 
+# A spare flop stays off the chains, with its clock tied low, until an ECO uses it (specification,
+# section 15). One that an ECO has clocked counts like any other.
 set domain [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} { dict set domain $inst [clock_port $inst] }
+  if {![is_scan_flop $inst]} continue
+  set clock [clock_port $inst]
+  if {[string match spare_* [$inst getName]] && $clock eq "unknown"} {
+    incr spare_flops
+    continue
+  }
+  dict set domain $inst $clock
 }
 set first_stages [dict create]
 dict for {flop clock} $domain {
@@ -382,7 +391,7 @@ for {set index 0} {$index < 16} {incr index} {
     [expr {$last eq "" ? "-" : [$last getName]}]]
 }
 check [expr {$chain_faults == 0}] "16 scan chains from scan_in to scan_out, each in one clock domain, none ending on a synchronizer's first stage"
-check [expr {$chained == [dict size $domain]}] "every scan flop on a chain ($chained of [dict size $domain])"
+check [expr {$chained == [dict size $domain]}] "every scan flop on a chain ($chained of [dict size $domain], $spare_flops spare flops apart)"
 check [expr {[dict size $first_stages] > 0}] "[dict size $first_stages] synchronizer first stages found"
 
 # RESULT

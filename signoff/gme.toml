@@ -130,6 +130,22 @@ command = "make -o final check-clocks BUILD=$build ROUTED_DESIGN=$build/results/
 says = "FAIL SRAM u_spectrum.u_s3.u_ram"
 needs = ["$build/results/asap7/gme/base/6_final.def", "$build/results/asap7/gme/base/6_final.spef"]
 
+# One spare NAND2 of the apb_north group is gone from the routed layout, and one input of a spare
+# XOR2 of the fft_middle group is taken off its tie net. The spare check must name each.
+[[fault]]
+name = "spare_cell_removed"
+build = "python3 tests/faults/spare_fault.py --remove $build/results/asap7/gme/base/6_final.def"
+command = "make check-spares BUILD=$build"
+says = "Spare check: FAIL spare_apb_north_nand2_0 is missing"
+needs = ["$build/results/asap7/gme/base/6_final.def"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/spare_fault.py --float $build/results/asap7/gme/base/6_final.def"
+command = "make check-spares BUILD=$build"
+says = "Spare check: FAIL spare_fft_middle_xor2_1/A is on no net"
+needs = ["$build/results/asap7/gme/base/6_final.def"]
+
 # The drawn mutants miss the EVENTS logic, so two faults of it are planted in the RTL, and the
 # bench's events run must fail on each.
 [[fault]]
