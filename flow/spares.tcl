@@ -166,7 +166,7 @@ foreach group $groups {
   for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
     set tie_index [llength $ties]
     set tie [odb::dbInst_create $block $tie_master "spare_${name}_tie_$tie_index"]
-    set net [odb::dbNet_create $block "spare_${name}_tie_$tie_index"]
+    set net [odb::dbNet_create $block "spare_${name}_tie_${tie_index}_net"]
     [$tie findITerm L] connect $net
     set loads [lrange $inputs $first [expr {$first + $tie_fanout - 1}]]
     foreach iterm $loads {

@@ -488,10 +488,10 @@ def check(args):
             failures.append(f"tie {tie} drives no net")
             continue
         tie_nets[net] = tie
-        if net != tie:
-            failures.append(f"tie {tie} drives net {net}, not {tie}")
+        if net != f"{tie}_net":
+            failures.append(f"tie {tie} drives net {net}, not {tie}_net")
     for net in design["nets"]:
-        if re.fullmatch(r"spare_.+_tie_\d+", net) and net not in tie_nets:
+        if re.fullmatch(r"spare_.+_tie_\d+_net", net) and net not in tie_nets:
             failures.append(f"net {net} has no spare tie cell")
 
     def is_input(inst, pin):
