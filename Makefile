@@ -26,7 +26,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/b
 PLACE_SCRIPTS := flow/config.mk flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_groups.csv flow/spare_mix.csv flow/place_checks.tcl flow/export.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts.tcl flow/cts_repair.tcl
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco_slew.tcl flow/eco_rc.tcl flow/eco.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco_slew.tcl flow/eco_rc.tcl flow/clock_trim.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_rc.tcl flow/final_report.tcl
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -109,14 +109,14 @@ do-grt:
 route: grt
 	$(call staged,route,$(STAMPS)/grt $(ROUTE_SCRIPTS))
 
-# The routed design gets a slew ECO at both corners, then rounds of hold ECO, one corner each as
-# flow/config.mk lists them, each from parasitics that OpenROAD extracts as sign-off does. Each
-# round sees the wires that the one before it changed.
+# The routed design gets a slew ECO at both corners, the SRAM clock trim, then rounds of hold ECO,
+# one corner each as flow/config.mk lists them, each from parasitics that OpenROAD extracts as
+# sign-off does. Each step sees the wires that the one before it changed.
 ECO_ROUNDS := $(shell seq 1 $(words $(shell sed -n 's/^export GME_ECO_CORNERS = //p' flow/config.mk)))
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_4_eco_slew
-	$(ORFS) run RUN_SCRIPT=$(abspath) RUN_LOG_NAME_STEM=5_5_clock_trim
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_trim.tcl) RUN_LOG_NAME_STEM=5_5_clock_trim
 	@test -n "$(ECO_ROUNDS)" || { echo "route: flow/config.mk lists no hold ECO corner"; exit 1; }
 	for round in $(ECO_ROUNDS); do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_eco_rc_$$round \

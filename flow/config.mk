@@ -98,6 +98,12 @@ export GME_ECO_HOLD_MARGIN = 4
 # Its rounds, one corner each. The round at SS mends scan and port inputs into gated branches that
 # came out late after routing (scan_in[5] into the peak unit missed by 1.1 ps at SS in trial s2).
 export GME_ECO_CORNERS = fast fast slow
+# The SRAM clock trim before the hold ECO, in ps at SS from extracted parasitics. A lead below 15
+# ps leaves the SRAM's inputs a thin hold margin at FF (S0 led by 10.3 ps in run speed-3), and one
+# above 50 takes the skew budget. A change on a tree net moved the other leads by up to 3 ps in
+# trial sp4, so the trim keeps 2 ps inside the first bound and 5 inside the second.
+export GME_SRAM_LEAD_FLOOR = 17
+export GME_SRAM_LEAD_CEILING = 45
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(GME_HOME)/flow/global_route.tcl

@@ -338,7 +338,24 @@ repair_timing_helper -setup
 # them, since an HB4xp67 gives about the delay of two BUFx4 in the area of one.
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $delay_cells
+
+# The SRAM inputs' hold is left to the hold ECO on the routed design, which follows the SRAM clock
+# trim. Placement parasitics put the SRAM leads 15 to 30 ps above the routed ones, so hold cells
+# chosen here fit a clock that the trim then changes (trial sp3: 307 cells on SRAM inputs, against
+# 56 in run speed-3).
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      lappend sram_inputs [get_pins "[$inst getName]/[$mterm getName]"]
+    }
+  }
+}
+set_false_path -hold -to $sram_inputs
 repair_timing_helper -hold -hold_missed_only
+unset_path_exceptions -hold -to $sram_inputs
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

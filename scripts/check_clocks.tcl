@@ -4,9 +4,9 @@
 set insertion_limit 350.0
 set skew_limit 80.0
 set ring_limit 30.0
-# Each SRAM is clocked ahead of its pin registers. At SS it must lead the mean register by 10 ps at
-# least, and by no more than the skew budget leaves. The other corners are reported.
-set sram_lead_limits {10.0 55.0}
+# Each SRAM is clocked ahead of its pin registers. At SS it must lead the mean register by 15 ps at
+# least and by 50 ps at most, so that the skew limit holds. The other corners are reported.
+set sram_lead_limits {15.0 50.0}
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
