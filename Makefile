@@ -208,13 +208,34 @@ power-stage:
 	  || { echo "Stage power: FAIL, see $(LOGS)/power_$(POWER_STAGE).log"; exit 1; }; \
 	exit $$status
 
-# The router draws no picture, so OpenROAD itself reads the routed DEF. The records take
-# PICTURE_RESOLUTION=0.5 (um a pixel).
+# The router draws no picture, so OpenROAD itself reads the routed DEF, once for the layout and
+# once more for the spare groups. The records take PICTURE_RESOLUTION=0.5 (um a pixel).
 PICTURE_RESOLUTION ?= 0.2
 layout-picture: final
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
-	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
+	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  GME_SPARE_PICTURE=$(abspath $(BUILD)/gme_spares.png)
+
+# SPARE REHEARSAL
+# A metal-only change on the spares, made on a copy of the routed design in a folder of its own,
+# then sign-off's comparison of the copy with its start. The routed design stays as it is, and the
+# target never starts the flow: run make gds first.
+REHEARSAL ?= build/rehearsal
+REHEARSAL_RESULTS := $(REHEARSAL)/results/asap7/gme/base
+REHEARSAL_LOGS := $(REHEARSAL)/logs/asap7/gme/base
+
+.PHONY: spare-rehearsal
+spare-rehearsal:
+	@test -f $(RESULTS)/6_final.odb || { echo "spare-rehearsal: no routed design in $(RESULTS), run make gds first"; exit 1; }
+	@rm -rf $(REHEARSAL)
+	@mkdir -p $(REHEARSAL_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(REHEARSAL_RESULTS)/
+	@$(ORFS) run WORK_HOME=$(abspath $(REHEARSAL)) RUN_SCRIPT=$(abspath flow/spare_rehearsal.tcl) \
+	  RUN_LOG_NAME_STEM=6_rehearsal > /dev/null 2>&1; status=$$?; \
+	grep -h -E '^(Rehearsal|Error)' $(REHEARSAL_LOGS)/6_rehearsal.log || echo "Rehearsal: FAIL, the session stopped"; \
+	exit $$status
+	signoff run signoff/gme_rehearsal.toml -D build=$(REHEARSAL) --only frozen --out build/signoff/rehearsal
 
 # SIGN-OFF
 # The views come first, since the faults of the views and stack checks damage copies of them,
