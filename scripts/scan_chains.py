@@ -111,7 +111,7 @@ def main():
             raise ChainError(f"netlist {args.netlist} is missing")
         models = scan_flush.model_files(args.kit_models, args.models)
         netlist = scan_flush.Netlist(args.netlist, scan_flush.output_pins(models))
-        chains, _, problems = scan_flush.check_structure(netlist)
+        chains, _, _, problems = scan_flush.check_structure(netlist)
         problems += scan_flush.compare(chains, scan_flush.read_stitch_record(args.record))
         if problems:
             shown = "; ".join(problems[:5])

@@ -350,19 +350,29 @@ def check_structure(netlist):
             if flop in placed:
                 problems.append(f"{flop} is on chains {placed[flop]} and {chain['index']}")
             placed[flop] = chain["index"]
+    # A spare flop stays off the chains with its clock on a tie cell until an ECO uses it
+    # (specification, section 15).
     unscanned = []
+    spares = []
     for inst, cell in sorted(netlist.cells.items()):
         if not FLOP.match(cell) or inst in placed:
             continue
         if RESET_FLOP.match(cell):
             unscanned.append(inst)
+        elif inst.startswith("spare_") and tied_clock(netlist, inst):
+            spares.append(inst)
         else:
             problems.append(f"{cell} {inst} is on no chain")
     for inst in placed:
         port, inversions = trace_to_port(netlist, netlist.pin_net(inst, "SE"), False)
         if port != "scan_en" or inversions % 2:
             problems.append(f"{inst} SE comes from {port}, not scan_en")
-    return chains, unscanned, problems
+    return chains, unscanned, spares, problems
+
+
+def tied_clock(netlist, inst):
+    found = netlist.source(netlist.pin_net(inst, "CLK"))
+    return found is not None and found[0] != "port" and netlist.cells[found[0]].startswith("TIE")
 
 
 # The flow's record of the stitch: one line a chain with its domain, length and last flop.
@@ -447,12 +457,12 @@ def main():
             raise CheckError(f"netlist {args.netlist} is missing")
         models = model_files(args.kit_models, args.models)
         netlist = Netlist(args.netlist, output_pins(models))
-        chains, unscanned, problems = check_structure(netlist)
+        chains, unscanned, spares, problems = check_structure(netlist)
         record = read_stitch_record(args.record)
         problems += compare(chains, record)
         flops = sum(len(chain["flops"]) for chain in chains)
         print(f"Scan trace: {len(chains)} chains, {flops} flops, "
-              f"{len(unscanned)} reset synchronizer flops off the chains")
+              f"{len(unscanned)} reset synchronizer flops and {len(spares)} spare flops off the chains")
 
         # The shift runs even after a structural fault, so the simulation shows its own evidence.
         netlist_copy = os.path.join(args.work, "netlist.v")
