@@ -508,3 +508,74 @@ was found while the bench was open.
        own conversion, which copies ``$realtime`` first and rounds once.
        It is listed in the README.
      - none
+
+Spare cell review
+=================
+
+The spare cell plan of release 1.5 (specification, section 15) was
+reviewed by a reader who had the requirements and that section, with the
+RTL and trial sp1's routed layout to work cases on. The reader worked a
+new sticky ``EVENTS`` bit, a saturating counter and an inverted select in
+the pass sequencer through the plan, timed each in OpenSTA with the kit's
+Liberty, and checked the logic of each patched cone against the RTL. The
+area, count and leakage figures recomputed, the inverted select needs no
+spare (both polarities of ``next_slot`` exist, so eight pins move), and
+the sticky bit fits ``apb_north`` with setup to spare. Two faults of the
+trial's spare step, found alongside (the flops' clocks left open and a
+tie net named like its cell), were fixed before release and are in the
+record of run spares-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 37
+     - Saturating ``DROP_COUNT`` or ``PAIR_COUNT``: synthesis folded the
+       increment's enable into 26 counter pins, and the carry that shows
+       the count full arrives at 888.7 ps at SS, 60 ps after the latest
+       pin needs it even with ideal gates. Gating each bit takes over 32
+       gates, a group has 22, and a registered compare wraps when two
+       drops come on consecutive cycles, which the ingest allows.
+     - high
+     - Section 15 states that the wide counters' saturation is out of
+       the spares' reach. The RTL is frozen for release 1.5, so no
+       compare term is added.
+     - the reviewer's timing on trial sp1
+   * - 38
+     - A new ``EVENTS`` bit at bit 1: only write data bit 0 and bits 10
+       to 8 are captured, so the clear needs a second flop on ``pclk``,
+       whose path into ``clk`` is not in the crossing constraints. With
+       a captured bit dropped from them as a stand-in, its path failed
+       hold by 106.5 ps at SS.
+     - medium
+     - Section 15 states the extra flop, that the ECO adds the new
+       crossing to the constraints and to its sign-off configuration,
+       and that bits 8 to 10 need neither.
+     - none until an ECO uses it
+   * - 39
+     - A spare flop near ``fft_south``: 40 of the 103 leaves of
+       ``u_gate_fft`` hold 40 sinks, among them 92% of the FFT flops
+       within 25 um of the group.
+     - low
+     - Section 15 puts a spare flop on the nearest leaf of its branch
+       with fewer than 40 sinks (13.2 um away, within 2 ps).
+     - the reviewer's count on trial sp1
+   * - 40
+     - The cross-power groups lie 80 to 143 um from a reset net, and
+       ``spectrum`` and ``fft_south`` 62 to 96 um.
+     - low
+     - Section 15 gives the reach and takes the group's spare buffers for
+       it; the reset paths have over 300 ps of slack.
+     - the reviewer's timing on trial sp1
+   * - 41
+     - ``sequencer_east`` stands among the sequencer's tag registers, and
+       its pass control flops are 15 to 28 um from it, nearer the peak
+       unit's groups; ``phase`` is 34 um from any group.
+     - low
+     - The groups are a pool, and a fix takes the nearest. The group
+       query is kept.
+     - none

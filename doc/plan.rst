@@ -1134,6 +1134,7 @@ Up to release 1.2 these gates were not taken, since the block then had
 exactly the five unit gates and the testbench counted them.
 
 Not taken:
+
 - Negative-edge scan flops (SDFL, about 11% less clock-pin energy in the
   view, averaged over the states) on an inverted last level of the tree.
   A trial (run power-4) saved 0.58 mW, most of it in the leaf inverters
@@ -1347,6 +1348,31 @@ at -3.0 and -0.2 ps at the estimate, came out about 18 ps late, and the
 peak unit's scan input missed hold at SS by 1.1 ps until the route ECO
 gained its round at SS (section 12).
 
+From release 1.5 the routed layout is trimmed. Release 1.4.1's S0 led by
+only 10.3 ps at SS, just over the floor, and its inputs took most of the
+56 hold cells on SRAM inputs. A step between the slew ECO and the hold
+ECO extracts the routed layout and reads each SRAM's lead at SS as the
+clock check reads it. An SRAM that leads by less than 17 ps tries, in
+this order, a buffer one size stronger, one or two delay buffers fewer
+before its gate, and its gate one level further up the tree behind two,
+one or no delay buffers. Each choice is routed, extracted and read, and
+the first that lands within 17 to 45 ps is kept, else the one that comes
+nearest. A change on a tree net also moves the registers below it and so
+the mean, by up to 3 ps, so an SRAM that falls below 17 ps through
+another's change is trimmed in a second pass. The margins of 2 and 5 ps
+inside the clock check's bounds cover that and the hold ECO. The clock
+check now holds every SRAM to 15 to 50 ps at SS.
+
+A stronger buffer gained under 1 ps (its larger input loads the gate),
+so the trim mostly takes out a delay buffer or lifts the gate. The tree
+step no longer repairs hold on the SRAM inputs, since its leads are 15 to
+30 ps above the routed ones and the trim then changes them. Those inputs
+are padded by the hold ECO on the routed design, which sees the trimmed
+clock. In trial sp3, with hold repaired at the tree step, every SRAM took
+24 to 52 hold cells (307 in all). In run spares-1 the trim moved four
+SRAMs, the leads lie within 18.1 to 42.9 ps at SS, and the SRAM inputs
+take 159 hold cells.
+
 Testbench at 833 ps
 -------------------
 
@@ -1414,3 +1440,417 @@ bench (record bench-1):
      - 0
 
 The longest wait is over all three seeds.
+
+15. Spare cells
+===============
+
+Release 1.5 adds groups of spare cells to the layout, so that a functional
+fix after release can be made in metal alone. The RTL, the constraints,
+the registers and the cycle timing at every port are release 1.4.1's. The
+groups are added after global placement and the scan stitch, before
+legalization. Each group stands at the median location of the registers
+that it serves. The spares take no part in the function until an ECO
+connects them.
+
+Mix of a group
+--------------
+
+A group has 26 cells and three ties. We chose the mix for the fixes that
+this block is likely to take:
+
+- a status or event bit like ``EVENTS.DROPPED`` (section 6), which needs a
+  flop, its set and clear logic and a select into the read data,
+- a counter that must saturate or wrap differently, which needs a compare
+  of the count bits that gates the increment,
+- a changed compare or select in a control unit, where an XOR2 compares
+  a bit and an AO22 with a spare inverter on its select makes a 2:1 mux
+  (the kit has no mux cell),
+- an enable that must be held a cycle longer or inverted, which takes a
+  flop or an inverter.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - um2 each
+     - um2
+     - used for
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - 0.3645
+     - 1.4580
+     - a status or event bit, a held enable, one more stage of a bit
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - 0.0875
+     - 0.3500
+     - a set term, a compare of count bits, a decode, a reset to 0
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - 0.0875
+     - 0.3500
+     - a clear term, a compare of count bits, a reset to 1
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - 0.0583
+     - 0.2332
+     - an inverted enable, the select of an AO22 mux, a reset's polarity
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - 0.1312
+     - 0.2624
+     - a 2:1 select, a new field in the read data
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.1750
+     - 0.3500
+     - a bit compare, a toggle
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 2
+     - 0.1166
+     - 0.2332
+     - a hold-or-load next state, a gated increment
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 2
+     - 0.1166
+     - 0.2332
+     - the same in the other polarity
+   * - ``BUFx4_ASAP7_75t_L``
+     - 2
+     - 0.1021
+     - 0.2042
+     - a long reach, a hold fix
+   * - the 26 cells
+     -
+     -
+     - 3.6742
+     -
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 3
+     - 0.0437
+     - 0.1311
+     - the ties
+
+Every cell is one row (0.27 um) tall, so each area is the cell's LEF
+width times 0.27 um. Four flops with their gates let one group take a
+field of up to four bits, or two single-bit fixes with a stage each.
+
+The flops are RVT, like 12,035 of the design's 12,888 scan flops in release
+1.4.1. A spare flop on a leaf therefore has the clock-to-output delay and
+the hold of its neighbours, and the hold margins of section 12 apply to it
+unchanged. The gates are LVT, because a fix can land on a path with little
+slack at 833 ps (release 1.4.1's worst setup slack is +25.7 ps at SS) and
+a Vt swap changes the implant layers, which are base layers. An LVT
+NAND2x1 is about 6 ps faster than the RVT one at SS (27.9 against 34.5 ps
+rising, from 20 ps of input slew into 2.9 fF). No spare is SLVT.
+
+The flop is the design's scan flop, which has no reset pin (its pins are
+``CLK``, ``D``, ``SE``, ``SI`` and ``QN``). The design resets synchronously
+through logic on ``D``. In release 1.4.1's netlist the only flops with an
+asynchronous reset are the six ``DFFASRHQNx1`` of the three reset
+synchronizers (``u_rst_core``, and ``u_rst_apb`` and ``u_rst_core_pclk``
+in ``u_apb``), and ``reset_sync`` is the only RTL with an asynchronous
+edge. A spare flop's reset is therefore built from a spare gate on ``D``
+(see Using a spare).
+
+Groups and their places
+-----------------------
+
+We place 24 groups. Fixes are most likely in the control registers, so
+the units that hold them get two or three groups each. The four regions
+that hold only datapath (spectrum store, log-polar unit, window and pixel
+store) get one each. A change to a wide datapath needs more cells than a
+group holds, so what is left to fix there is an enable or a select in
+their control.
+
+A unit with more than one group is split along its long axis. Its
+registers are sorted along that axis and cut into halves or thirds of
+equal count, and each part gets a group. Each group stands at the median x
+and the median y of its registers' locations after global placement.
+Unlike the mean, the median lands among the registers even where a few of
+them lie far away. A median on a macro or its halo moves to the nearest
+point where the group's rows clear them. The log-polar unit's median falls
+on S0, and its group stands just east of it. In release 1.4.1, for example, 90% of the cross-power
+unit's registers lie below y = 38 um, but some reach 224 um.
+
+In the table, the registers are counted after global placement in run
+spares-1. The spreads give the middle 80% of the unit's registers in x
+and in y in release 1.4.1's layout (run speed-3). Along the
+split axis every part then spans at most about 50 um (the ingest's
+halves), so most registers lie within about 25 um of their group. The
+regions with one group are spread much further, and a spare buffer serves
+the longer reach there. The step prints each group's place.
+
+.. list-table:: Spare groups, with the registers and places of run spares-1
+   :header-rows: 1
+
+   * - group
+     - registers
+     - part
+     - registers in the part
+     - spread x, y (um)
+     - serves
+     - place (um)
+   * - ``apb_north``, ``apb_south``
+     - ``u_apb.*``
+     - y, halves
+     - 82, 82
+     - 8.6, 15.7
+     - APB slave, crossing, registers and ``EVENTS``
+     - (4.9, 221.5), (3.7, 213.0)
+   * - ``ring``
+     - ``u_ring.*``
+     - all
+     - 130
+     - 22.0, 38.9
+     - ring stages, slot insertion
+     - (41.2, 232.3)
+   * - ``queue_west``, ``queue_east``
+     - ``u_queue.*``
+     - x, halves
+     - 261, 261
+     - 25.6, 12.7
+     - result queue
+     - (30.6, 233.3), (46.1, 234.1)
+   * - ``sequencer_west``, ``sequencer_east``
+     - ``u_sequencer.*``
+     - x, halves
+     - 54, 55
+     - 44.7, 5.4
+     - pass and job control, slot and spectrum ownership
+     - (23.3, 215.2), (41.9, 214.2)
+   * - ``ingest_north``, ``ingest_south``
+     - ``u_ingest.*``
+     - y, halves
+     - 86, 86
+     - 28.6, 100.2
+     - framing, slot fill, ``s_axis_tready``
+     - (27.4, 192.3), (27.7, 120.1)
+   * - ``peak_west``, ``peak_east``
+     - ``u_peak.*``
+     - x, halves
+     - 136, 137
+     - 39.7, 14.8
+     - candidate list
+     - (57.1, 225.2), (68.1, 224.2)
+   * - ``verifier_north``, ``verifier_middle``, ``verifier_south``
+     - ``u_verifier.*``
+     - y, thirds
+     - 751, 751, 750
+     - 19.9, 125.3
+     - lane control, best-value compare, messages
+     - (39.1, 206.9), (43.6, 166.4), (36.7, 107.1)
+   * - ``cross_west``, ``cross_middle``, ``cross_east``
+     - ``u_cross.*``
+     - x, thirds
+     - 463, 463, 463
+     - 64.7, 31.9
+     - normalize, table index
+     - (79.4, 23.5), (100.2, 15.8), (133.1, 14.9)
+   * - ``fft_north``, ``fft_middle``, ``fft_south``
+     - ``u_fft.*``
+     - y, thirds
+     - 1,267, 1,267, 1,266
+     - 37.0, 136.9
+     - frame index, stage control
+     - (126.3, 217.5), (113.4, 146.3), (114.0, 95.1)
+   * - ``spectrum``
+     - ``u_spectrum.*``
+     - all
+     - 1,698
+     - 74.2, 164.2
+     - address generation, bank steering
+     - (108.4, 70.0)
+   * - ``logpolar``
+     - ``u_logpolar.*``
+     - all
+     - 982
+     - 129.7, 191.7
+     - bin count, map writes
+     - (98.3, 56.3), moved off S0
+   * - ``window``
+     - ``u_window.*``
+     - all
+     - 322
+     - 28.3, 147.7
+     - pixel index
+     - (48.6, 78.6)
+   * - ``pixel``
+     - ``u_pixel.*``
+     - all
+     - 1,079
+     - 27.5, 132.8
+     - port steering, pin register loads
+     - (45.9, 126.0)
+
+A group's cells are set down in the order of the mix, in rows of 4.5 um
+centred in x on its point. The 13.6 um of cell width fills four rows
+(1.08 um), and legalization then moves the cells into free sites nearby.
+
+Area and power
+--------------
+
+The spares add 24 x 3.674 = 88.2 um2 of cells and 72 ties of 0.0437 um2
+(3.1 um2), so 91.3 um2 in all, about 1.0% of release 1.4.1's 9,068.0 um2.
+The core keeps release 1.1's size, 204.444 by 245.430 um (50,176.7 um2),
+so the spares raise the utilization of section 12 by 91.3/50,176.7 = 0.18
+points. The floorplan check counts cells, taps and SRAMs over the core and
+allows 56% within a point. Release 1.4.1 read 56.70% (run speed-3), so release 1.5
+should read about 56.88%, which leaves about 60 um2 below 57%.
+
+The spares never switch. Ties hold every input and the flops' clocks are
+tied low, so they add leakage only. From the kit's state-dependent leakage
+at TT with every input low, a group leaks 24.3 nW: 23.2 nW in the LVT
+gates, 1.10 to 1.22 nW in the four flops (their state is unknown) and
+6 pW in the ties. The 24 groups leak 0.58 uW, 0.05% of release 1.4.1's
+1.09 mW of leakage. On the tree, the 96 flops would have drawn about
+0.81 uW each in clock-pin energy (release 1.4.1's 10.46 mW over 12,888
+flops), 0.078 mW in all, and would have added 96 sinks.
+
+.. list-table:: Budgets with the spares
+   :header-rows: 1
+
+   * - figure
+     - release 1.4.1 (run speed-3)
+     - expected for release 1.5
+     - bar
+     - release 1.5 (run spares-1)
+   * - standard cell area
+     - 9,068.0 um2
+     - 9,159.3 um2
+     - 9,430 um2 (section 14)
+     - 9,156.3 um2
+   * - utilization, cells and SRAMs over the core
+     - 56.70%
+     - 56.88%
+     - 57%
+     - 56.87%
+   * - logic cells, fill, decap and taps left out
+     - 55,007
+     - 55,703
+     -
+     - 55,643
+   * - SLVT share
+     - 8.7%
+     - 8.6%
+     - 32%
+     - 7.0%
+   * - workload power at TT, 833 ps
+     - 50.09 mW
+     - 50.09 mW
+     - 55.0 mW
+     - 50.02 mW
+
+Tied inputs and held cells
+--------------------------
+
+- Every signal input is tied low through a ``TIELOx1`` of its own group,
+  the flops' ``CLK``, ``SE`` and ``SI`` included. The tie nets take the
+  inputs in the order of the mix, at most 24 each. A group's 62 inputs
+  thus take three ties: the flops and NAND2s (24 inputs), the NOR2s,
+  inverters, AO22s and XOR2s (24), and the AOI21s, OAI21s and buffers
+  (14). Each tie net stays within one or two rows of its group.
+- With its clock low a spare flop is no clock sink, and with ``SE`` and
+  ``SI`` low it is on no scan chain. Its state is unknown and nothing
+  reads it.
+- Every output is left unconnected.
+- The gates, the ties and the tie nets are held (``dont_touch``) from the
+  step that adds them, so that no later stage sizes, removes or buffers
+  them. The flops are held only once the tree is built, because the tree
+  builder stops on a held flop.
+- The placement check accepts exactly the spare flops' clock pins as
+  unclocked, and the chain check counts the spare flops apart from the
+  chains.
+
+Using a spare
+-------------
+
+An ECO takes its spares from the group nearest the logic that it changes
+and only connects them. No cell is added, removed or moved. Unused spares
+stay tied, and a tie whose loads have all been taken stays in place,
+because removing it would change the base layers.
+
+- A gate. Its inputs are cut from the tie net, and the inputs and the
+  output are connected to the logic.
+- A flop's clock. ``CLK`` goes to the leaf net of the registers that the
+  flop joins, on the same gated branch where they are behind a clock gate
+  (``u_gate_fft``, for example), so that it is clocked exactly when they
+  are. The leaves are driven by ``BUFx6f`` with up to 40 sinks. One more
+  clock pin (0.45 fF at SS) is a few per cent of a leaf's load and moves
+  its slew by about a ps. Release 1.4.1's worst clock pin was at 54.1 ps at
+  SS against sign-off's 60 ps.
+- A flop's scan. One chain link between two flops of the spare's clock
+  domain near it is cut (chains 0 to 14 for ``clk``, chain 15 for
+  ``pclk``). ``SI`` takes the earlier flop's ``QN``, the spare's ``QN``
+  drives the later flop's ``SI``, and ``SE`` moves from its tie to the scan
+  enable net. The chain grows by one flop. Each flop inverts, so every
+  flop after the spare sees one more inversion. The scan chain file is
+  written again from the routed netlist, and the test program must take
+  the new file.
+- A flop's hold. The new paths into ``D``, from ``QN`` and along the chain
+  are checked at FF. A path that is too short takes a spare buffer or a
+  detour of its route, since no delay cell can be added.
+- A flop's reset. The reset goes onto ``D`` with the synchronous reset of
+  the unit that the flop joins: the core reset for a register like
+  ``EVENTS``, the job reset for a unit that soft reset clears (section 9).
+  The logic reads ``QN``. For a bit that resets to 1, ``D`` is the NOR2 of
+  the reset and the next state. For a bit that resets to 0, ``D`` is the
+  NAND2 of the next state and the inverted reset, with a spare inverter
+  where no inverted reset runs nearby.
+
+Metal-only changes
+------------------
+
+A change that uses the spares alters the metal and via layers only. Every
+cell, its place and orientation, and the filler cells stay as they are, so
+the base layers (wells, diffusion, gate, Vt implants, ``V0`` and the cells'
+own ``M1``) equal release 1.5's. Signal routing may change on M2 to M7 with
+vias V1 to V6. The power grid (the M1 and M2 rails and the M5, M6 and M7
+straps), the M8 and M9 straps with V7 and V8, and the pins stay unchanged.
+
+Sign-off checks this with its frozen check, in a configuration of the ECO's
+own with the same limits, as for ECO 1 (section 6.1). Its start is release
+1.5's routed design. It keeps ``base_layers`` with the pins and the
+outline, and it lists M8, V8 and M9 as layers that must not change, so
+that any wire of M2 to M7 may. Its own goals allow no added, removed,
+moved or resized cell. A change that puts a spare flop on the tree adds a
+sink to it, so only a change made of gates alone also keeps the clock
+tree.
+
+``make spare-rehearsal`` makes such a change on a copy of the routed
+design (run spares-1). A spare NAND2 of ``apb_north`` takes the ``QN`` of
+two APB registers and drives ``D`` of a spare flop of the same group,
+which joins the ``clk`` leaf and the scan chain of the nearest APB
+register. Seven nets are routed again, with no router violation, and the
+frozen check passes with no change to a cell, a pin, the outline or the
+M8 and M9 straps.
+
+What the spares cannot do
+-------------------------
+
+A fresh review worked three fixes through this section on trial sp1's
+layout (design review, rows 37 to 41).
+
+- Saturation of the wide counters of the register unit (``DROP_COUNT``,
+  ``PAIR_COUNT``) is out of reach. Synthesis folded the increment's
+  enable into 26 of the counter's pins, so no single enable can be gated,
+  and the carry that would show the count full arrives at 888.7 ps at SS.
+  Gating every bit takes more than the 22 gates of a group. A counter
+  whose enable reaches one pin, as in the control units, can still be
+  made to saturate.
+- A new bit of ``EVENTS`` outside the captured write data (bit 0 and
+  bits 10 to 8) needs a second spare flop on ``pclk`` to capture the
+  write, and its path into ``clk`` is a new crossing. The ECO must then
+  add it to the constraints and to the crossing list of its sign-off
+  configuration. A bit at 8 to 10 needs neither.
+- Many leaves near the FFT groups hold 40 sinks already. A spare flop
+  goes on the nearest leaf of its branch with fewer than 40, which near
+  ``fft_south`` is 13 um away, within 2 ps of the full leaves' arrival.
+- The datapath groups lie far from a reset net (the cross-power groups
+  80 to 143 um, ``spectrum`` and ``fft_south`` 62 to 96 um). A spare flop
+  that needs a reset there reaches it through the group's spare buffers,
+  and the reset paths have over 300 ps of slack.
+- The groups are a pool. ``sequencer_east`` stands among the sequencer's
+  tag registers, and its pass control flops lie nearer the peak unit's
+  groups, so a fix there takes those.
