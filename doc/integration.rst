@@ -11,7 +11,8 @@ estimator: interface*, and the function and registers in *Global motion
 and zoom estimator: specification*.
 
 Every figure below comes from run speed-3 (release 1.4, 833 ps) unless
-another run is named.
+another run is named; the clock, ring joint, model, scan and power
+tables are release 1.5's (run spares-1).
 Figures of the layout stand in tables or in the generated pin tables, so
 that they can be found and replaced when a newer run takes its place.
 
@@ -60,6 +61,31 @@ compares the abstract's pins with release 1.1's list
      - cdfb5fc, release-1.4.1
      - release 1.4 with a corrected testbench; the layout and every view
        are release 1.4's; signed off
+   * - 1.5
+     - 2 (474D4502)
+     - (release commit), spares-1, release-1.5
+     - 1.4.1's design at 833 ps with 24 groups of spare cells and the SRAM
+       clock trim; a new layout; signed off
+
+What changes for the chip with release 1.5:
+
+- Spare cells. The layout holds 24 groups of spare cells for metal-only
+  fixes (see Spare cells), listed in ``gme_top_spares.csv``. The
+  function, registers, cycle timing at the ports, RTL, constraints and
+  testbench are release 1.4.1's.
+- Clock. The SRAM clocks are trimmed on the routed layout, so every SRAM
+  leads the mean register by 18.1 to 42.9 ps at SS (release 1.4.1: S0 by
+  10.3 ps). The insertion delay of ``clk`` is 301.2 ps at SS (release
+  1.4.1: 289.2 ps), which the chip's tree balance must take.
+- Models. Every view is new: netlist, SPEF, Liberty, GDS, scan chain file
+  and spare map. The LEF's pins and shapes are release 1.1's (``make
+  check-pins``). The chains keep their lengths; the spare flops are on
+  none.
+- Ring joint. The southern pin may lag by 124 ps and lead by 191 ps
+  (release 1.4.1: 129 and 181 ps), see Clocks.
+- Power. 50.0 mW on the workload at TT at 833 ps (release 1.4.1:
+  50.1 mW). The spares add leakage only.
+- Nothing changes at the pins, in the register map or for firmware.
 
 Release 1.4.1 changes only the testbench. Its views are release 1.4's,
 built from the same inputs, and its final DEF is byte for byte release
@@ -141,6 +167,8 @@ Hand-off views
        the clock tree
    * - ``gme_top_scan.txt``
      - the scan chains (format under Test)
+   * - ``gme_top_spares.csv``
+     - the spare cells and their ties (from release 1.5, see Spare cells)
 
 Outline and pins
 ================
@@ -232,25 +260,25 @@ with the 28 ps and 8 ps of uncertainty and the 5% derates. ``STACK_SKEW``
 is negative, and ``make stack-tolerance`` searches both ways to the
 picosecond. The skew is nominal and the derate is applied on top of it.
 
-.. list-table:: Clock and ring joint, run speed-3
+.. list-table:: Clock and ring joint, run spares-1 (release 1.5)
    :header-rows: 1
 
    * - figure
      - value
    * - insertion delay of ``clk`` at SS (``make check-clocks``)
-     - 289.2 ps
+     - 301.2 ps
    * - skew of ``clk`` at SS, SRAM clock pins counted
-     - 46.5 ps
+     - 64.4 ps
    * - north and south ring registers, arrival apart at SS
-     - 4.6 ps
+     - 10.8 ps
    * - joint slack with equal pins: setup at SS, hold at FF
-     - +190.4 ps, +135.5 ps
+     - +201.4 ps, +131.0 ps
    * - joint slack with equal pins: hold at SS, setup at FF
-     - +288.0 ps, +472.1 ps
+     - +284.4 ps, +474.9 ps
    * - southern ``clk`` pin may lag the northern one by
-     - 129 ps (hold at FF fails at 130 ps, -1.0 ps)
+     - 124 ps (hold at FF fails at 125 ps, -0.3 ps)
    * - southern ``clk`` pin may lead the northern one by
-     - 181 ps (setup at SS fails at 182 ps, -0.7 ps)
+     - 191 ps (setup at SS fails at 192 ps, -0.2 ps)
 
 Release 1.1 allowed a lead of 330 ps. In release 1.2 ``ring_in_valid``
 also enables the 64 data registers of the ring input, so that they rest
@@ -363,7 +391,7 @@ routed netlist with its parasitics, both in OpenSTA, at three pairs of
 input transition and output load (0 ps and 10 fF, 30 ps and 5 fF, 90 ps and
 30 fF). The specification allows 10 ps.
 
-.. list-table:: Models against the routed block, run speed-3
+.. list-table:: Models against the routed block, run spares-1 (release 1.5)
    :header-rows: 1
 
    * - corner
@@ -371,13 +399,13 @@ input transition and output load (0 ps and 10 fF, 30 ps and 5 fF, 90 ps and
      - worst difference
    * - SS
      - 4,365
-     - -1.7 ps (``ring_out_data[60]``, early fall, 30 ps and 5 fF)
+     - +1.4 ps (``ring_out_data[13]``, late rise, 90 ps and 30 fF)
    * - TT
      - 4,365
-     - -1.3 ps (``ring_out_data[56]``, early rise, 30 ps and 5 fF)
+     - -1.1 ps (``ring_out_data[57]``, late fall, 90 ps and 30 fF)
    * - FF
      - 4,365
-     - -1.3 ps (``ring_out_data[60]``, late fall, 90 ps and 30 fF)
+     - -1.3 ps (``ring_out_data[35]``, early fall, 90 ps and 30 fF)
 
 Not in the models or not checked:
 
@@ -397,7 +425,7 @@ flops of the reset synchronizers are not on any chain. ``make scan-flush``
 shifted every chain of the routed netlist in simulation, with both clocks
 in phase and both resets high.
 
-.. list-table:: Scan chains, run speed-3
+.. list-table:: Scan chains, run spares-1 (release 1.5)
    :header-rows: 1
 
    * - chains
@@ -447,15 +475,15 @@ straps are fed from M9 inside the block and need no connection from the
 chip. The chip's own drop down to the M9 straps is not in the figures
 below and comes on top of them.
 
-.. list-table:: Power and drop, run speed-3 (estimates)
+.. list-table:: Power and drop, run spares-1 (release 1.5, estimates)
    :header-rows: 1
 
    * - figure
      - value
    * - power, workload at TT at 833 ps
-     - 50.1 mW (release 1.3 at 943 ps: 46.6 mW, release 1.2: 66.1 mW)
+     - 50.0 mW (release 1.4.1: 50.1 mW, release 1.3 at 943 ps: 46.6 mW)
    * - static drop, worst rail
-     - 1.17% (8.2 mV)
+     - 1.33% (9.3 mV, ``VDD``)
 
 SRAM views
 ==========
@@ -474,6 +502,31 @@ estimate:
 
 The port arcs of the models, the ring joint and the pin tables do not rest
 on the SRAM views.
+
+Spare cells
+===========
+
+From release 1.5 the block holds 24 groups of spare cells, so that a
+functional fix after tape-out can be made in metal and vias alone
+(specification, section 15). Each group has four scan flops
+(``SDFHx1_ASAP7_75t_R``), four each of NAND2, NOR2 and inverters, two each
+of AO22, XOR2, AOI21, OAI21 and BUFx4 (LVT), and three tie cells. The
+spares take no part in the function: every input is tied low, every output
+is open, and no spare flop is on the clock tree or a scan chain. The chip
+sees them only as leakage (about 0.6 uW in all).
+
+``gme_top_spares.csv`` is written by ``scripts/spare_map.py`` from the
+final DEF. It has a row for each spare and tie: instance, master, group,
+kind, the lower-left corner in um, orientation, and the tie nets that hold
+its inputs. A fix takes spares from the group nearest the logic that it
+changes, cuts their inputs from the tie nets and routes them into the
+logic on M2 to M7. No cell moves and no fill changes, so only the metal
+and via masks from V1 to M7 are new; M8, M9 and the pins stay. A spare flop
+joins a leaf of its registers' clock with fewer than 40 sinks and one
+chain of its clock domain, and the test program must then take the new
+scan chain file. ``make spare-rehearsal`` shows such a change on a copy of
+the routed design, and sign-off's frozen check confirms that no base layer
+moved.
 
 Not checked
 ===========

@@ -373,3 +373,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,068
      - :doc:`release-1.4.1`
+   * - spares-1
+     - d95190e
+     - release 1.5's layout: 24 spare groups and the SRAM clock trim, SIGNOFF PASS (29 passed, faults 17 of 17, nothing pending), own checks and spare check passing, metal-only rehearsal's frozen check passing
+     - +30.7 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,156
+     - :doc:`spares-1`

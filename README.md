@@ -1,7 +1,7 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.2 GHz (release 1.4.1) and 1.06 GHz (release 1.3). It estimates the
+1.2 GHz (releases 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It estimates the
 translation between a reference and a current 64x64 luma window by phase
 correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
@@ -16,6 +16,14 @@ same function, registers and cycle timing at the ports, and the outline,
 pins, supply straps and ring x offsets of release 1.1, so each drops in
 where the releases before it stood (`make check-pins`).
 
+- Release 1.5, 1.2 GHz (833 ps), with spare cells: runs spares-1 (commit
+  d95190e) and release-1.5 (`runs/spares-1.rst`, `runs/release-1.5.rst`),
+  signed off (SIGNOFF PASS, 29 checks, nothing open). It is release
+  1.4.1's design with 24 groups of spare cells in its layout, for
+  metal-only fixes after tape-out, and the SRAM clocks trimmed on the
+  routed layout, so that every SRAM leads the registers by 18.1 to
+  42.9 ps at SS. The layout draws 50.0 mW and has +30.7 ps of setup
+  slack at SS. It is the 1.2 GHz base.
 - Release 1.4.1, 1.2 GHz (833 ps): commit cdfb5fc, runs bench-1 and
   release-1.4.1 (`runs/bench-1.rst`, `runs/release-1.4.1.rst`), signed
   off (SIGNOFF PASS, 30 checks with the release bars, nothing open). Its layout is release 1.4's, byte for
@@ -41,23 +49,24 @@ and version 2 had gates only for five units. Releases 1.0 (commit
 b411499), 1.1 (commit a985692) and 1.2 are rebuilt from their commits.
 The run records are in `runs/`.
 
-![Routed layout, run speed-3](runs/speed-3.png)
+![Routed layout, run spares-1 (release 1.5)](runs/spares-1.png)
 
 ## The two grades
 
-| figure | release 1.3, 943 ps (power-7) | release 1.4.1, 833 ps (speed-3, bench-1) |
-|---|---|---|
-| setup at SS, 28 ps uncertainty, 5% OCV | +33.5 ps | +25.7 ps |
-| hold at FF, at SS | +4.3 ps, +20.2 ps | +4.1 ps, +10.8 ps |
-| power, workload at TT (at most 55.0 mW) | 46.60 mW | 50.09 mW |
-| cell area (release 1.3 at most 9,140 um2, release 1.4 at most 9,430 um2) | 9,027.8 um2 | 9,068.0 um2 |
-| SLVT share (at most 32%) | 4.2% | 8.7% |
-| hold cells (at most 600) | 522 | 422 |
-| clock insertion and skew at SS, SRAM pins counted | 307.4 ps, 64.5 ps | 289.2 ps, 46.5 ps |
-| SRAM clock leads at SS | 18.2 to 47.7 ps | 10.3 to 27.2 ps |
-| static IR drop, worst rail | 1.24% (8.7 mV) | 1.17% (8.2 mV) |
-| ring joint: southern clock may lag, lead | 145 ps, 173 ps | 129 ps, 181 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.4: OPEN, the `events` run's watchdog) |
+| figure | release 1.3, 943 ps (power-7) | release 1.4.1, 833 ps (speed-3, bench-1) | release 1.5, 833 ps (spares-1) |
+|---|---|---|---|
+| setup at SS, 28 ps uncertainty, 5% OCV | +33.5 ps | +25.7 ps | +30.7 ps |
+| hold at FF, at SS | +4.3 ps, +20.2 ps | +4.1 ps, +10.8 ps | +4.0 ps, +23.8 ps |
+| power, workload at TT (at most 55.0 mW) | 46.60 mW | 50.09 mW | 50.02 mW |
+| cell area (release 1.3 at most 9,140 um2, since 1.4 at most 9,430 um2) | 9,027.8 um2 | 9,068.0 um2 | 9,156.3 um2 |
+| spare cells | none | none | 24 groups, 696 cells, 91.3 um2 |
+| SLVT share (at most 32%) | 4.2% | 8.7% | 7.0% |
+| hold cells (at most 600) | 522 | 422 | 472 |
+| clock insertion and skew at SS, SRAM pins counted | 307.4 ps, 64.5 ps | 289.2 ps, 46.5 ps | 301.2 ps, 64.4 ps |
+| SRAM clock leads at SS | 18.2 to 47.7 ps | 10.3 to 27.2 ps | 18.1 to 42.9 ps |
+| static IR drop, worst rail | 1.24% (8.7 mV) | 1.17% (8.2 mV) | 1.33% (9.3 mV) |
+| ring joint: southern clock may lag, lead | 145 ps, 173 ps | 129 ps, 181 ps | 124 ps, 191 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.4: OPEN, the `events` run's watchdog) | SIGNOFF PASS |
 
 Release 1.4 adds no pipeline register. Release 1.3's netlist misses
 833 ps at 576 endpoints by up to 101.3 ps, all of them in arithmetic, and
@@ -97,44 +106,46 @@ FF hold margin of release 1.3 is +4.3 ps (release 1.2: +0.7 ps).
 
 ## Targets and measured results
 
-Release 1.4.1 at 833 ps: figures of run speed-3 (the routed and extracted
-design of commit 9705ce0, built again from a fresh clone in runs
-release-1.4 and release-1.4.1) unless another run is named. Run bench-1
-is the sign-off of that layout with release 1.4.1's testbench.
+Release 1.5 at 833 ps: figures of run spares-1 (commit d95190e, the
+layout that `make gds` builds there, signed off by `make signoff`),
+unless another run is named. Release 1.4.1's figures are in
+`runs/speed-3.rst` and `runs/bench-1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, speed-3 |
-| power, workload at TT at 833 ps | at most 55.0 mW | 50.09 mW | speed-3 |
-| cell area | at most 9,430 um2 | 9,068.0 um2 | speed-3 |
-| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +25.7 ps (func) | speed-3 |
-| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +4.1 ps at FF, +10.8 ps at SS | speed-3 |
-| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | speed-3 |
-| clock insertion delay, SRAM clock pins counted | at most 350 ps | 289.2 ps at SS | speed-3, `make check-clocks` |
-| clock skew, SRAM clock pins counted | at most 80 ps | 46.5 ps at SS | speed-3, `make check-clocks` |
-| SRAM clock lead over the mean register | 10 to 55 ps at SS (plan) | 10.3 to 27.2 ps | speed-3, `make check-clocks` |
-| north and south ring registers | within 30 ps | 4.6 ps at SS | speed-3, `make check-clocks` |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 38.3 ps at TT, 54.1 ps at SS | speed-3 |
-| port register skew | sign-off's clocks check | 18.3 ps | speed-3 |
-| hold cells | at most 600 | 422 | speed-3, `make hold-report` |
-| static IR drop | at most 2% per rail | 1.17% (8.2 mV), estimate | speed-3 |
-| SLVT share | at most 32% | 8.7% | speed-3, `make check-vt` |
-| cells | about 50,000 (ceiling 100,000) | 50,538 synthesized | speed-3 |
-| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.7% used | speed-3, `make check-pins` |
-| macro area | at least 19,165 um2 | 19,166 um2 | speed-3 |
-| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | speed-3 |
-| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | speed-3, `make check-floorplan`, `make check-pins` |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed | speed-3, `make scan-flush` |
-| reset | no control output unknown after reset | none, on RTL and netlist | speed-3, `make reset-xcheck` |
-| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | bench-1, `make sram-gates` |
-| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's | 5 of 5 gates, workload, soft reset, ring and reset_core runs at 833 ps | bench-1, `make register-gates` |
-| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | bench-1 |
-| `events` run at other clocks | passes at any ratio of `clk` to `pclk` | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps, at most 98,285 of 150,000 cycles | bench-1, `make events-periods` |
-| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | bench-1 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench) at 833 ps | bench-1 |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.7 ps | speed-3, `make check-views` |
-| two-high stack across the ring joint | setup at SS, hold at FF | +190.4 ps, +135.5 ps | speed-3, `make check-stack` |
-| ring joint clock tolerance | none | southern clock may lag by 129 ps, lead by 181 ps | speed-3, `make stack-tolerance` |
+| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, spares-1 |
+| power, workload at TT at 833 ps | at most 55.0 mW | 50.02 mW | spares-1 |
+| cell area | at most 9,430 um2 | 9,156.3 um2 | spares-1 |
+| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +30.7 ps (func) | spares-1 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +4.0 ps at FF, +23.8 ps at SS | spares-1 |
+| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | spares-1 |
+| clock insertion delay, SRAM clock pins counted | at most 350 ps | 301.2 ps at SS | spares-1, `make check-clocks` |
+| clock skew, SRAM clock pins counted | at most 80 ps | 64.4 ps at SS | spares-1, `make check-clocks` |
+| SRAM clock lead over the mean register | 15 to 50 ps at SS (plan, from release 1.5) | 18.1 to 42.9 ps | spares-1, `make check-clocks` |
+| north and south ring registers | within 30 ps | 10.8 ps at SS | spares-1, `make check-clocks` |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 38.5 ps at TT, 56.6 ps at SS | spares-1 |
+| port register skew | sign-off's clocks check | 18.0 ps | spares-1 |
+| hold cells | at most 600 | 472 | spares-1, `make hold-report` |
+| static IR drop | at most 2% per rail | 1.33% (9.3 mV), estimate | spares-1 |
+| SLVT share | at most 32% | 7.0% | spares-1, `make check-vt` |
+| spare cells | groups by the plan, inputs tied, outputs free, off the tree and chains | 24 groups, 696 of 696 cells, 1,488 inputs tied, 624 outputs free | spares-1, `make check-spares` |
+| metal-only change on the spares | base layers kept | a NAND2 and a flop wired in, frozen check passes | spares-1, `make spare-rehearsal` |
+| cells | about 50,000 (ceiling 100,000) | 50,538 synthesized | spares-1 |
+| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.9% used | spares-1, `make check-pins` |
+| macro area | at least 19,165 um2 | 19,166 um2 | spares-1 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | spares-1 |
+| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | spares-1, `make check-floorplan`, `make check-pins` |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed; 96 spare flops off the chains | spares-1, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | spares-1, `make reset-xcheck` |
+| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | spares-1, `make sram-gates` |
+| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's | 5 of 5 gates, workload, soft reset, ring and reset_core runs at 833 ps | spares-1, `make register-gates` |
+| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | spares-1 |
+| `events` run at other clocks | passes at any ratio of `clk` to `pclk` | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps | spares-1, `make events-periods` |
+| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | spares-1 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench) at 833 ps | spares-1 |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | spares-1, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +201.4 ps, +131.0 ps | spares-1, `make check-stack` |
+| ring joint clock tolerance | none | southern clock may lag by 124 ps, lead by 191 ps | spares-1, `make stack-tolerance` |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
@@ -142,20 +153,31 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
 
 ## Known weaknesses
 
-- The SRAM clock leads are chosen on placement estimates, which missed the
-  routed lead by 29 ps below to 4 ps above in trial s2, and the choices
-  move in steps of about 20 ps. S0 leads by 10.3 ps at SS against the
-  check's floor of 10 ps, and its inputs take most of the 56 hold cells on
-  SRAM inputs. S0 stands behind two delay buffers and a BUFx8, so a trim
-  on the routed layout (a stronger buffer or one delay buffer fewer) would
-  raise it (design review row 26).
+- The tree step chooses the SRAM clock leads on placement estimates, 15 to
+  30 ps above the routed ones, and the routed trim corrects them in steps
+  of about 20 ps or a tree level. The trim lifted two gates one level up
+  the tree, which loaded the trunk: the SS skew with the SRAM pins counted
+  is 64.4 ps (release 1.4.1: 46.5 ps) and the ring registers lie 10.8 ps
+  apart (4.6 ps). At FF the leads are 12.3 to 21.8 ps, so the SRAM inputs
+  take 159 hold cells (release 1.4.1: 56).
+- The spares cannot make the register unit's wide counters (`DROP_COUNT`,
+  `PAIR_COUNT`) saturate at 833 ps: synthesis folded their enable into 26
+  pins and the carry comes too late. A new `EVENTS` bit outside the
+  captured write data needs a second spare flop and a new crossing in the
+  ECO's constraints. Many leaves near the FFT groups are full (40 sinks),
+  so a spare flop there takes a leaf 13 um away. The pass sequencer's
+  control flops are nearer the peak unit's groups than its own
+  (specification, section 15; design review rows 37 to 41).
+- The metal-only rehearsal checked base layers, routing and its own
+  timing estimate, but not the scan chain file, the scan flush, DRC, LVS
+  or sign-off's timing of the changed copy; the next ECO does those.
 - The tree step's estimate reads a late leaf about 20 ps early: the result
   queue's and the peak unit's registers came out 18 ps behind the mean.
   The route ECO's round at SS mends the port and scan paths into them.
-- Hold slack at FF is +4.1 ps. The route ECO repairs to 4 ps on an
+- Hold slack at FF is +4.0 ps. The route ECO repairs to 4 ps on an
   extraction made as sign-off makes it.
-- The ring joint tolerates less clock drift than in release 1.1 (lag 129
-  ps, lead 181 ps, against 330 ps then), since `ring_in_valid` also
+- The ring joint tolerates less clock drift than in release 1.1 (lag 124
+  ps, lead 191 ps, against 330 ps then), since `ring_in_valid` also
   enables the 64 data flops of the ring input (integration notes, Clocks).
 - The static drop is computed over every M9 strap; the chip's bumps are not
   known.
@@ -181,8 +203,9 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
 - No drawn mutant lands in the `EVENTS` logic; two faults plant errors
   there instead. No test drops `presetn` during a clearing write, which
   the specification leaves open.
-- Sign-off's `rtl` check compares 555 of 39,558 points on 20,000 random
-  cycles rather than by proof (the cross-power unit's wide products).
+- Sign-off's `rtl` check compares 983 of 39,558 points on 20,000 random
+  cycles rather than by proof (the cross-power unit's wide products; 555
+  in release 1.4.1).
 
 ## Earlier releases
 
@@ -195,6 +218,7 @@ so `FLOW_HOME` must be set in the environment there:
     git checkout 77709a1 && make signoff                                   # release 1.2
     git checkout f39d9b4 && make signoff                                   # release 1.3, 943 ps
     git checkout e2a5060 && make signoff                                   # release 1.4, not signed off
+    git checkout cdfb5fc && make signoff                                   # release 1.4.1
 
 `make eco` at a985692 rebuilds release 1.1's layout alone; run rebuild-1.1
 did so from a fresh clone with an empty environment, and both final DEFs
@@ -213,9 +237,9 @@ query-based insertion (`flow/eco_patch.tcl`) are kept for a next ECO.
 | `tests/cases/` | generated stimulus and expected messages |
 | `tests/faults/` | the bad inputs that the faults of the sign-off configuration plant |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, macros, power grid, scan and placement scripts for OpenROAD-flow-scripts |
+| `flow/` | floorplan, pins, macros, power grid, scan, spare cell and placement scripts, the SRAM clock trim and the route ECOs for OpenROAD-flow-scripts, and the spare rehearsal |
 | `tools/` | the tool settings, synthesis script and equivalence job; see `tools/README.rst` |
-| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks and the ECO patch generator |
+| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks, the spare check and map, and the ECO patch generator |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
@@ -243,7 +267,9 @@ and `make register-gates` run the second bench with the SRAM or the
 register gate monitor in the simulator, `make events-periods` runs the
 bench's `events` run at five clocks with three seeds each,
 `make census` lists the placed design's setup endpoints below a slack by
-unit and cause, and `make views`
+unit and cause, `make check-spares` holds the layout's spare cells to the
+plan, `make spare-rehearsal` makes a metal-only change on them in a copy
+and runs sign-off's frozen check, and `make views`
 writes the hand-off views into `build/views/`:
 
 | file | contents |
@@ -255,6 +281,7 @@ writes the hand-off views into `build/views/`:
 | `gme_top.v` | routed netlist with the scan chains stitched |
 | `gme_top_func.sdc`, `gme_top_shift.sdc` | constraints of each mode, with the bounds on the reset pins |
 | `gme_top_scan.txt` | the 16 scan chains: ports, clock, length and ordered flops with their polarity |
+| `gme_top_spares.csv` | the spare cells: group, master, place and tie nets |
 
 `make check-views` and `make check-stack` check the models against the
 routed block and across the ring joint, `make stack-tolerance` finds how
