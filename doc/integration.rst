@@ -63,7 +63,7 @@ compares the abstract's pins with release 1.1's list
        are release 1.4's; signed off
    * - 1.5
      - 2 (474D4502)
-     - (release commit), spares-1, release-1.5
+     - 5e7b032, spares-1, release-1.5
      - 1.4.1's design at 833 ps with 24 groups of spare cells and the SRAM
        clock trim; a new layout; signed off
 

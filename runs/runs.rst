@@ -383,3 +383,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,156
      - :doc:`spares-1`
+   * - release-1.5
+     - 5e7b032
+     - release 1.5 from a fresh clone with the release bars: SIGNOFF PASS (30 passed, faults 18 of 18, record 17 of 17), own checks, spare check and rehearsal passing, DEF equal to spares-1's
+     - +30.7 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,156
+     - :doc:`release-1.5`

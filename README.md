@@ -16,9 +16,10 @@ same function, registers and cycle timing at the ports, and the outline,
 pins, supply straps and ring x offsets of release 1.1, so each drops in
 where the releases before it stood (`make check-pins`).
 
-- Release 1.5, 1.2 GHz (833 ps), with spare cells: runs spares-1 (commit
-  d95190e) and release-1.5 (`runs/spares-1.rst`, `runs/release-1.5.rst`),
-  signed off (SIGNOFF PASS, 29 checks, nothing open). It is release
+- Release 1.5, 1.2 GHz (833 ps), with spare cells: commit 5e7b032, runs
+  spares-1 and release-1.5 (`runs/spares-1.rst`, `runs/release-1.5.rst`),
+  signed off (SIGNOFF PASS, 30 checks with the release bars, nothing
+  open; the fresh clone's DEF equals run spares-1's). It is release
   1.4.1's design with 24 groups of spare cells in its layout, for
   metal-only fixes after tape-out, and the SRAM clocks trimmed on the
   routed layout, so that every SRAM leads the registers by 18.1 to
@@ -219,6 +220,7 @@ so `FLOW_HOME` must be set in the environment there:
     git checkout f39d9b4 && make signoff                                   # release 1.3, 943 ps
     git checkout e2a5060 && make signoff                                   # release 1.4, not signed off
     git checkout cdfb5fc && make signoff                                   # release 1.4.1
+    git checkout 5e7b032 && make signoff                                   # release 1.5
 
 `make eco` at a985692 rebuilds release 1.1's layout alone; run rebuild-1.1
 did so from a fresh clone with an empty environment, and both final DEFs
