@@ -5,7 +5,7 @@ import json
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
-parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/ and tb/")
+parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/, tb/ and model/")
 parser.add_argument("--bench-run", action="append", default=[], help="plusargs of a run to add")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -14,13 +14,14 @@ design = json.load(open(args.design))
 
 
 def moved(path):
-    if path.startswith(("rtl/", "tb/")):
+    if path.startswith(("rtl/", "tb/", "model/")):
         return f"{args.copy}/{path}"
     return path
 
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
 design["bench"]["plusargs"] += args.bench_run
 
 with open(args.out, "w") as out:
