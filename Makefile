@@ -43,14 +43,15 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 # those inputs and is written once the stage has passed.
 inputs_hash = $$(cat $(1) | sha256sum | cut -c1-32)
 
+# A third argument names another folder for the stamp.
 define staged
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(or $(3),$(STAMPS))
 	@hash=$(call inputs_hash,$(2)); \
-	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	if [ "$$hash" = "$$(cat $(or $(3),$(STAMPS))/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
-	  rm -f $(STAMPS)/$(1); \
-	  $(MAKE) --no-print-directory do-$(1) && echo "$$hash" > $(STAMPS)/$(1); \
+	  rm -f $(or $(3),$(STAMPS))/$(1); \
+	  $(MAKE) --no-print-directory do-$(1) && echo "$$hash" > $(or $(3),$(STAMPS))/$(1); \
 	fi
 endef
 
@@ -173,8 +174,10 @@ hold-report: final
 
 # SPARE CELLS
 # The spare groups of a layout against flow/spare_groups.csv and flow/spare_mix.csv. It reads what
-# the flow has built and never starts it. SPARE_DEF may name another placed or routed DEF.
+# the flow has built and never starts it. SPARE_DEF may name another placed or routed DEF, and
+# SPARE_USED an ECO's connection list, whose spares are held to it instead.
 SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_USED ?=
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef fakeram_256x128.lef)
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
@@ -184,7 +187,8 @@ check-spares:
 	@python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(KIT_LEFS) \
 	  --groups flow/spare_groups.csv --mix flow/spare_mix.csv \
 	  --tie "$(call config_value,GME_SPARE_TIE)" --tie-fanout "$(call config_value,GME_SPARE_TIE_FANOUT)" \
-	  --halo "$(firstword $(call config_value,MACRO_PLACE_HALO))" --row-width "$(call config_value,GME_SPARE_ROW_WIDTH)"
+	  --halo "$(firstword $(call config_value,MACRO_PLACE_HALO))" --row-width "$(call config_value,GME_SPARE_ROW_WIDTH)" \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # POWER
 # The routed design's power by group and by unit, from what the sign-off run recorded.
@@ -516,3 +520,70 @@ check-stack:
 # picosecond, before the joint fails at either corner.
 stack-tolerance:
 	@python3 scripts/stack_tolerance.py VIEWS=$(VIEWS) STACK=$(STACK) THREADS=$(THREADS)
+
+# ECO 2 (VERSION 3)
+# Release 1.5's sources stay as they are. The patches in eco/ are applied to a copy in the ECO's
+# build folder, and the change is made in metal on release 1.5's routed database.
+ECO_BUILD ?= build/eco2
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/gme/base
+ECO_REPORTS := $(ECO_BUILD)/reports/asap7/gme/base
+ECO_LOGS := $(ECO_BUILD)/logs/asap7/gme/base
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src eco-synth
+
+# The copy is laid anew on every call, so that it always equals the sources and the patches.
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
+	@echo "eco-src: $(ECO_SRC) patched with $(ECO_PATCHES)"
+
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json
+
+# The ECO starts from release 1.5's routed database and writes the same stages' files as the flow
+# in its own build folder, so that the final report, the GDS and every check run there unchanged.
+# Its stamp lies in that folder too.
+ECO_SCRIPTS := eco/spares.csv eco/signals.txt scripts/eco_nets.py scripts/netlist_logic.py \
+	flow/eco2.tcl flow/config.mk $(FINAL_SCRIPTS) $(CONSTRAINTS)
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: eco do-eco
+eco: gds eco-synth
+	$(call staged,eco,$(STAMPS)/gds $(ECO_RESULTS)/1_synth.v $(ECO_SCRIPTS),$(ECO_BUILD)/stamps)
+
+do-eco:
+	@rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_release.odb
+	for sdc in 5_release 5_route 6_1_fill; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
+	python3 scripts/eco_nets.py --liberty $(SYNTH_LIBS) --netlist $(RESULTS)/6_final.v \
+	  --def $(RESULTS)/6_final.def --signals eco/signals.txt --plan eco/spares.csv \
+	  --out $(ECO_RESULTS)/eco2_signals.tcl
+	@$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco2.tcl) RUN_LOG_NAME_STEM=5_6_eco2 \
+	  GME_ECO_SIGNALS=$(abspath $(ECO_RESULTS)/eco2_signals.tcl) GME_ECO_PLAN=$(abspath eco/spares.csv) \
+	  GME_ECO_SCAN_RECORD=$(abspath $(REPORTS)/scan_chains.txt) > /dev/null 2>&1; status=$$?; \
+	grep -h -E '^(ECO|Error)' $(ECO_LOGS)/5_6_eco2.log || echo "ECO: FAIL, the session stopped"; \
+	exit $$status
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+
+# The ECO's pictures, drawn by OpenROAD from its DEF: the layout, the block with the used spares
+# boxed, and a close view of them with the new nets.
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  GME_PICTURE=$(abspath $(ECO_BUILD)/gme_routed.png) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/eco_picture.tcl) RUN_LOG_NAME_STEM=6_eco_picture \
+	  GME_ECO_PLAN=$(abspath eco/spares.csv) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  GME_PICTURE_DIE=$(abspath $(ECO_BUILD)/gme_eco_spares.png) GME_PICTURE=$(abspath $(ECO_BUILD)/gme_eco_close.png)
