@@ -104,6 +104,23 @@ def glob_regex(pattern):
     return re.compile("".join(parts) + r"\Z", re.S)
 
 
+# Spares that an ECO has put to use, from its connection list (instance, pin, net)
+def read_used(path):
+    lines = [line for line in read_text(path).splitlines() if line and not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != ["instance", "pin", "net"]:
+        raise CheckError(f"{path} does not start with the header instance,pin,net")
+    used = set()
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 3 or not all(row):
+            raise CheckError(f"row {number} of {path} cannot be parsed: {','.join(row)}")
+        if row[0].startswith(SPARE):
+            used.add(row[0])
+    if not used:
+        raise CheckError(f"{path} uses no spare cell")
+    return used
+
+
 # LEF
 def read_lefs(paths):
     masters = {}
@@ -405,6 +422,7 @@ def check(args):
     masters = read_lefs(args.lef)
     design = read_def(args.def_path)
     pin_net = spare_pins(design, args.def_path)
+    used = read_used(args.used) if args.used else set()
     components = design["components"]
     units = design["units"]
     failures = []
@@ -543,7 +561,7 @@ def check(args):
 
     inputs_tied = inputs_all = 0
     for inst, (group, master, _) in present.items():
-        if planned[inst][2]:
+        if planned[inst][2] or inst in used:
             continue
         for pin in inputs[master]:
             inputs_all += 1
@@ -567,7 +585,7 @@ def check(args):
 
     outputs_free = outputs_all = 0
     for inst, (group, master, _) in present.items():
-        if planned[inst][2]:
+        if planned[inst][2] or inst in used:
             continue
         for pin in outputs[master]:
             outputs_all += 1
@@ -580,7 +598,7 @@ def check(args):
     # A flop whose clock, scan enable and scan input are tied is no tree sink and on no chain.
     flops_held = flops_all = 0
     for inst, (group, master, _) in present.items():
-        if planned[inst][2] or not REGISTER.match(master):
+        if planned[inst][2] or not REGISTER.match(master) or inst in used:
             continue
         flops_all += 1
         held = True
@@ -601,6 +619,35 @@ def check(args):
                 held = False
         flops_held += held
 
+    # Spares in use
+    # Each input of a used spare is on a net that no spare tie drives, and each output drives a
+    # load, so that no used spare is left half connected.
+    used_inputs = used_inputs_all = used_outputs = used_outputs_all = 0
+    for inst in sorted(used):
+        if inst not in present:
+            failures.append(f"{inst} is used by the ECO but is not a spare of the layout")
+            continue
+        if planned[inst][2]:
+            failures.append(f"{inst} is a tie cell, which the ECO may not use")
+            continue
+        master = present[inst][1]
+        for pin in inputs[master]:
+            used_inputs_all += 1
+            net = pin_net.get((inst, pin))
+            if net is None:
+                failures.append(f"{inst}/{pin} of a used spare is on no net")
+            elif net in tie_nets:
+                failures.append(f"{inst}/{pin} of a used spare is still on tie net {net}")
+            else:
+                used_inputs += 1
+        for pin in outputs[master]:
+            used_outputs_all += 1
+            ok, _ = free(inst, pin)
+            if ok:
+                failures.append(f"{inst}/{pin} of a used spare drives nothing")
+            else:
+                used_outputs += 1
+
     # SUMMARY
     cells = sum(1 for name in present if not planned[name][2])
     print(f"Spare check: {args.def_path}")
@@ -611,6 +658,10 @@ def check(args):
     print(f"Spare check: ties {by_master.get(args.tie, [0, 0])[0]}/{by_master.get(args.tie, [0, 0])[1]} "
           f"{args.tie}, {ties_per_group} a group for {group_inputs} inputs, up to {loads_most} inputs on one tie "
           f"(fanout {args.tie_fanout})")
+    if args.used:
+        print(f"Spare check: {len(used)} spares in use by {args.used}, inputs connected "
+              f"{used_inputs}/{used_inputs_all}, outputs driving {used_outputs}/{used_outputs_all}; "
+              f"the counts below are of the others")
     print(f"Spare check: inputs tied {inputs_tied}/{inputs_all}")
     print(f"Spare check: outputs free {outputs_free}/{outputs_all}")
     print(f"Spare check: flops with {', '.join(FLOP_PINS)} tied and outputs free {flops_held}/{flops_all}")
@@ -633,6 +684,7 @@ def main():
     parser.add_argument("--halo", type=float, required=True, help="um, the macros' halo (MACRO_PLACE_HALO)")
     parser.add_argument("--row-width", type=float, required=True, help="um, GME_SPARE_ROW_WIDTH")
     parser.add_argument("--reach", type=float, default=10.0, help="um, Manhattan, from a cell's centre to its anchor")
+    parser.add_argument("--used", help="an ECO's connection list (instance,pin,net) of the spares that it uses")
     args = parser.parse_args()
     if args.tie_fanout < 1:
         print("Spare check: FAIL the tie fanout must be at least 1")
