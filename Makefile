@@ -242,14 +242,22 @@ spare-rehearsal:
 	signoff run signoff/gme_rehearsal.toml -D build=$(REHEARSAL) --only frozen --out build/signoff/rehearsal
 
 # SIGN-OFF
-# The views come first, since the faults of the views and stack checks damage copies of them,
-# then the whole run and the project's own checks on the final layout and netlist. Each runs even
-# when an earlier one fails, and the target fails if any did.
+# Release 1.5 and then ECO 2 on it. For each, the views come first, since the faults of the views
+# and stack checks damage copies of them, then the whole run and the project's own checks on the
+# final layout and netlist. Each runs even when an earlier one fails, and the target fails if any
+# did.
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1.5 || failed="$$failed release-1.5"; \
+	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed eco2"; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
+
+.PHONY: signoff-1.5
+signoff-1.5: gds
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
@@ -331,6 +339,8 @@ test:
 # Both read what the flow has built and never start it: run make place first.
 OWN ?= build/own
 SIM_HOOK := tools/sim.sh
+# TB_DIR may name the testbench folder of a patched copy.
+TB_DIR ?= tb
 SIM_THREADS ?= 4
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := tb/models/fakeram7_2048x39.v tb/models/fakeram_256x128.v
@@ -361,7 +371,7 @@ SRAM_GATE_RUNS ?= workload soft_reset
 sram-gates:
 	@mkdir -p $(OWN)/gates
 	@printf '%s\n' $(abspath $(RTL_FILES) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
-	  tb/gme_tb.sv tb/gate_monitor.sv tb/sram_gate_monitor.sv) > $(OWN)/gates/files.f
+	  $(TB_DIR)/gme_tb.sv $(TB_DIR)/gate_monitor.sv $(TB_DIR)/sram_gate_monitor.sv) > $(OWN)/gates/files.f
 	@failed=""; \
 	for run in $(SRAM_GATE_RUNS); do \
 	  $(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/gates/files.f gme_tb $(OWN)/gates/$$run.log rtl +gates +test=$$run \
@@ -384,7 +394,7 @@ REGISTER_GATE_RUNS ?= test=workload test=soft_reset,seed=6 test=ring,seed=8 test
 register-gates:
 	@mkdir -p $(OWN)/register-gates
 	@printf '%s\n' $(abspath $(RTL_FILES) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
-	  tb/gme_tb.sv tb/gate_monitor.sv tb/register_gate_monitor.sv) > $(OWN)/register-gates/files.f
+	  $(TB_DIR)/gme_tb.sv $(TB_DIR)/gate_monitor.sv $(TB_DIR)/register_gate_monitor.sv) > $(OWN)/register-gates/files.f
 	@failed=""; \
 	for run in $(REGISTER_GATE_RUNS); do \
 	  log=$(OWN)/register-gates/$$run.log; \
@@ -408,6 +418,21 @@ register-gates:
 	if [ -n "$$failed" ]; then echo "Register gates: FAIL in$$failed"; exit 1; fi; \
 	echo "Register gates: PASS"
 
+# REGISTER UNIT BENCH
+# The unit bench of apb_regs places a full queue or a drop in each clk cycle around a read or a
+# clearing write, which the top-level bench cannot, so it runs on its own.
+APB_UNIT_RTL := $(filter %/sync_2ff.sv %/reset_sync.sv %/apb_regs.sv,$(RTL_FILES))
+.PHONY: apb-unit
+apb-unit:
+	@mkdir -p $(OWN)/apb-unit
+	@printf '%s\n' $(abspath $(APB_UNIT_RTL) $(TB_DIR)/unit/apb_regs_tb.sv) > $(OWN)/apb-unit/files.f
+	@$(CHECK_ENV) bash $(SIM_HOOK) $(OWN)/apb-unit/files.f apb_regs_tb $(OWN)/apb-unit/run.log rtl; status=$$?; \
+	grep -h -m 5 ' ERROR ' $(OWN)/apb-unit/run.log | sed 's/^/APB unit: /'; \
+	grep -h '^[0-9]* passed, [0-9]* failed' $(OWN)/apb-unit/run.log | sed 's/^/APB unit: /' \
+	  || { echo "APB unit: FAIL, the run ended without its count"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "APB unit: FAIL"; exit 1; fi; \
+	echo "APB unit: PASS"
+
 # EVENTS RUN AT SEVERAL CLOCKS
 # The events run judges its steady pclk edges from the ratio of the two clock periods, so it runs
 # in the simulator on the RTL at the release 1.3 clock, the design's, 909 ps (a drift of 1 ps a
@@ -419,7 +444,7 @@ CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN
 EVENTS_PERIODS ?= 0.943 $(CLK_PERIOD_NS) 0.909 1.000 0.830
 EVENTS_SEEDS ?= 9 21 47
 EVENTS_EXTRA ?= 1.000:340 0.875:149
-EVENTS_BENCH ?= tb/gme_tb.sv
+EVENTS_BENCH ?= $(TB_DIR)/gme_tb.sv
 EVENTS_WORK ?= $(OWN)/events
 events-periods:
 	$(CHECK_ENV) python3 scripts/events_periods.py --rtl $(RTL_FILES) \
@@ -529,7 +554,8 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_RESULTS := $(ECO_BUILD)/results/asap7/gme/base
 ECO_REPORTS := $(ECO_BUILD)/reports/asap7/gme/base
 ECO_LOGS := $(ECO_BUILD)/logs/asap7/gme/base
-ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
+# ECO_FAULT may name one more patch, which sign-off's faults plant in a copy.
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch $(ECO_FAULT)
 
 .PHONY: eco-src eco-synth
 
@@ -587,3 +613,37 @@ eco-picture:
 	  RUN_SCRIPT=$(abspath flow/eco_picture.tcl) RUN_LOG_NAME_STEM=6_eco_picture \
 	  GME_ECO_PLAN=$(abspath eco/spares.csv) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  GME_PICTURE_DIE=$(abspath $(ECO_BUILD)/gme_eco_spares.png) GME_PICTURE=$(abspath $(ECO_BUILD)/gme_eco_close.png)
+
+# ECO SIGN-OFF
+# The views, the ECO configuration's whole run and the project's own checks, all on the changed
+# layout and the patched copy. Release 1.5 is rebuilt first where its inputs changed, never signed
+# off again here. The four-state reset run takes the changed layout's netlist, which holds the new
+# flop, and the RTL-level gate and events runs take the patched bench.
+ECO_SIGNOFF_OUT := build/signoff/eco2
+ECO_CHECK := $(MAKE) --no-print-directory -o final -o place BUILD=$(ECO_BUILD) \
+	DESIGN_JSON=$(ECO_SRC)/design.json OWN=$(ECO_BUILD)/own VIEWS=$(ECO_BUILD)/views \
+	STACK=$(ECO_BUILD)/stack TB_DIR=$(ECO_SRC)/tb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+.PHONY: signoff-eco2 gds-layers
+
+signoff-eco2: eco
+	@failed=""; \
+	$(ECO_CHECK) views || failed="$$failed views"; \
+	signoff run signoff/gme_eco2.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) \
+	  $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(ECO_CHECK) power-report || failed="$$failed power-report"; \
+	$(ECO_CHECK) hold-report || failed="$$failed hold-report"; \
+	$(ECO_CHECK) check-spares SPARE_USED=eco/spares.csv || failed="$$failed spares"; \
+	$(ECO_CHECK) check-clocks || failed="$$failed clocks"; \
+	$(ECO_CHECK) check-vt || failed="$$failed vt"; \
+	$(ECO_CHECK) check-floorplan CHECK_DESIGN=$(abspath $(ECO_RESULTS))/6_final.odb || failed="$$failed floorplan"; \
+	$(ECO_CHECK) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || failed="$$failed scan-flush"; \
+	$(ECO_CHECK) reset-xcheck RESET_NETLIST=$(ECO_RESULTS)/6_final.v || failed="$$failed reset-xcheck"; \
+	$(ECO_CHECK) sram-gates || failed="$$failed sram-gates"; \
+	$(ECO_CHECK) register-gates || failed="$$failed register-gates"; \
+	$(ECO_CHECK) apb-unit || failed="$$failed apb-unit"; \
+	$(ECO_CHECK) events-periods || failed="$$failed events-periods"; \
+	$(ECO_CHECK) check-views || failed="$$failed check-views"; \
+	$(ECO_CHECK) check-stack || failed="$$failed check-stack"; \
+	$(ECO_CHECK) check-pins || failed="$$failed check-pins"; \
+	$(MAKE) --no-print-directory gds-layers || failed="$$failed gds-layers"; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

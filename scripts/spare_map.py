@@ -7,7 +7,7 @@ import sys
 
 from check_spares import SPARE, CheckError, group_of, read_def, read_groups, spare_pins
 
-HEADER = ["instance", "master", "group", "kind", "x_um", "y_um", "orient", "tie_nets"]
+HEADER = ["instance", "master", "group", "kind", "x_um", "y_um", "orient", "tie_nets", "state"]
 
 
 def natural(name):
@@ -42,15 +42,24 @@ def spare_rows(def_path, groups_path):
             if kind == "tie":
                 tie_nets.update(net for (inst, _), net in pin_net.items() if inst == name)
     nets_of = {}
+    used = set()
     for (inst, _), net in pin_net.items():
         if net in tie_nets:
             nets_of.setdefault(inst, set()).add(net)
+        else:
+            used.add(inst)
+
+    # A spare that an ECO has connected to anything but its tie is used, the others are free.
+    def state(name, kind):
+        if kind == "tie":
+            return "tie"
+        return "used" if name in used else "free"
 
     rows = []
     for group in groups:
         for name, master, kind, (x, y, orient) in sorted(members[group["name"]], key=lambda cell: natural(cell[0])):
             rows.append([name, master, group["name"], kind, f"{x / units:.3f}", f"{y / units:.3f}", orient,
-                         " ".join(sorted(nets_of.get(name, ()), key=natural))])
+                         " ".join(sorted(nets_of.get(name, ()), key=natural)), state(name, kind)])
     return rows
 
 
@@ -73,7 +82,8 @@ def main():
         writer.writerow(HEADER)
         writer.writerows(rows)
     ties = sum(1 for row in rows if row[3] == "tie")
-    print(f"Spare map: {len(rows) - ties} cells and {ties} ties in {args.out}")
+    used = sum(1 for row in rows if row[-1] == "used")
+    print(f"Spare map: {len(rows) - ties} cells ({used} used) and {ties} ties in {args.out}")
     return 0
 
 
