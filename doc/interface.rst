@@ -171,6 +171,31 @@ captured and is not defined after reset.
      - the access is performed as usual; the soft reset neither sets nor
        clears ``DROPPED``, since the pair that it discards is not counted
        as a drop
+   * - a write of 1 to bit 8 of ``EVENTS`` (with ``apb_pstrb[1]``) in a
+       ``clk`` cycle in which the result queue holds 8 messages
+     - ``QUEUE_FULL`` stays set
+   * - a read of ``EVENTS`` in the ``clk`` cycle in which a full queue
+       sets ``QUEUE_FULL``
+     - the read returns the flag as it was before (0 in bit 8 if it was
+       clear), while a read of ``STATUS`` in that cycle returns the
+       queue count 8; the next read returns bit 8 set
+   * - a write to ``EVENTS`` with bits 8 and 0 and both strobes
+       (``apb_pstrb[1:0]`` = 11)
+     - both flags clear, each unless its own set condition holds in that
+       cycle; with one of the two bits or one of the two strobes, only
+       that flag clears and the other is unchanged
+   * - ``rst_n`` falls during an access to ``EVENTS``, for ``QUEUE_FULL``
+     - the flag clears and so does the queue; the held access is issued
+       again after both resets, so a read returns 0 in bit 8 unless the
+       queue has held 8 messages since
+   * - ``presetn`` falls during an access to ``EVENTS``, for
+       ``QUEUE_FULL``
+     - as for ``DROPPED``: the flag is not changed by the reset, and a
+       clearing write whose request had reached the core may or may not
+       have been performed
+   * - a soft reset during an access to ``EVENTS``, for ``QUEUE_FULL``
+     - the access is performed as usual; the soft reset empties the queue
+       but neither sets nor clears the flag
 
 Resets
 ======

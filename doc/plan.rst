@@ -434,8 +434,8 @@ through a four-phase handshake (section 9). Addresses are byte addresses;
    * - 000
      - ID
      - RO
-     - 474D4502
-     - block identifier and version (version 2)
+     - 474D4503
+     - block identifier and version (version 3)
    * - 004
      - CONTROL
      - RW
@@ -472,7 +472,9 @@ through a four-phase handshake (section 9). Addresses are byte addresses;
      - EVENTS
      - RW1C
      - 0
-     - 0 DROPPED (a pair was dropped since the flag was last cleared)
+     - 0 DROPPED (a pair was dropped since the flag was last cleared);
+       8 QUEUE_FULL (the result queue held 8 messages since the flag was
+       last cleared)
 
 A write applies each byte whose ``apb_pstrb`` bit is set; bits that the
 table does not name are 0 on read and ignored on write. A write to a
@@ -487,6 +489,18 @@ leaves the flag set, so no drop is lost between a read and the clear. Like
 the counters, the flag is cleared by ``rst_n`` only, and soft reset and
 ``presetn`` leave it.
 
+``EVENTS.QUEUE_FULL`` is set in every ``clk`` cycle in which the result
+queue holds 8 messages (``STATUS`` queue count 8), so firmware can tell
+that a congested ring held the verifier and the FFT passes back. A write of
+1 to bit 8 with ``apb_pstrb[1]`` clears it, and a write of 0 or without
+that strobe leaves it. A queue that is full in the cycle that performs the
+clearing write leaves the flag set. Like ``DROPPED`` it is cleared by
+``rst_n`` only, and soft reset and ``presetn`` leave it, although soft
+reset empties the queue. A write clears each of the two flags whose bit
+and strobe it has set, and leaves the other. The flag is a register, so a
+read in the cycle in which it sets returns it as it was, while ``STATUS``
+read in that cycle already shows the count of 8.
+
 6.1 History
 -----------
 
@@ -497,6 +511,12 @@ address, port and timing is unchanged. Release 1.1 made version 2 as an
 ECO on the routed layout of release 1.0 (record of run eco-1). Release
 1.2 is a new layout of version 2 for lower power, whose RTL changes keep
 the function and cycle timing at the ports (section 13).
+
+Version 3 (``ID`` 474D4503, release 1.6) adds ``EVENTS.QUEUE_FULL`` at
+bit 8. Every other register, field, address, port, pin and timing is
+version 2's. Release 1.6 makes it in metal alone, on the spare cells of
+release 1.5's routed layout (section 16). Releases 1.1 to 1.5 are
+version 2.
 
 7. Memories
 ===========
@@ -1854,3 +1874,162 @@ layout (design review, rows 37 to 41).
 - The groups are a pool. ``sequencer_east`` stands among the sequencer's
   tag registers, and its pass control flops lie nearer the peak unit's
   groups, so a fix there takes those.
+
+16. Version 3 in spare cells
+============================
+
+Release 1.6 is release 1.5 with register version 3 (section 6), made in
+metal and vias alone. ``EVENTS.QUEUE_FULL`` and the new ``ID`` are built
+from 11 spare cells of the ``apb_north`` group, which stands beside the
+APB register unit. No cell is added, removed, moved or resized, and the
+fill stays. The RTL change is a patch to ``apb_regs`` that the ECO's build
+applies to a copy. It gives the flag a synchronous reset, as every flop of
+the unit has, because a spare flop has no reset pin.
+
+Logic
+-----
+
+In the terms of ``apb_regs``, with ``F`` the flag:
+
+- the clearing write is ``clear8 = accept & (access_index == 7) &
+  access_byte_write[1] & access_write_bits[1]``, where
+  ``access_write_bits[1]`` is bit 8 of the write data, captured in
+  ``pclk`` with ``CHANNEL[0]``,
+- ``F`` takes ``!rst & (full | F & !clear8)`` at each ``clk`` edge, where
+  ``full`` is bit 3 of the queue's count (the count never exceeds 8),
+- read data bit 8 takes ``F & !access_error`` for index 7, ORed into the
+  next state of ``read_hold[8]``, which already selects ``accept``,
+- read data bit 0 takes 1 for index 0 (``ID``), ORed into the next state
+  of ``read_hold[0]`` in the same way.
+
+The spare flop stores ``F`` inverted (``D`` is ``!F`` next, so ``QN`` is
+``F``), since the SDFH cell has only ``QN``.
+
+.. list-table:: Spares used (from the spare map of release 1.5)
+   :header-rows: 1
+
+   * - cell
+     - inputs
+     - output
+   * - ``spare_apb_north_nor2_0``
+     - ``access_byte_write[1]``, ``access_write_bits[1]`` (both ``QN``)
+     - bit 8 write, ``bw1 & wb1``
+   * - ``spare_apb_north_nor2_1``
+     - ``!(index[0] & index[1])`` (a net of the read decode),
+       ``access_index[2]`` ``QN``
+     - index 7
+   * - ``spare_apb_north_nand2_0``
+     - index 7, bit 8 write
+     - ``!(index 7 & bit 8 write)``
+   * - ``spare_apb_north_oai21_0``
+     - the NAND2 above, ``!accept``, ``F``
+     - ``!(F & !clear8)``
+   * - ``spare_apb_north_ao22_0``
+     - ``count[3]`` ``QN`` with the OAI21, the core reset twice
+     - ``!F`` next
+   * - ``spare_apb_north_sdfh_1``
+     - ``D`` from the AO22, ``CLK`` ``clknet_leaf_37_clk``, ``SE`` and
+       ``SI`` from the chain
+     - ``QN`` is ``F``
+   * - ``spare_apb_north_nand2_1``
+     - index 7, ``access_error`` ``QN``
+     - ``!(index 7 & !access_error)``
+   * - ``spare_apb_north_nor2_2``
+     - the NAND2 above, ``!accept``
+     - EVENTS read this cycle
+   * - ``spare_apb_north_ao22_1``
+     - the NOR2 above with ``F``, the old next state of ``read_hold[8]``
+       twice
+     - new next state of ``read_hold[8]``
+   * - ``spare_apb_north_aoi21_0``
+     - ``accept``, index 0, the old next state of ``read_hold[0]``
+     - its inverse
+   * - ``spare_apb_north_inv_0``
+     - the AOI21
+     - new next state of ``read_hold[0]``
+
+``eco/spares.csv`` lists every connection. Five signals are taken from
+nets that release 1.5 already has: ``accept`` and its inverse, the index 0
+decode, ``!(index[0] & index[1])`` and the core reset. ``scripts/eco_nets.py``
+finds each by simulating every net of the routed netlist on random register
+values, and proves the nearest candidates equal on every combination of
+the registers that they read. The group keeps 2 NAND2, 1 NOR2, 3 INV, the
+XOR2s, 1 AOI21, 1 OAI21, the BUFs and 3 flops.
+
+Flop, scan and hold
+-------------------
+
+- Clock. ``CLK`` joins ``clknet_leaf_37_clk``, the ungated leaf of
+  ``events_dropped`` and ``read_hold``, which has 29 sinks and gets 30
+  (fewer than 40, design review row 39).
+- Scan. The flop goes into chain 12 between ``events_dropped`` and
+  ``pair_count[9]``, both on the same leaf, and takes their scan enable.
+  The chain grows from 857 to 858 flops. The scan chain file of the ECO
+  and the hand-off scan description include it.
+- Reset. The core reset (a buffer of ``u_rst_core``'s output) enters the
+  AO22, so ``rst`` forces ``D`` to 1 and ``F`` to 0, as for
+  ``events_dropped``. Soft reset does not reach the flag.
+- Hold. The shortest new paths are along the chain and from the queue's
+  count. No hold fix was needed. Had one been, a spare BUFx4 of the group
+  would have been put into the path, since no delay cell can be added.
+- Crossing. Bit 8 of the write data and the other access fields cross from
+  ``pclk`` as they do for ``DROPPED``. The clearing term is qualified by
+  ``accept``, which follows from the request's synchronizer, so there is
+  no new crossing. The constraints' bound from ``u_apb.access_*`` to
+  ``clk`` covers the new paths.
+
+Routes and slack
+----------------
+
+The ECO routes the 29 nets whose pins it changed, on M2 to M7. The
+longest new wire is the queue count's ``QN`` net, from ``u_queue`` at
+x = 31 um to the AO22 at x = 3 um, which grows from 5.4 um to 34.2 um.
+Every other touched net is under 50 um, and the router moves no other
+net. The expected slack comes from the ECO stage's own extraction
+(run eco-2).
+
+.. list-table:: New and changed paths, functional mode
+   :header-rows: 1
+
+   * - endpoint
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - worst start
+   * - new flop ``D``
+     - +276.8
+     - +46.7
+     - ``access_index[1]`` (setup), ``count[3]`` (hold)
+   * - new flop ``SI``
+     - +666.7
+     - +28.4
+     - ``events_dropped``
+   * - ``pair_count[9]`` ``SI``
+     - +656.4
+     - +30.2
+     - the new flop
+   * - ``read_hold[8]`` ``D``
+     - +219.9
+     - +44.9
+     - ``access_index[1]`` (setup), the new flop (hold)
+   * - ``read_hold[0]`` ``D``
+     - +213.0
+     - +57.0
+     - ``access_index[1]`` (setup)
+
+Build and checks
+----------------
+
+``make eco`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy,
+synthesizes it for sign-off's equivalence check, finds the tapped nets,
+and runs ``flow/eco2.tcl`` on release 1.5's routed database. That script
+resolves every connection before it changes anything, checks that each
+spare is still free, connects, routes the touched nets, stops on a router
+or antenna violation, and writes the scan chain file. The flow's final
+report and GDS steps then run in the ECO's own build folder.
+
+``signoff/gme_eco2.toml`` signs the copy and the changed layout off with
+the same limits. Its frozen check compares the layout with release 1.5's
+final DEF and keeps the base layers, the pins, the outline and the M8, V8
+and M9 shapes, and its goals allow no added, removed, moved or resized
+cell. The spare check reads ``eco/spares.csv``: the listed spares must be
+connected, and the others stay tied as in section 15.
