@@ -645,5 +645,12 @@ signoff-eco2: eco
 	$(ECO_CHECK) check-views || failed="$$failed check-views"; \
 	$(ECO_CHECK) check-stack || failed="$$failed check-stack"; \
 	$(ECO_CHECK) check-pins || failed="$$failed check-pins"; \
+	$(MAKE) --no-print-directory check-grid || failed="$$failed check-grid"; \
 	$(MAKE) --no-print-directory gds-layers || failed="$$failed gds-layers"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
+
+# The supply nets' wires and vias of the changed layout against release 1.5's, since sign-off's
+# frozen check leaves M1 to M7 open to the signal wires that share them.
+.PHONY: check-grid
+check-grid:
+	@python3 scripts/check_grid.py --start $(RESULTS)/6_final.def --changed $(ECO_RESULTS)/6_final.def

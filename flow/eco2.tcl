@@ -180,6 +180,47 @@ proc changed_endpoints {rows} {
   lsort -unique $pins
 }
 
+# Existing signal nets that the plan taps, for the paths that already run through them
+set tapped {}
+foreach row $rows {
+  set net [lindex $row 2]
+  if {[lsearch -exact $new_nets $net] < 0 && [$net getSigType] eq "SIGNAL"} {
+    lappend tapped [$net getName]
+  }
+}
+set tapped [lsort -unique $tapped]
+
+proc driver_pin {name} {
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "ECO: net $name has no driving cell"
+}
+
+# Worst setup at the slow corner and hold at the fast one of every path through each tapped net.
+# A net may have none in a mode: the scan enable is held there, and the access fields' hold paths
+# into clk are exceptions.
+proc report_through {label nets} {
+  lassign $::env(CORNERS) slow fast
+  foreach name $nets {
+    set pin [driver_pin $name]
+    set worst {}
+    foreach delay {max min} corner [list $slow $fast] {
+      set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -scenes $corner \
+        -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} {
+        lappend worst [format %+.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
+      } else {
+        lappend worst "none"
+      }
+    }
+    puts [format "ECO: %s, through %s (%s) setup %s %s, hold %s %s (ps)" $label $name $pin \
+      $slow [lindex $worst 0] $fast [lindex $worst 1]]
+  }
+}
+
 file delete $reports/5_6_eco2_paths.rpt
 define_process_corner -ext_model_index 0 X
 set func_sdc $::env(GME_SDC)
@@ -190,6 +231,7 @@ set before_pins [lmap pin [changed_endpoints $rows] {
 extract_corners $::env(RESULTS_DIR)/5_6_eco2_before.spef
 load_mode $func_sdc
 report_block before
+report_through before $tapped
 report_pins before func $before_pins
 load_mode $shift_sdc
 report_pins before shift $before_pins
@@ -372,6 +414,7 @@ extract_corners $::env(RESULTS_DIR)/5_6_eco2.spef
 load_mode $func_sdc
 report_pins after func $after_pins
 report_block after
+report_through after $tapped
 load_mode $shift_sdc
 report_pins after shift $after_pins
 

@@ -15,12 +15,13 @@ def = "$build/results/asap7/gme/base/6_final.def"
 gds = "$build/results/asap7/gme/base/6_final.gds"
 
 # Only wires and vias of the signal layers change. Every cell of release 1.5, fill and spares
-# included, keeps its master, place and orientation, and the M8 and M9 straps stay.
+# included, keeps its master, place and orientation, and the V7 to M9 power grid stays. The
+# supply nets on M1 to M7 are compared by make check-grid.
 [frozen]
 start = "$base/results/asap7/gme/base/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M8", "V8", "M9"]
-reason = "a metal-only change on release 1.5's spare cells: signal wires of M2 to M7 may change, cells and the power layers above them may not"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change on release 1.5's spare cells: signal wires of M2 to M7 may change; cells, and V7 to M9, which carry only the power grid, may not"
 
 # ECO TARGETS
 [[goal]]
