@@ -654,3 +654,10 @@ signoff-eco2: eco
 .PHONY: check-grid
 check-grid:
 	@python3 scripts/check_grid.py --start $(RESULTS)/6_final.def --changed $(ECO_RESULTS)/6_final.def
+
+# Release 1.5's GDS against the ECO's, layer by layer. Only the signal layers of the metal-only
+# change, M2 to M7 and V1 to V6, may differ.
+ECO_MASKS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+gds-layers:
+	@python3 scripts/gds_layers.py --before $(RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
+	  --threads 4 --allowed $(ECO_MASKS)
