@@ -579,3 +579,86 @@ record of run spares-1.
      - The groups are a pool, and a fix takes the nearest. The group
        query is kept.
      - none
+
+Version 3 ECO review
+====================
+
+The ECO plan of release 1.6 (specification, sections 6, 9, 15 and 16) was
+reviewed by a reader who had the requirements, those sections, release
+1.5's spare map and the ECO's connection list, with the RTL of the register
+unit and its patch to work cases on. The reader enumerated the gate
+equations of the eleven spares against the patched RTL on 933,888 legal
+input cases with no mismatch, covering unmapped addresses, read-only
+writes, every clearing write by bit and strobe, a full queue in the
+clearing cycle and a read in the cycle the flag sets. The resets (``rst_n``
+around a clearing write, soft reset, ``presetn``), the crossing (every
+``pclk`` input reaches the new logic through a gate that ``accept``
+controls), the scan link, the clock leaf (29 to 30 sinks, ungated) and
+hold at FF held. The rows below are what the reader reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 42
+     - The spare flop stores the complement of the RTL's flag (``D`` is
+       ``!F`` next, ``QN`` is ``F``) under another name, so an
+       equivalence check that matches registers by name and polarity
+       would fail.
+     - high
+     - None needed. Sign-off's equivalence and RTL checks match renamed
+       and inverted registers, and both passed on the ECO layout with
+       12,903 of 12,903 next states proved.
+     - run eco-2 (equiv, rtl)
+   * - 43
+     - Tapping the queue count's ``QN`` adds about 29 um of wire and an
+       AO22 pin (about 5 fF) to a SDFHx1 output, 29 to 39 ps on every path
+       that it already launched, and section 16 listed only the new
+       endpoints.
+     - medium
+     - The ECO stage now reports the worst setup at SS and hold at FF
+       through every tapped net before and after the change. The count's
+       paths went from +222.9 to +177.5 ps at SS and the block's worst
+       stayed at +25.3 ps, so no buffer was added. Section 16 gives the
+       figures.
+     - run eco-2 (ECO stage report)
+   * - 44
+     - Section 16 called the reset tap "a buffer of ``u_rst_core``'s
+       output", which is the active-low ``core_rst_n``. Connected to
+       that, the flag would be forced to 0 out of reset.
+     - medium
+     - The tap is the active-high core reset ``rst``, proved equal to the
+       inverse of ``u_rst_core``'s output by ``scripts/eco_nets.py``; the
+       wording is corrected. The bench's ring run sets and reads the flag
+       on the layout's netlist in gate-level simulation.
+     - run eco-2 (equiv, gatesim)
+   * - 45
+     - The frozen check listed M8, V8 and M9 but not V7, which also
+       carries only power vias, and the power grid's shapes on M1 to M7
+       were compared by no check, since those layers are open to signal
+       wires.
+     - low
+     - V7 joins the layers that must not change, and ``make check-grid``
+       compares the supply nets' wires and vias with release 1.5's (seen
+       to fail on one strap moved by 1 nm).
+     - run eco-2 (frozen, check-grid)
+   * - 46
+     - Section 15 says that the placement and chain checks set every
+       spare flop apart, which would be wrong for the one that the ECO
+       puts on the tree and a chain.
+     - low
+     - None needed in the checks, which set apart only spare flops whose
+       clock is on a tie (95 after the ECO, with chain 12 at 858 flops);
+       section 15's wording is corrected.
+     - run eco-2 (check-floorplan, check-clocks)
+   * - 47
+     - The seven taps named by cell and pin are taken with the polarity
+       that the plan assumes, while only the five signal taps are proved.
+     - low
+     - None needed. The equivalence check proves the changed netlist
+       against the patched RTL, so a wrong polarity fails sign-off.
+     - run eco-2 (equiv)

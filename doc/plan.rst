@@ -1779,9 +1779,10 @@ Tied inputs and held cells
   step that adds them, so that no later stage sizes, removes or buffers
   them. The flops are held only once the tree is built, because the tree
   builder stops on a held flop.
-- The placement check accepts exactly the spare flops' clock pins as
-  unclocked, and the chain check counts the spare flops apart from the
-  chains.
+- The placement check accepts exactly the clock pins of spare flops whose
+  clock is on a tie as unclocked, and the chain check counts those flops
+  apart from the chains. A spare flop that an ECO puts on the tree is
+  checked as any other register.
 
 Using a spare
 -------------
@@ -1966,8 +1967,9 @@ Flop, scan and hold
   ``pair_count[9]``, both on the same leaf, and takes their scan enable.
   The chain grows from 857 to 858 flops. The scan chain file of the ECO
   and the hand-off scan description include it.
-- Reset. The core reset (a buffer of ``u_rst_core``'s output) enters the
-  AO22, so ``rst`` forces ``D`` to 1 and ``F`` to 0, as for
+- Reset. The active-high core reset ``rst`` (a buffer of the inverse of
+  ``u_rst_core``'s output, proved so) enters the AO22 twice, so ``rst``
+  forces ``D`` to 1 and ``F`` to 0 at the next edge, as for
   ``events_dropped``. Soft reset does not reach the flag.
 - Hold. The shortest new paths are along the chain and from the queue's
   count. No hold fix was needed. Had one been, a spare BUFx4 of the group
@@ -2015,6 +2017,13 @@ net. The expected slack comes from the ECO stage's own extraction
      - +213.0
      - +57.0
      - ``access_index[1]`` (setup)
+
+The taps also load paths that release 1.5 already had. Through the 13
+tapped signal nets that carry timed paths (the scan enable has none in the
+functional mode) the worst setup at SS fell by at most 45.4 ps, on the
+queue count's ``QN`` (from +222.9 to +177.5 ps), and the worst hold at FF
+through them is +26.7 ps. The block's worst setup (+25.3 ps at SS) and
+hold (+2.9 ps at FF, in the flow's extraction) are unchanged.
 
 Build and checks
 ----------------
