@@ -641,6 +641,7 @@ signoff-eco2: eco
 	$(ECO_CHECK) sram-gates || failed="$$failed sram-gates"; \
 	$(ECO_CHECK) register-gates || failed="$$failed register-gates"; \
 	$(ECO_CHECK) apb-unit || failed="$$failed apb-unit"; \
+	$(MAKE) --no-print-directory eco-mutants || failed="$$failed eco-mutants"; \
 	$(ECO_CHECK) events-periods || failed="$$failed events-periods"; \
 	$(ECO_CHECK) check-views || failed="$$failed check-views"; \
 	$(ECO_CHECK) check-stack || failed="$$failed check-stack"; \
@@ -661,3 +662,20 @@ ECO_MASKS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 gds-layers:
 	@python3 scripts/gds_layers.py --before $(RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
 	  --threads 4 --allowed $(ECO_MASKS)
+
+# MUTANTS OF VERSION 3
+# Sign-off's mutant check drew no mutant in the lines that eco/rtl.patch adds, so eco/mutants.csv
+# lists edits of those lines. Each mutant of the patched copy runs the top-level bench's runs that
+# reach EVENTS and the register unit bench in the simulator, and must fail one of them. The copy
+# as patched must pass them all first.
+ECO_MUTANT_RUNS ?= test=events,seed=9 test=ring,seed=8 test=apb
+ECO_MUTANT_JOBS ?= 4
+ECO_MUTANT_TIMEOUT ?= 300
+.PHONY: eco-mutants
+eco-mutants:
+	@$(MAKE) --no-print-directory eco-src
+	@SIM_EXE=$(SIM_EXE) python3 scripts/eco_mutants.py --copy $(ECO_SRC) --patch eco/rtl.patch \
+	  --mutants eco/mutants.csv --models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
+	  --testbench $(ECO_SRC)/tb/gme_tb.sv --unit-testbench $(ECO_SRC)/tb/unit/apb_regs_tb.sv \
+	  --runs $(ECO_MUTANT_RUNS) --period-ns $(CLK_PERIOD_NS) --simulator $(SIM_HOOK) \
+	  --jobs $(ECO_MUTANT_JOBS) --sim-threads 1 --timeout $(ECO_MUTANT_TIMEOUT) --work $(ECO_BUILD)/own/mutants

@@ -1,6 +1,6 @@
 diff -ru a/tb/gme_tb.sv b/tb/gme_tb.sv
---- a/tb/gme_tb.sv	2026-12-26 01:19:51.203180821 +0000
-+++ b/tb/gme_tb.sv	2026-12-26 01:28:24.970902400 +0000
+--- a/tb/gme_tb.sv
++++ b/tb/gme_tb.sv
 @@ -16,7 +16,11 @@
    localparam logic [11:0] ADDR_DROP_COUNT = 12'h014;
    localparam logic [11:0] ADDR_PARAMS     = 12'h018;
@@ -218,8 +218,8 @@ diff -ru a/tb/gme_tb.sv b/tb/gme_tb.sv
      // writes that leave the flag
      check_write(ADDR_EVENTS, 32'hFFFF_FFFE, 4'hF, 1'b0);
 diff -ru a/tb/unit/apb_regs_tb.sv b/tb/unit/apb_regs_tb.sv
---- a/tb/unit/apb_regs_tb.sv	2026-12-26 01:19:51.203910219 +0000
-+++ b/tb/unit/apb_regs_tb.sv	2026-12-26 01:25:00.334028124 +0000
+--- a/tb/unit/apb_regs_tb.sv
++++ b/tb/unit/apb_regs_tb.sv
 @@ -3,7 +3,7 @@
  module apb_regs_tb;
  
@@ -457,7 +457,7 @@ diff -ru a/tb/unit/apb_regs_tb.sv b/tb/unit/apb_regs_tb.sv
      clear_events();
      wait_clk(4);
      repeat (2) next_pclk();
-@@ -812,39 +878,191 @@
+@@ -812,39 +878,194 @@
      start = clk_cycle;
      checked_access(1'b0, 12'h01C, '0, '0);
      delay = int'(accept_cycle - start) - ahead;
@@ -549,6 +549,9 @@ diff -ru a/tb/unit/apb_regs_tb.sv b/tb/unit/apb_regs_tb.sv
 +    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0001);
 +    checked_access(1'b1, 12'h018, 32'hFFFF_FFFF, 4'b1111);
 +    checked_access(1'b1, 12'h11C, 32'hFFFF_FFFF, 4'b1111);
++    // bit 8 of CONTROL and SOFT_RESET, which only a write to EVENTS may act on
++    checked_access(1'b1, 12'h004, 32'h0000_0100, 4'b0010);
++    checked_access(1'b1, 12'h008, 32'h0000_0100, 4'b0010);
 +    check_events(32'h100, "after writes that do not clear QUEUE_FULL");
 +
 +    // Clearing writes of bit 8, with paddr[1:0] ignored
