@@ -647,6 +647,7 @@ signoff-eco2: eco
 	$(ECO_CHECK) check-stack || failed="$$failed check-stack"; \
 	$(ECO_CHECK) check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-grid || failed="$$failed check-grid"; \
+	$(MAKE) --no-print-directory eco-lib-diff || failed="$$failed eco-lib-diff"; \
 	$(MAKE) --no-print-directory gds-layers || failed="$$failed gds-layers"; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
@@ -679,3 +680,11 @@ eco-mutants:
 	  --testbench $(ECO_SRC)/tb/gme_tb.sv --unit-testbench $(ECO_SRC)/tb/unit/apb_regs_tb.sv \
 	  --runs $(ECO_MUTANT_RUNS) --period-ns $(CLK_PERIOD_NS) --simulator $(SIM_HOOK) \
 	  --jobs $(ECO_MUTANT_JOBS) --sim-threads 1 --timeout $(ECO_MUTANT_TIMEOUT) --work $(ECO_BUILD)/own/mutants
+
+# Release 1.5's Liberty models against the ECO's, the largest change of each timing table.
+.PHONY: eco-lib-diff
+eco-lib-diff:
+	@for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/lib_diff.py $(VIEWS)/gme_top_$$corner.lib $(ECO_BUILD)/views/gme_top_$$corner.lib \
+	    --show 1 | sed "s/^Liberty diff:/Liberty diff: $$corner/" || exit 1; \
+	done

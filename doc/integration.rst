@@ -66,6 +66,41 @@ compares the abstract's pins with release 1.1's list
      - 5e7b032, spares-1, release-1.5
      - 1.4.1's design at 833 ps with 24 groups of spare cells and the SRAM
        clock trim; a new layout; signed off
+   * - 1.6
+     - 3 (474D4503)
+     - RELEASE_COMMIT, eco-2, release-1.6
+     - ``EVENTS.QUEUE_FULL``, made by ECO 2 in metal and vias alone on 11
+       spare cells of release 1.5's layout; signed off
+
+What changes for the chip with release 1.6:
+
+- Firmware. ``ID`` reads 474D4503, and ``EVENTS`` bit 8 (``QUEUE_FULL``,
+  write 1 with ``apb_pstrb[1]`` to clear) shows that the result queue
+  held 8 messages, so a congested ring held the block back (specification,
+  section 6). Every other register, field and cycle timing is as before.
+- Masks. Only metal and via layers change: M2 to M6 and V1 to V5
+  (``make gds-layers``, run eco-2: 10 of 46 GDS layers differ, every
+  changed cell instance a via). Every cell, the fill, the power grid
+  (``make check-grid``), V7, M8, V8 and M9 are release 1.5's, so the base
+  masks and the upper power masks are reused.
+- Abstract and constraints. The LEF is byte for byte release 1.5's, and
+  so are both modes' SDC files. The pins are release 1.1's (``make
+  check-pins``).
+- Models. The netlist, SPEF, Liberty, GDS, scan chain file and spare map
+  are new. No port arc changed by more than 1.3 ps (``apb_prdata[0]``
+  from ``pclk`` at SS, from coupling to the new wires beside the APB
+  registers; ``scripts/lib_diff.py`` against release 1.5's models). The
+  clock insertion delay, the skew, the SRAM leads and the ring joint are
+  release 1.5's.
+- Scan. Chain 12 holds 858 flops (857 before): the new flag's flop
+  follows ``u_apb.events_dropped``. The test program must take the new
+  scan chain file.
+- Spares. The spare map marks the 11 spares of ``apb_north`` that the
+  ECO took as ``used`` (column ``state``); the other 613 cells stay
+  ``free`` and tied.
+- Power and timing. As release 1.5 within the figures' rounding: 50.0 mW
+  on the workload at TT, +30.7 ps of setup slack at SS and +4.0 ps of
+  hold slack at FF.
 
 What changes for the chip with release 1.5:
 
@@ -168,7 +203,8 @@ Hand-off views
    * - ``gme_top_scan.txt``
      - the scan chains (format under Test)
    * - ``gme_top_spares.csv``
-     - the spare cells and their ties (from release 1.5, see Spare cells)
+     - the spare cells and their ties, each free, used or a tie (from
+       release 1.5, see Spare cells)
 
 Outline and pins
 ================
@@ -510,15 +546,19 @@ From release 1.5 the block holds 24 groups of spare cells, so that a
 functional fix after tape-out can be made in metal and vias alone
 (specification, section 15). Each group has four scan flops
 (``SDFHx1_ASAP7_75t_R``), four each of NAND2, NOR2 and inverters, two each
-of AO22, XOR2, AOI21, OAI21 and BUFx4 (LVT), and three tie cells. The
-spares take no part in the function: every input is tied low, every output
-is open, and no spare flop is on the clock tree or a scan chain. The chip
-sees them only as leakage (about 0.6 uW in all).
+of AO22, XOR2, AOI21, OAI21 and BUFx4 (LVT), and three tie cells. An
+unused spare takes no part in the function: every input is tied low, every
+output is open, and no unused spare flop is on the clock tree or a scan
+chain. The chip sees them only as leakage (about 0.6 uW in all). In
+release 1.6, 11 spares carry ``EVENTS.QUEUE_FULL``, and one of them is a
+flop on the tree and on chain 12.
 
 ``gme_top_spares.csv`` is written by ``scripts/spare_map.py`` from the
 final DEF. It has a row for each spare and tie: instance, master, group,
-kind, the lower-left corner in um, orientation, and the tie nets that hold
-its inputs. A fix takes spares from the group nearest the logic that it
+kind, the lower-left corner in um, orientation, the tie nets that hold
+its inputs, and its state: ``free`` while every pin is on a tie net or
+open, ``used`` once an ECO has connected it, or ``tie``. Release 1.6 uses
+11 spares of ``apb_north`` (specification, section 16). A fix takes spares from the group nearest the logic that it
 changes, cuts their inputs from the tie nets and routes them into the
 logic on M2 to M7. No cell moves and no fill changes, so only the metal
 and via masks from V1 to M7 are new; M8, M9 and the pins stay. A spare flop

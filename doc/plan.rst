@@ -2020,8 +2020,9 @@ net. The expected slack comes from the ECO stage's own extraction
 
 The taps also load paths that release 1.5 already had. Through the 13
 tapped signal nets that carry timed paths (the scan enable has none in the
-functional mode) the worst setup at SS fell by at most 45.4 ps, on the
-queue count's ``QN`` (from +222.9 to +177.5 ps), and the worst hold at FF
+functional mode) the worst setup at SS fell by at most 59.8 ps (through
+``access_error``'s ``QN``, to +429.3 ps). The lowest is +177.5 ps, through
+the queue count's ``QN`` (+222.9 ps before), and the worst hold at FF
 through them is +26.7 ps. The block's worst setup (+25.3 ps at SS) and
 hold (+2.9 ps at FF, in the flow's extraction) are unchanged.
 

@@ -10,7 +10,10 @@ ports (records power-1 to power-5). Release 1.3 adds clock gates for the
 SRAMs, the pixel read registers and the result queue (records power-6
 and power-7). Release 1.4 lays out the same RTL for 833 ps (records
 speed-1 to speed-3), and release 1.4.1 signs that layout off with a
-corrected testbench (record bench-1).
+corrected testbench (record bench-1). Release 1.5 adds spare cells to the
+layout (record spares-1), and release 1.6 makes version 3 on them in
+metal alone, with the RTL and bench changes as patches in ``eco/``
+(record eco-2).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -393,3 +396,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,156
      - :doc:`release-1.5`
+   * - eco-2
+     - 2d6bcb9
+     - release 1.6: version 3 by a metal-only ECO on release 1.5's routed database, 11 spares wired in, 29 nets rerouted, no cell changed; release 1.5 SIGNOFF PASS (29 passed) and the ECO SIGNOFF PASS (30 passed, faults 16 of 16, frozen 7 of 7), every own check passing, ECO mutants 22 of 22
+     - +30.7 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,156
+     - :doc:`eco-2`

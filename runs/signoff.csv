@@ -29,3 +29,18 @@ gme_eco1,setup_slack_ns,0.035357
 gme_eco1,synth_cells,51843
 gme_eco1,timed_endpoints,53278
 gme_eco1,wire_length_um,324866
+gme_eco2,bench_cycles,154037
+gme_eco2,bench_pair_cycles,24704
+gme_eco2,cell_area_um2,9156.34
+gme_eco2,core_area_um2,50176.7
+gme_eco2,die_area_um2,51153.1
+gme_eco2,excepted_endpoints,324
+gme_eco2,exceptions,9
+gme_eco2,hold_slack_ns,0.004039
+gme_eco2,max_delays_ns,10.833
+gme_eco2,period_ns,0.833
+gme_eco2,power_mw,50.0175
+gme_eco2,setup_slack_ns,0.030718
+gme_eco2,synth_cells,50740
+gme_eco2,timed_endpoints,53308
+gme_eco2,wire_length_um,356319

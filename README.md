@@ -1,7 +1,7 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.2 GHz (releases 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It estimates the
+1.2 GHz (releases 1.6, 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It estimates the
 translation between a reference and a current 64x64 luma window by phase
 correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
@@ -11,11 +11,19 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** Two speed grades of version 2 (`ID` 474D4502) stand, with the
-same function, registers and cycle timing at the ports, and the outline,
-pins, supply straps and ring x offsets of release 1.1, so each drops in
-where the releases before it stood (`make check-pins`).
+**Status.** Release 1.6 is version 3 (`ID` 474D4503). Releases 1.5, 1.4.1
+and 1.3 are version 2 (`ID` 474D4502), in two speed grades. All have the
+same function and cycle timing at the ports, and the outline, pins, supply
+straps and ring x offsets of release 1.1, so each drops in where the
+releases before it stood (`make check-pins`).
 
+- Release 1.6, 1.2 GHz (833 ps), version 3: commit RELEASE_COMMIT, runs
+  eco-2 and release-1.6 (`runs/eco-2.rst`, `runs/release-1.6.rst`),
+  RELEASE_STATUS. It adds `EVENTS.QUEUE_FULL`, which shows that the
+  result queue held 8 messages, and is made by a metal-only ECO on release
+  1.5's routed database: 11 spare cells of one group are wired in, no cell
+  is added, moved or resized, and only M2 to M6 and V1 to V5 change. Its
+  figures are release 1.5's.
 - Release 1.5, 1.2 GHz (833 ps), with spare cells: commit 5e7b032, runs
   spares-1 and release-1.5 (`runs/spares-1.rst`, `runs/release-1.5.rst`),
   signed off (SIGNOFF PASS, 30 checks with the release bars, nothing
@@ -50,7 +58,7 @@ and version 2 had gates only for five units. Releases 1.0 (commit
 b411499), 1.1 (commit a985692) and 1.2 are rebuilt from their commits.
 The run records are in `runs/`.
 
-![Routed layout, run spares-1 (release 1.5)](runs/spares-1.png)
+![Routed layout, run eco-2 (release 1.6)](runs/eco-2.png)
 
 ## The two grades
 
@@ -107,46 +115,48 @@ FF hold margin of release 1.3 is +4.3 ps (release 1.2: +0.7 ps).
 
 ## Targets and measured results
 
-Release 1.5 at 833 ps: figures of run spares-1 (commit d95190e, the
-layout that `make gds` builds there, signed off by `make signoff`),
-unless another run is named. Release 1.4.1's figures are in
-`runs/speed-3.rst` and `runs/bench-1.rst`.
+Release 1.6 at 833 ps: figures of run eco-2 (commit 2d6bcb9, release
+1.5's layout changed by `make eco`, signed off by `make signoff`), unless
+another run is named. Every figure of the layout equals release 1.5's
+(run spares-1, `runs/spares-1.rst`) except where the table says so.
+Release 1.4.1's figures are in `runs/speed-3.rst` and `runs/bench-1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, spares-1 |
-| power, workload at TT at 833 ps | at most 55.0 mW | 50.02 mW | spares-1 |
-| cell area | at most 9,430 um2 | 9,156.3 um2 | spares-1 |
-| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +30.7 ps (func) | spares-1 |
-| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +4.0 ps at FF, +23.8 ps at SS | spares-1 |
-| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | spares-1 |
-| clock insertion delay, SRAM clock pins counted | at most 350 ps | 301.2 ps at SS | spares-1, `make check-clocks` |
-| clock skew, SRAM clock pins counted | at most 80 ps | 64.4 ps at SS | spares-1, `make check-clocks` |
-| SRAM clock lead over the mean register | 15 to 50 ps at SS (plan, from release 1.5) | 18.1 to 42.9 ps | spares-1, `make check-clocks` |
-| north and south ring registers | within 30 ps | 10.8 ps at SS | spares-1, `make check-clocks` |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 38.5 ps at TT, 56.6 ps at SS | spares-1 |
-| port register skew | sign-off's clocks check | 18.0 ps | spares-1 |
-| hold cells | at most 600 | 472 | spares-1, `make hold-report` |
-| static IR drop | at most 2% per rail | 1.33% (9.3 mV), estimate | spares-1 |
-| SLVT share | at most 32% | 7.0% | spares-1, `make check-vt` |
-| spare cells | groups by the plan, inputs tied, outputs free, off the tree and chains | 24 groups, 696 of 696 cells, 1,488 inputs tied, 624 outputs free | spares-1, `make check-spares` |
-| metal-only change on the spares | base layers kept | a NAND2 and a flop wired in, frozen check passes | spares-1, `make spare-rehearsal` |
-| cells | about 50,000 (ceiling 100,000) | 50,538 synthesized | spares-1 |
-| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.9% used | spares-1, `make check-pins` |
-| macro area | at least 19,165 um2 | 19,166 um2 | spares-1 |
-| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | spares-1 |
-| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | spares-1, `make check-floorplan`, `make check-pins` |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed; 96 spare flops off the chains | spares-1, `make scan-flush` |
-| reset | no control output unknown after reset | none, on RTL and netlist | spares-1, `make reset-xcheck` |
-| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | spares-1, `make sram-gates` |
-| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's | 5 of 5 gates, workload, soft reset, ring and reset_core runs at 833 ps | spares-1, `make register-gates` |
-| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | spares-1 |
-| `events` run at other clocks | passes at any ratio of `clk` to `pclk` | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps | spares-1, `make events-periods` |
-| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | spares-1 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench) at 833 ps | spares-1 |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | spares-1, `make check-views` |
-| two-high stack across the ring joint | setup at SS, hold at FF | +201.4 ps, +131.0 ps | spares-1, `make check-stack` |
-| ring joint clock tolerance | none | southern clock may lag by 124 ps, lead by 191 ps | spares-1, `make stack-tolerance` |
+| register version | 3: `ID` 474D4503, `EVENTS.QUEUE_FULL` (specification, section 6) | bench passes, and the register unit bench's 2,445 checks | eco-2, `make apb-unit` |
+| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, eco-2 |
+| power, workload at TT at 833 ps | at most 55.0 mW | 50.02 mW | eco-2 |
+| cell area | at most 9,430 um2 | 9,156.3 um2 | eco-2 |
+| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +30.7 ps (func) | eco-2 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +4.0 ps at FF, +23.8 ps at SS | eco-2 |
+| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | eco-2 |
+| clock insertion delay, SRAM clock pins counted | at most 350 ps | 301.2 ps at SS | eco-2, `make check-clocks` |
+| clock skew, SRAM clock pins counted | at most 80 ps | 64.4 ps at SS | eco-2, `make check-clocks` |
+| SRAM clock lead over the mean register | 15 to 50 ps at SS (plan, from release 1.5) | 18.1 to 42.9 ps | eco-2, `make check-clocks` |
+| north and south ring registers | within 30 ps | 10.8 ps at SS | eco-2, `make check-clocks` |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 38.5 ps at TT, 56.6 ps at SS | eco-2 |
+| port register skew | sign-off's clocks check | 18.0 ps | eco-2 |
+| hold cells | at most 600 | 472 | eco-2, `make hold-report` |
+| static IR drop | at most 2% per rail | 1.33% (9.3 mV), estimate | eco-2 |
+| SLVT share | at most 32% | 7.0% | eco-2, `make check-vt` |
+| spare cells | groups by the plan; unused ones tied, free, off the tree and chains | 24 groups, 696 of 696 cells; 11 used by ECO 2 (29 of 29 inputs connected), the others 1,459 inputs tied and 613 outputs free | eco-2, `make check-spares` |
+| metal-only change on the spares | base layers, pins, outline and V7 to M9 kept; no cell added, removed, moved or resized | met: frozen 7 of 7, 0 cells changed, 29 nets rerouted; only M2 to M6 and V1 to V5 differ | eco-2, `make gds-layers`, `make check-grid` |
+| cells | about 50,000 (ceiling 100,000) | 50,538 synthesized (the patched copy, for the equivalence check: 50,740) | spares-1, eco-2 |
+| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.9% used | eco-2, `make check-pins` |
+| macro area | at least 19,165 um2 | 19,166 um2 | eco-2 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | eco-2 |
+| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | eco-2, `make check-floorplan`, `make check-pins` |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed; chain 12 takes the new flop (858 flops); 95 spare flops off the chains | eco-2, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | eco-2, `make reset-xcheck` |
+| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | eco-2, `make sram-gates` |
+| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's | 5 of 5 gates, workload, soft reset, ring and reset_core runs at 833 ps | eco-2, `make register-gates` |
+| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | eco-2 |
+| `events` run at other clocks | passes at any ratio of `clk` to `pclk` | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps | eco-2, `make events-periods` |
+| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | eco-2 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench) at 833 ps; 22 of 22 in the lines that version 3 adds | eco-2, `make eco-mutants` |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | eco-2, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +201.4 ps, +131.0 ps | eco-2, `make check-stack` |
+| ring joint clock tolerance | none | southern clock may lag by 124 ps, lead by 191 ps | eco-2, `make stack-tolerance` |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
@@ -169,9 +179,15 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
   so a spare flop there takes a leaf 13 um away. The pass sequencer's
   control flops are nearer the peak unit's groups than its own
   (specification, section 15; design review rows 37 to 41).
-- The metal-only rehearsal checked base layers, routing and its own
-  timing estimate, but not the scan chain file, the scan flush, DRC, LVS
-  or sign-off's timing of the changed copy; the next ECO does those.
+- Version 3's flag is checked against a full queue in the cycle of a
+  clearing write, and a read in the cycle it sets, only by the register
+  unit bench (`make apb-unit`, also in `make eco-mutants`), which
+  sign-off does not run: the top bench cannot place a full queue on an
+  exact cycle, and clears the flag for real once a run, since the queue
+  fills once. Two of the 22 mutants of the new lines are caught by the
+  unit bench alone.
+- The ECO's close picture boxes the used spares, but OpenROAD's picture at
+  that scale shows the cells and not the new wires.
 - The tree step's estimate reads a late leaf about 20 ps early: the result
   queue's and the peak unit's registers came out 18 ps behind the mean.
   The route ECO's round at SS mends the port and scan paths into them.
@@ -201,9 +217,10 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
   nanoseconds in one simulator, so such a reset can land on a `pclk`
   edge; no run was seen to fail on it (design review row 36). The
   `events` run's steady-edge search has its own conversion.
-- No drawn mutant lands in the `EVENTS` logic; two faults plant errors
-  there instead. No test drops `presetn` during a clearing write, which
-  the specification leaves open.
+- No mutant of sign-off's draw lands in the `EVENTS` logic; faults plant
+  errors there, and `make eco-mutants` runs 22 mutants of the lines that
+  version 3 adds. Only the unit bench drops `presetn` during a clearing
+  write, which the specification leaves open.
 - Sign-off's `rtl` check compares 983 of 39,558 points on 20,000 random
   cycles rather than by proof (the cross-power unit's wide products; 555
   in release 1.4.1).
@@ -222,6 +239,12 @@ so `FLOW_HOME` must be set in the environment there:
     git checkout cdfb5fc && make signoff                                   # release 1.4.1
     git checkout 5e7b032 && make signoff                                   # release 1.5
 
+At the present commit the sources in `rtl/`, `tb/` and `constraints/` are
+still release 1.5's, and version 3 lives as patches in `eco/`. `make
+signoff` rebuilds release 1.5, signs it off (`make signoff-1.5`), then
+makes ECO 2 on its routed database and signs release 1.6 off (`make
+signoff-eco2`).
+
 `make eco` at a985692 rebuilds release 1.1's layout alone; run rebuild-1.1
 did so from a fresh clone with an empty environment, and both final DEFs
 came out byte for byte equal to run eco-1's. ECO 1's own targets and
@@ -233,15 +256,16 @@ query-based insertion (`flow/eco_patch.tcl`) are kept for a next ECO.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file (version 2) |
+| `rtl/` | SystemVerilog, one module a file (version 2, release 1.5) |
+| `eco/` | ECO 2 (version 3, release 1.6): the RTL and testbench patches, the fault patches, the spare connections, the tapped signals and the mutants of the new lines |
 | `tb/` | the top-level testbench `gme_tb.sv`, the clock gate monitors of the second bench, unit benches, simulation models of the kit's SRAMs and clock gate |
 | `model/` | the bit-exact reference model, the case generator and its self-test |
 | `tests/cases/` | generated stimulus and expected messages |
 | `tests/faults/` | the bad inputs that the faults of the sign-off configuration plant |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, macros, power grid, scan, spare cell and placement scripts, the SRAM clock trim and the route ECOs for OpenROAD-flow-scripts, and the spare rehearsal |
+| `flow/` | floorplan, pins, macros, power grid, scan, spare cell and placement scripts, the SRAM clock trim and the route ECOs for OpenROAD-flow-scripts, the spare rehearsal, and ECO 2 with its pictures |
 | `tools/` | the tool settings, synthesis script and equivalence job; see `tools/README.rst` |
-| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks, the spare check and map, and the ECO patch generator |
+| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks, the spare check and map, the ECO patch generator, ECO 2's tapped-net search and mutants, and the comparisons of power grid, GDS layers and Liberty models between two releases |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
@@ -272,7 +296,13 @@ bench's `events` run at five clocks with three seeds each,
 unit and cause, `make check-spares` holds the layout's spare cells to the
 plan, `make spare-rehearsal` makes a metal-only change on them in a copy
 and runs sign-off's frozen check, and `make views`
-writes the hand-off views into `build/views/`:
+writes the hand-off views into `build/views/`. For release 1.6, `make
+eco` lays the patched copy and makes the ECO in `build/eco2`, `make
+eco-mutants` runs the mutants of version 3's new lines, `make apb-unit`
+runs the register unit bench, `make check-grid` and `make gds-layers`
+compare the ECO's power grid and GDS with release 1.5's, and `make
+eco-picture` draws it; `make signoff-eco2` writes its views into
+`build/eco2/views/` and runs all of its checks. The views are:
 
 | file | contents |
 |---|---|
@@ -283,7 +313,7 @@ writes the hand-off views into `build/views/`:
 | `gme_top.v` | routed netlist with the scan chains stitched |
 | `gme_top_func.sdc`, `gme_top_shift.sdc` | constraints of each mode, with the bounds on the reset pins |
 | `gme_top_scan.txt` | the 16 scan chains: ports, clock, length and ordered flops with their polarity |
-| `gme_top_spares.csv` | the spare cells: group, master, place and tie nets |
+| `gme_top_spares.csv` | the spare cells: group, master, place, tie nets and state (free, used or tie) |
 
 `make check-views` and `make check-stack` check the models against the
 routed block and across the ring joint, `make stack-tolerance` finds how
@@ -303,8 +333,11 @@ two RTL copies in which one SRAM's gate stays open a cycle after each read
 or closes at its write edges, and four in which a pixel read register's or
 the queue's gate shuts a cycle early or stays open a cycle past each
 load. Two more plant errors in the `EVENTS` logic, which the bench's
-`events` run must catch.
-The whole sign-off runs them; the slow Liberty fault runs only at a
-release.
+`events` run must catch. ECO 2's configuration plants these in its own
+folder (two of the six gate faults), and three of its own, each a patch
+of the copy: `QUEUE_FULL` cleared by a bit 0 write or never set, which the
+`events` run must catch, and a clear that beats a full queue, which the
+register unit bench must catch. The whole sign-off runs them; the slow
+Liberty fault runs only at a release.
 
 `build/` holds every result and is not committed.
