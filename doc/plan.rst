@@ -2039,7 +2039,17 @@ report and GDS steps then run in the ECO's own build folder.
 
 ``signoff/gme_eco2.toml`` signs the copy and the changed layout off with
 the same limits. Its frozen check compares the layout with release 1.5's
-final DEF and keeps the base layers, the pins, the outline and the M8, V8
-and M9 shapes, and its goals allow no added, removed, moved or resized
-cell. The spare check reads ``eco/spares.csv``: the listed spares must be
-connected, and the others stay tied as in section 15.
+final DEF and keeps the base layers, the pins, the outline and the V7,
+M8, V8 and M9 shapes, and its goals allow no added, removed, moved or
+resized cell. ``make check-grid`` holds the supply nets' wires and vias on
+M1 to M7 to release 1.5's, and ``make gds-layers`` lists the GDS layers
+that differ, which may only be M2 to M7 and V1 to V6. The spare check
+reads ``eco/spares.csv``: the listed spares must be connected, and the
+others stay tied as in section 15.
+
+Sign-off's drawn mutants need not land in the few new lines, so ``make
+eco-mutants`` runs 22 mutants of them (``eco/mutants.csv``) against the
+bench's ``events``, ``ring`` and ``apb`` runs and the register unit
+bench, and every one must be caught. The unit bench (``make apb-unit``)
+is the only one that places a full queue or a drop in each cycle around a
+read or a clearing write.
