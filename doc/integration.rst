@@ -68,7 +68,7 @@ compares the abstract's pins with release 1.1's list
        clock trim; a new layout; signed off
    * - 1.6
      - 3 (474D4503)
-     - (release commit), eco-2, release-1.6
+     - 336b73d, eco-2, release-1.6
      - ``EVENTS.QUEUE_FULL``, made by ECO 2 in metal and vias alone on 11
        spare cells of release 1.5's layout; signed off
 

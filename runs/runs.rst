@@ -406,3 +406,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,156
      - :doc:`eco-2`
+   * - release-1.6
+     - 336b73d
+     - release 1.6 from a fresh clone with the release bars: release 1.5 SIGNOFF PASS (30 passed, faults 18 of 18, record 17 of 17) and the ECO SIGNOFF PASS (31 passed, faults 17 of 17, record 17 of 17), every own check passing, both DEFs equal to eco-2's
+     - +30.7 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,156
+     - :doc:`release-1.6`

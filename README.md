@@ -17,10 +17,10 @@ same function and cycle timing at the ports, and the outline, pins, supply
 straps and ring x offsets of release 1.1, so each drops in where the
 releases before it stood (`make check-pins`).
 
-- Release 1.6, 1.2 GHz (833 ps), version 3: runs eco-2 (commit 2d6bcb9)
+- Release 1.6, 1.2 GHz (833 ps), version 3: commit 336b73d, runs eco-2
   and release-1.6 (`runs/eco-2.rst`, `runs/release-1.6.rst`), signed off
-  (SIGNOFF PASS for release 1.5 and for the ECO, 30 checks, nothing
-  open). It adds `EVENTS.QUEUE_FULL`, which shows that the
+  (SIGNOFF PASS for release 1.5 and for the ECO, 31 checks with the
+  release bars, nothing open; the fresh clone's DEFs equal run eco-2's). It adds `EVENTS.QUEUE_FULL`, which shows that the
   result queue held 8 messages, and is made by a metal-only ECO on release
   1.5's routed database: 11 spare cells of one group are wired in, no cell
   is added, moved or resized, and only M2 to M6 and V1 to V5 change. Its
