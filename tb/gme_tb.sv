@@ -16,7 +16,11 @@ module gme_tb;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h014;
   localparam logic [11:0] ADDR_PARAMS     = 12'h018;
   localparam logic [11:0] ADDR_EVENTS     = 12'h01C;
-  localparam logic [31:0] ID_VALUE        = 32'h474D_4502;
+  localparam logic [31:0] ID_VALUE        = 32'h474D_4503;
+
+  // EVENTS FLAGS
+  localparam logic [31:0] DROPPED         = 32'h0000_0001;
+  localparam logic [31:0] QUEUE_FULL      = 32'h0000_0100;
 
   // LIMITS
   localparam int STREAM_DEPTH     = 8192;
@@ -650,11 +654,26 @@ module gme_tb;
       fail($sformatf("read of %03h completed with apb_pslverr", address));
   endtask
 
+  // A read of EVENTS that differs names each flag that differs
+  function automatic string events_difference(input logic [11:0] address, input logic [31:0] value,
+                                              input logic [31:0] expected);
+    string text;
+    text = "";
+    if (address[11:5] != 7'd0 || address[4:2] != ADDR_EVENTS[4:2])
+      return text;
+    if (value[8] !== expected[8])
+      text = $sformatf(" (QUEUE_FULL %0d, expected %0d)", value[8], expected[8]);
+    if (value[0] !== expected[0])
+      text = {text, $sformatf(" (DROPPED %0d, expected %0d)", value[0], expected[0])};
+    return text;
+  endfunction
+
   task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] value;
     read_register(address, 1'b0, value);
     if (value !== expected)
-      fail($sformatf("%s: read %03h gave %08h, expected %08h", what, address, value, expected));
+      fail($sformatf("%s: read %03h gave %08h, expected %08h%s", what, address, value, expected,
+                     events_difference(address, value, expected)));
   endtask
 
   task automatic check_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -777,6 +796,38 @@ module gme_tb;
     if (value !== ID_VALUE)
       fail($sformatf("ID read %08h", value));
     $display("NOTE an APB read takes %0d clk cycles (%0d pclk cycles)", clk_cycles, pclk_cycles);
+  endtask
+
+  // QUEUE FILL
+  // Called with every ring slot taken, so no message leaves and the queue count can only rise.
+  // EVENTS and STATUS are read in turn until STATUS shows 8 messages. QUEUE_FULL must be clear
+  // in a read that a STATUS read below 8 follows, and set in the first read after STATUS showed 8.
+  task automatic watch_queue_fill(input int limit, output logic [31:0] status);
+    longint      start;
+    logic [31:0] events;
+    int          rounds;
+    start = cycle;
+    rounds = 0;
+    status = '0;
+    while (status[8:5] != 4'd8 && cycle - start < limit) begin
+      read_register(ADDR_EVENTS, 1'b0, events);
+      read_register(ADDR_STATUS, 1'b0, status);
+      rounds++;
+      if (status[8:5] > 4'd8)
+        fail($sformatf("STATUS %08h: a queue count above 8", status));
+      if ((events & QUEUE_FULL) != 0 && status[8:5] != 4'd8)
+        fail($sformatf("EVENTS %08h: QUEUE_FULL set before the queue held 8 messages (STATUS %08h read after it)",
+                       events, status));
+    end
+    if (status[8:5] != 4'd8) begin
+      fail($sformatf("STATUS %08h: the queue never held 8 messages on a full ring", status));
+      return;
+    end
+    $display("NOTE cycle %0d: STATUS %08h, the queue full after %0d reads of EVENTS and STATUS", cycle, status,
+             rounds);
+    read_register(ADDR_EVENTS, 1'b0, events);
+    if ((events & QUEUE_FULL) == 0)
+      fail($sformatf("EVENTS %08h: QUEUE_FULL clear after STATUS showed 8 messages", events));
   endtask
 
   // RESETS
@@ -1027,6 +1078,7 @@ module gme_tb;
     check_read(ADDR_STATUS, 32'h0, "STATUS after reset");
     check_read(ADDR_PAIR_COUNT, 32'h0, "PAIR_COUNT after reset");
     check_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after reset");
+    check_read(ADDR_EVENTS, 32'h0, "EVENTS after reset");
     read_register(ADDR_PARAMS, 1'b0, params);
     $display("NOTE PARAMS %08h", params);
     if (params[31:4] != 0 || params[3:0] < 3 || params[3:0] > 9)
@@ -1128,7 +1180,9 @@ module gme_tb;
     if (value !== 32'h0000_0007)
       fail($sformatf("STATUS %08h during the first pair's passes, expected both slots full and the FFT running", value));
 
+    // The ring is free, so the queue never holds 8 messages.
     wait_results(case_pairs * 30000 + 10000);
+    check_read(ADDR_EVENTS, (pairs_dropped != 0) ? DROPPED : 32'h0, "EVENTS after the pairs on a free ring");
     end_checks();
   endtask
 
@@ -1557,6 +1611,10 @@ module gme_tb;
     for (int pair = 0; pair < case_pairs; pair++)
       send_pair(pair, 1'b1);
 
+    // QUEUE_FULL clear until the queue has held 8 messages, then set
+    check_read(ADDR_EVENTS, 32'h0, "EVENTS before the queue fills");
+    watch_queue_fill(150000, status);
+
     held = -1;
     while (held < 0 && cycle - start < 150000) begin
       wait_cycles(500);
@@ -1568,6 +1626,10 @@ module gme_tb;
       fail($sformatf("STATUS %08h: never eight queued messages with the verifier held, the job pending and both slots full", status));
     end else begin
       $display("NOTE cycle %0d: STATUS %08h, queue full and verifier held", held, status);
+
+      // a clearing write while the full ring holds the queue at 8
+      check_write(ADDR_EVENTS, QUEUE_FULL, 4'h2, 1'b0);
+      check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after a clearing write with the queue full");
       wait_cycles(20000);
       read_register(ADDR_STATUS, 1'b0, status);
       if (status[8:5] != 8 || status[4:3] != 2'b11 || status[1:0] != 2'b11)
@@ -1583,6 +1645,17 @@ module gme_tb;
     ring_percent = 40;
     wait_results(150000);
     end_checks();
+
+    // QUEUE_FULL outlasts the full queue, and rst_n clears it, also under a held read
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS once the queue has emptied");
+    apb_background(1'b0, ADDR_EVENTS, '0, 1'b0);
+    core_reset_assert();
+    core_reset_release();
+    wait_background();
+    if (background_aborted || background_slverr || background_data !== 32'h0)
+      fail($sformatf("EVENTS read held across rst_n with QUEUE_FULL set: %08h error %0d aborted %0d",
+                     background_data, background_slverr, background_aborted));
+    check_read(ADDR_EVENTS, 32'h0, "EVENTS after rst_n");
   endtask
 
   // RUN: EDGES
@@ -1775,6 +1848,7 @@ module gme_tb;
     logic [31:0] count_read;
     logic [31:0] flag_after;
     logic [31:0] unused;
+    logic [31:0] status;
     watchdog_limit = 150000;
     load_case("short");
     drops = serials;
@@ -1792,19 +1866,61 @@ module gme_tb;
     check_read(ADDR_EVENTS, 32'h0, "EVENTS after writing all ones with no drop");
     write_control(1'b1, case_channel);
 
-    // a whole pair is no drop
+    // Whole pairs are no drop. On a full ring the four messages of each of the two pairs stay
+    // in the queue, which then holds 8.
+    ring_mode = 2;
     send_pair(0, 1'b0);
-    wait_results(40000);
-    check_read(ADDR_PAIR_COUNT, 32'h1, "PAIR_COUNT after a whole pair");
-    check_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a whole pair");
-    check_read(ADDR_EVENTS, 32'h0, "EVENTS after a whole pair");
+    send_pair(1, 1'b0);
+    watch_queue_fill(80000, status);
+    check_read(ADDR_PAIR_COUNT, 32'h2, "PAIR_COUNT after two whole pairs");
+    check_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after two whole pairs");
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS with the queue full");
+
+    // clearing writes while the queue is full leave QUEUE_FULL
+    check_write(ADDR_EVENTS, QUEUE_FULL, 4'h2, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 100 with pstrb 0010 and the queue full");
+    check_write(ADDR_EVENTS, QUEUE_FULL | DROPPED, 4'h3, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 101 with pstrb 0011 and the queue full");
+    read_register(ADDR_STATUS, 1'b0, status);
+    if (status[8:5] != 4'd8)
+      fail($sformatf("STATUS %08h: the queue no longer full after the clearing writes on a full ring", status));
+
+    // A soft reset empties the queue and leaves QUEUE_FULL. Its messages are lost.
+    soft_reset(1'b0, 0, -1);
+    ring_mode = 0;
+    check_read(ADDR_STATUS, 32'h0, "STATUS after a soft reset with the queue full");
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after a soft reset with the queue full");
+
+    // writes that leave QUEUE_FULL: bit 8 written 0 or without pstrb[1]
+    check_write(ADDR_EVENTS, 32'h0, 4'h2, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 0 with pstrb 0010");
+    check_write(ADDR_EVENTS, 32'hFFFF_FEFF, 4'hF, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 0 to bit 8");
+    check_write(ADDR_EVENTS, 32'hFFFF_FFFF, 4'hD, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 1 without pstrb[1]");
+    check_write(ADDR_EVENTS, QUEUE_FULL | DROPPED, 4'h1, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 101 with pstrb 0001");
+    check_write(12'h11C, 32'h0000_0101, 4'hF, 1'b1);
+    check_unmapped_read(12'h11C);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 101 to 11C");
+    apb_reset_assert(1'b0);
+    apb_reset_release();
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after presetn with QUEUE_FULL set");
 
     // early s_axis_tlast
     drop_frame(drops, 100);
     check_read(ADDR_DROP_COUNT, 32'(pairs_dropped), "DROP_COUNT after an early s_axis_tlast");
-    check_read(ADDR_EVENTS, 32'h1, "EVENTS after an early s_axis_tlast");
-    check_read(12'h01F, 32'h1, "EVENTS at 01F");
-    check_read(ADDR_EVENTS, 32'h1, "EVENTS read twice");
+    check_read(ADDR_EVENTS, QUEUE_FULL | DROPPED, "EVENTS after an early s_axis_tlast");
+    check_read(12'h01F, QUEUE_FULL | DROPPED, "EVENTS at 01F");
+    check_read(ADDR_EVENTS, QUEUE_FULL | DROPPED, "EVENTS read twice");
+
+    // a write that clears one flag leaves the other
+    check_write(ADDR_EVENTS, QUEUE_FULL | DROPPED, 4'h1, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after writing 101 with pstrb 0001, both flags set");
+    drop_frame(drops, 1);
+    check_read(ADDR_EVENTS, QUEUE_FULL | DROPPED, "EVENTS after a drop with QUEUE_FULL set");
+    check_write(ADDR_EVENTS, QUEUE_FULL | DROPPED, 4'h2, 1'b0);
+    check_read(ADDR_EVENTS, DROPPED, "EVENTS after writing 101 with pstrb 0010, both flags set");
 
     // writes that leave the flag
     check_write(ADDR_EVENTS, 32'hFFFF_FFFE, 4'hF, 1'b0);

@@ -3,7 +3,7 @@
 module apb_regs_tb;
 
   localparam int LANES = 5;
-  localparam logic [31:0] BLOCK_ID = 32'h474D_4502;
+  localparam logic [31:0] BLOCK_ID = 32'h474D_4503;
 
   int pclk_ps = 10000;
   int clk_ps = 943;
@@ -118,6 +118,8 @@ module apb_regs_tb;
   bit          pulses_on = 1'b0;
   bit          drops_held = 1'b0;          // no random drops
   longint      drop_cycle = -1;            // one drop sampled at this clk edge
+  longint      full_cycle = -1;            // one cycle with 8 queued messages, sampled at this clk edge
+  logic [8:0]  status_level = '0;          // STATUS as the tests set it, taken at the next clk edge
   longint      clk_cycle = 0;              // clk edges so far
   time         clk_rise = 0;               // time of the last clk edge
   logic [31:0] model_pair = '0;
@@ -126,6 +128,7 @@ module apb_regs_tb;
   always @(posedge clk) begin
     pair_done <= pulses_on && ($urandom_range(6) == 0);
     pair_drop <= (pulses_on && ($urandom_range(10) == 0) && !drops_held) || (clk_cycle + 2 == drop_cycle);
+    status <= (clk_cycle + 2 == full_cycle) ? {4'd8, status_level[4:0]} : status_level;
     clk_cycle <= clk_cycle + 1;
     clk_rise <= $time;
     if (rst) begin
@@ -141,20 +144,26 @@ module apb_regs_tb;
 
   // EVENTS MODEL
   // The cycle that performs an access is taken from the core's accept.
-  // DROPPED reads as it was before that cycle, and a drop in it wins over
-  // the clearing write.
-  logic   model_events = 1'b0;
-  logic   events_at_access = 1'b0;         // flag before the last performed access
+  // Each flag reads as it was before that cycle, and a drop or a full queue
+  // in it wins over the clearing write.
+  logic   model_events = 1'b0;             // DROPPED
+  logic   model_queue_full = 1'b0;         // QUEUE_FULL
+  logic   events_at_access = 1'b0;         // flags before the last performed access
+  logic   queue_full_at_access = 1'b0;
   longint accept_cycle = -1;
   longint last_drop_cycle = -1;
+  longint last_full_cycle = -1;
   logic   clearing_write;
+  logic   queue_clearing_write;
 
   assign clearing_write = apb_psel && apb_pwrite && (apb_paddr[11:2] == 10'h007) && apb_pstrb[0] && apb_pwdata[0];
+  assign queue_clearing_write = apb_psel && apb_pwrite && (apb_paddr[11:2] == 10'h007) && apb_pstrb[1] && apb_pwdata[8];
 
   always @(posedge clk) begin
     if (dut.accept) begin
       accept_cycle <= clk_cycle + 1;
       events_at_access <= model_events;
+      queue_full_at_access <= model_queue_full;
     end
     if (rst) begin
       model_events <= 1'b0;
@@ -164,7 +173,30 @@ module apb_regs_tb;
     end else if (dut.accept && clearing_write) begin
       model_events <= 1'b0;
     end
+    if (rst) begin
+      model_queue_full <= 1'b0;
+    end else if (status[8:5] == 4'd8) begin
+      model_queue_full <= 1'b1;
+      last_full_cycle <= clk_cycle + 1;
+    end else if (dut.accept && queue_clearing_write) begin
+      model_queue_full <= 1'b0;
+    end
   end
+
+  function automatic logic [31:0] events_value(input logic dropped, input logic queue_full);
+    return {23'd0, queue_full, 7'd0, dropped};
+  endfunction
+
+  // Names each EVENTS flag that differs
+  function automatic string events_difference(input logic [31:0] value, input logic [31:0] expected);
+    string text;
+    text = "";
+    if (value[8] !== expected[8])
+      text = $sformatf(" (QUEUE_FULL %0d, expected %0d)", value[8], expected[8]);
+    if (value[0] !== expected[0])
+      text = {text, $sformatf(" (DROPPED %0d, expected %0d)", value[0], expected[0])};
+    return text;
+  endfunction
 
   bit started = 1'b0;                      // both resets applied once
 
@@ -350,8 +382,10 @@ module apb_regs_tb;
         4'd5: check(read_data >= low && read_data <= model_drop,
                     $sformatf("DROP_COUNT read %0d outside %0d to %0d", read_data, low, model_drop));
         4'd6: check(read_data == LANES, $sformatf("PARAMS read %08h", read_data));
-        4'd7: check(read_data == {31'd0, events_at_access}, $sformatf("EVENTS read %08h, expected %0d",
-                                                                     read_data, events_at_access));
+        4'd7: check(read_data == events_value(events_at_access, queue_full_at_access),
+                    $sformatf("EVENTS read %08h, expected %08h%s", read_data,
+                              events_value(events_at_access, queue_full_at_access),
+                              events_difference(read_data, events_value(events_at_access, queue_full_at_access))));
         default: check(read_data == 32'd0, $sformatf("read of %03h gave %08h", address, read_data));
       endcase
     end
@@ -370,6 +404,11 @@ module apb_regs_tb;
   function automatic logic [31:0] random_control();
     logic [31:0] value = $urandom;
     return {value[31:11], value[10:8] ^ 3'(1 + $urandom_range(5)), value[7:0]};
+  endfunction
+
+  // The queue holds 0 to 8 messages
+  function automatic logic [8:0] random_status();
+    return {4'($urandom_range(8)), 5'($urandom)};
   endfunction
 
   function automatic logic [11:0] random_address();
@@ -460,7 +499,7 @@ module apb_regs_tb;
       if (address_index(address) == 4'd2 && $urandom_range(7) != 0)
         data[0] = 1'b0;
       if ($urandom_range(3) == 0)
-        status = 9'($urandom);
+        status_level = random_status();
       checked_access(write, address, data, strobe);
       if ($urandom_range(2) == 0) begin
         apb_idle();
@@ -684,15 +723,19 @@ module apb_regs_tb;
   endtask
 
   // EVENTS
-  // Random drops are held off here, so that each drop is placed by the test.
-  task automatic check_events(input bit expected, input string step);
+  // Random drops are held off here, and the queue is full only where the
+  // test says, so that each drop and each full cycle is placed by the test.
+  // The expected value holds DROPPED in bit 0 and QUEUE_FULL in bit 8.
+  task automatic check_events(input logic [31:0] expected, input string step);
     logic [31:0] read_data;
     logic        error;
     bit          done;
     apb_access(1'b0, 12'h01C, '0, '0, read_data, error, done);
-    check(done && !error && read_data == {31'd0, expected},
-          $sformatf("EVENTS read %08h %s, expected %0d", read_data, step, expected));
-    check(events_at_access == expected, $sformatf("EVENTS model gave %0d %s", events_at_access, step));
+    check(done && !error && read_data == expected,
+          $sformatf("EVENTS read %08h %s, expected %08h%s", read_data, step, expected,
+                    events_difference(read_data, expected)));
+    check(events_value(events_at_access, queue_full_at_access) == expected,
+          $sformatf("EVENTS model gave %08h %s", events_value(events_at_access, queue_full_at_access), step));
   endtask
 
   task automatic drop_once();
@@ -701,9 +744,16 @@ module apb_regs_tb;
     check(last_drop_cycle == drop_cycle, "bench: drop not seen");
   endtask
 
+  // One clk cycle with 8 messages queued
+  task automatic fill_once();
+    full_cycle = clk_cycle + 2;
+    wait_clk(4);
+    check(last_full_cycle == full_cycle, "bench: full queue not seen");
+  endtask
+
   task automatic clear_events();
-    checked_access(1'b1, 12'h01C, 32'h0000_0001, 4'b0001);
-    check_events(1'b0, "after a clearing write");
+    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0011);
+    check_events(32'h0, "after a clearing write");
   endtask
 
   // Clk edges from now up to the second pclk edge from now, the one at which
@@ -713,22 +763,32 @@ module apb_regs_tb;
     return int'(($time - 1 + time'(2 * pclk_ps) - clk_rise) / time'(clk_ps));
   endfunction
 
-  // An access to EVENTS with one drop at the given clk edge after its start.
-  // The distance is counted from the cycle that performs the access to the drop.
-  task automatic timed_events_access(input bit write, input int offset, output logic [31:0] read_data,
-                                     output int distance, output int taken);
+  // An access to EVENTS with one drop, or one cycle with the queue full, at
+  // the given clk edge after its start. A write clears the flag of that
+  // event alone. The distance is counted from the cycle that performs the
+  // access to the event.
+  task automatic timed_events_access(input bit queue_event, input bit write, input int offset,
+                                     output logic [31:0] read_data, output int distance, output int taken);
     longint start = clk_cycle;
     logic   error;
     bit     done;
     int     edges = (offset < 2) ? 2 : offset;
-    drop_cycle = start + longint'(edges);
-    apb_access(write, 12'h01C, 32'h0000_0001, 4'b0001, read_data, error, done);
+    longint event_cycle = start + longint'(edges);
+    if (queue_event)
+      full_cycle = event_cycle;
+    else
+      drop_cycle = event_cycle;
+    apb_access(write, 12'h01C, queue_event ? 32'h0000_0100 : 32'h0000_0001, queue_event ? 4'b0010 : 4'b0001,
+               read_data, error, done);
     check(done && !error, $sformatf("timed %s of EVENTS", write ? "write" : "read"));
-    while (clk_cycle < drop_cycle)
+    while (clk_cycle < event_cycle)
       @(posedge clk);
     next_pclk();
-    check(last_drop_cycle == drop_cycle, "bench: timed drop not seen");
-    distance = int'(drop_cycle - accept_cycle);
+    if (queue_event)
+      check(last_full_cycle == event_cycle, "bench: timed full queue not seen");
+    else
+      check(last_drop_cycle == event_cycle, "bench: timed drop not seen");
+    distance = int'(event_cycle - accept_cycle);
     taken = int'(accept_cycle - start);
   endtask
 
@@ -741,8 +801,12 @@ module apb_regs_tb;
     int          timed = 0;
     int          distance;
     logic [31:0] read_data;
+    logic [31:0] flag;
+    string       source_name;
 
+    // Seven messages queued, one short of full
     drops_held = 1'b1;
+    status_level = {4'd7, 5'h1F};
     wait_clk(4);
 
     // Clearing writes, with paddr[1:0] ignored
@@ -802,9 +866,11 @@ module apb_regs_tb;
     drop_once();
     check_events(1'b1, "after the first drop since rst_n");
 
-    // Drops around the cycle that performs the access. That cycle is
-    // predicted from the clk phase at the start, with the delay after the
-    // request taken from the last access, and a missed distance is tried again.
+    test_queue_full();
+
+    // Drops and full queues around the cycle that performs the access. That
+    // cycle is predicted from the clk phase at the start, with the delay after
+    // the request taken from the last access, and a missed distance is tried again.
     clear_events();
     wait_clk(4);
     repeat (2) next_pclk();
@@ -812,37 +878,192 @@ module apb_regs_tb;
     start = clk_cycle;
     checked_access(1'b0, 12'h01C, '0, '0);
     delay = int'(accept_cycle - start) - ahead;
-    for (int target = -2; target <= 2; target++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        tries = 0;
-        do begin
-          clear_events();
-          wait_clk(4);
-          repeat (2) next_pclk();
-          ahead = clk_edges_ahead();
-          timed_events_access(kind == 0, ahead + delay + target, read_data, distance, taken);
-          delay = taken - ahead;
-          if (kind == 0) begin
-            check_events(distance >= 0,
-                         $sformatf("after a clearing write with a drop at distance %0d", distance));
-          end else begin
-            check(read_data == {31'd0, distance < 0},
-                  $sformatf("EVENTS read %08h with a drop at distance %0d", read_data, distance));
-            check(read_data == {31'd0, events_at_access},
-                  $sformatf("EVENTS model gave %0d with a drop at distance %0d", events_at_access, distance));
-            check_events(1'b1, "after a read with a timed drop");
-          end
-          tries++;
-          timed++;
-        end while (distance != target && tries < 4);
-        check(distance == target, $sformatf("bench: no drop at distance %0d for a %s", target,
-                                            kind == 0 ? "write" : "read"));
+    for (int source = 0; source < 2; source++) begin
+      flag = (source == 1) ? 32'h0000_0100 : 32'h0000_0001;
+      source_name = (source == 1) ? "full queue" : "drop";
+      for (int target = -2; target <= 2; target++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          tries = 0;
+          do begin
+            clear_events();
+            wait_clk(4);
+            repeat (2) next_pclk();
+            ahead = clk_edges_ahead();
+            timed_events_access(source == 1, kind == 0, ahead + delay + target, read_data, distance, taken);
+            delay = taken - ahead;
+            if (kind == 0) begin
+              check_events((distance >= 0) ? flag : 32'h0,
+                           $sformatf("after a clearing write with a %s at distance %0d", source_name, distance));
+            end else begin
+              check(read_data == ((distance < 0) ? flag : 32'h0),
+                    $sformatf("EVENTS read %08h with a %s at distance %0d%s", read_data, source_name, distance,
+                              events_difference(read_data, (distance < 0) ? flag : 32'h0)));
+              check(read_data == events_value(events_at_access, queue_full_at_access),
+                    $sformatf("EVENTS model gave %08h with a %s at distance %0d",
+                              events_value(events_at_access, queue_full_at_access), source_name, distance));
+              check_events(flag, $sformatf("after a read with a timed %s", source_name));
+            end
+            tries++;
+            timed++;
+          end while (distance != target && tries < 4);
+          check(distance == target, $sformatf("bench: no %s at distance %0d for a %s", source_name, target,
+                                              kind == 0 ? "write" : "read"));
+        end
       end
     end
-    $display("%0d timed accesses to EVENTS for 10 drop distances", timed);
+    $display("%0d timed accesses to EVENTS for 10 drop and 10 full queue distances", timed);
 
     clear_events();
     drops_held = 1'b0;
+  endtask
+
+  // QUEUE_FULL
+  task automatic test_queue_full();
+    logic [31:0] read_data;
+    logic        error;
+    bit          done;
+    bit          read_done;
+    time         fall_time;
+
+    // Set by a cycle with 8 messages queued, not by 7, and left by reads
+    clear_events();
+    wait_clk(8);
+    check_events(32'h0, "with 7 messages queued");
+    fill_once();
+    check_events(32'h100, "after a cycle with 8 messages queued");
+    check_events(32'h100, "read twice with QUEUE_FULL set");
+
+    // Writes that leave it: bit 8 written 0, or without pstrb[1]
+    checked_access(1'b1, 12'h01C, 32'h0000_0000, 4'b0010);
+    checked_access(1'b1, 12'h01C, 32'hFFFF_FEFF, 4'b1111);
+    checked_access(1'b1, 12'h01C, 32'hFFFF_FFFF, 4'b1101);
+    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0001);
+    checked_access(1'b1, 12'h018, 32'hFFFF_FFFF, 4'b1111);
+    checked_access(1'b1, 12'h11C, 32'hFFFF_FFFF, 4'b1111);
+    // bit 8 of CONTROL and SOFT_RESET, which only a write to EVENTS may act on
+    checked_access(1'b1, 12'h004, 32'h0000_0100, 4'b0010);
+    checked_access(1'b1, 12'h008, 32'h0000_0100, 4'b0010);
+    check_events(32'h100, "after writes that do not clear QUEUE_FULL");
+
+    // Clearing writes of bit 8, with paddr[1:0] ignored
+    checked_access(1'b1, 12'h01C, 32'h0000_0100, 4'b0010);
+    check_events(32'h0, "after writing 100 with pstrb 0010");
+    fill_once();
+    checked_access(1'b1, 12'h01E, 32'h0000_0101, 4'b0010);
+    check_events(32'h0, "after writing 101 with pstrb 0010 at 01E");
+
+    // A write that clears one flag leaves the other
+    drop_once();
+    fill_once();
+    check_events(32'h101, "after a drop and a full queue");
+    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0001);
+    check_events(32'h100, "after writing 101 with pstrb 0001");
+    drop_once();
+    checked_access(1'b1, 12'h01C, 32'h0000_0100, 4'b0010);
+    check_events(32'h001, "after writing 100 with pstrb 0010, both flags set");
+    fill_once();
+    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0010);
+    check_events(32'h001, "after writing 101 with pstrb 0010, both flags set");
+    fill_once();
+    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0011);
+    check_events(32'h0, "after writing 101 with pstrb 0011");
+
+    // A queue that stays full keeps it through a clearing write
+    status_level = {4'd8, 5'h00};
+    wait_clk(4);
+    checked_access(1'b1, 12'h01C, 32'h0000_0101, 4'b0011);
+    check_events(32'h100, "after a clearing write with the queue full");
+    status_level = {4'd7, 5'h1F};
+    wait_clk(4);
+    check_events(32'h100, "once the queue is no longer full");
+
+    // Soft reset and presetn leave it, set or clear
+    checked_access(1'b1, 12'h008, 32'h0000_0001, 4'b0001);
+    apb_idle();
+    settle_pulses();
+    check_events(32'h100, "after a soft reset with QUEUE_FULL set");
+    apb_idle();
+    presetn = 1'b0;
+    #(4 * pclk_ps);
+    presetn = 1'b1;
+    next_pclk();
+    check_events(32'h100, "after presetn with QUEUE_FULL set");
+    clear_events();
+    checked_access(1'b1, 12'h008, 32'h0000_0001, 4'b0001);
+    apb_idle();
+    settle_pulses();
+    check_events(32'h0, "after a soft reset with QUEUE_FULL clear");
+
+    // rst_n clears it
+    fill_once();
+    apb_idle();
+    rst_n = 1'b0;
+    #(core_reset_length());
+    rst_n = 1'b1;
+    model_enable = 1'b0;
+    model_channel = 3'd0;
+    next_pclk();
+    check_events(32'h0, "after rst_n with QUEUE_FULL set");
+
+    // rst_n in each pclk cycle of a read of EVENTS. A read held over the
+    // reset is issued again and finds the flag clear.
+    for (int k = 0; k <= transfer_cycles + 1; k++) begin
+      fill_once();
+      check_events(32'h100, "before rst_n under a read");
+      fork
+        apb_access(1'b0, 12'h01C, '0, '0, read_data, error, done);
+        begin
+          repeat (k) @(posedge pclk);
+          #(2 + $urandom_range(pclk_ps - 4));
+          fall_time = $time;
+          rst_n = 1'b0;
+          #(core_reset_length());
+          rst_n = 1'b1;
+        end
+      join
+      model_enable = 1'b0;
+      model_channel = 3'd0;
+      check(done && !error, "EVENTS read lost over rst_n");
+      if (completion_time < fall_time)
+        check(read_data == 32'h100, $sformatf("EVENTS read %08h before rst_n in cycle %0d, expected QUEUE_FULL alone",
+                                              read_data, k));
+      else
+        check(read_data == 32'h0, $sformatf("EVENTS read %08h over rst_n in cycle %0d, expected QUEUE_FULL clear",
+                                            read_data, k));
+      next_pclk();
+      check_events(32'h0, "after rst_n under a read");
+    end
+
+    // presetn in each pclk cycle of a read or a clearing write of EVENTS. The
+    // read leaves the flag. The write may or may not have been performed, so
+    // the model is brought back by a clearing write of both flags.
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k <= transfer_cycles + 1; k++) begin
+        fill_once();
+        check_events(32'h100, "before presetn under an access");
+        fork
+          apb_access(kind == 1, 12'h01C, 32'h0000_0100, 4'b0010, read_data, error, done);
+          begin
+            repeat (k) @(posedge pclk);
+            #(2 + $urandom_range(pclk_ps - 4));
+            presetn = 1'b0;
+            #(4 * pclk_ps);
+            presetn = 1'b1;
+          end
+        join
+        next_pclk();
+        apb_access(1'b0, 12'h01C, '0, '0, read_data, error, read_done);
+        check(read_done && !error, "first EVENTS read after presetn");
+        if (kind == 0 || !done)
+          check(read_data == 32'h100 || (kind == 1 && read_data == 32'h0),
+                $sformatf("EVENTS %08h after presetn in cycle %0d of a %s, expected QUEUE_FULL alone%s", read_data,
+                          k, kind == 1 ? "clearing write" : "read", kind == 1 ? " or clear" : ""));
+        else
+          check(read_data == 32'h0, $sformatf("EVENTS %08h after a clearing write completed before presetn, expected QUEUE_FULL clear",
+                                              read_data));
+        clear_events();
+      end
+    end
   endtask
 
   task automatic release_resets();
