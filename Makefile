@@ -242,22 +242,14 @@ spare-rehearsal:
 	signoff run signoff/gme_rehearsal.toml -D build=$(REHEARSAL) --only frozen --out build/signoff/rehearsal
 
 # SIGN-OFF
-# Release 1.5 and then ECO 2 on it. For each, the views come first, since the faults of the views
-# and stack checks damage copies of them, then the whole run and the project's own checks on the
-# final layout and netlist. Each runs even when an earlier one fails, and the target fails if any
-# did.
+# The views come first, since the faults of the views and stack checks damage copies of them,
+# then the whole run and the project's own checks on the final layout and netlist. Each runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-1.5 || failed="$$failed release-1.5"; \
-	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed eco2"; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
-
-.PHONY: signoff-1.5
-signoff-1.5: gds
+signoff: gds
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
@@ -271,6 +263,8 @@ signoff-1.5: gds
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) --no-print-directory sram-gates || failed="$$failed sram-gates"; \
 	$(MAKE) --no-print-directory register-gates || failed="$$failed register-gates"; \
+	$(MAKE) --no-print-directory apb-unit || failed="$$failed apb-unit"; \
+	$(MAKE) --no-print-directory version3-mutants || failed="$$failed version3-mutants"; \
 	$(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
@@ -546,145 +540,42 @@ check-stack:
 stack-tolerance:
 	@python3 scripts/stack_tolerance.py VIEWS=$(VIEWS) STACK=$(STACK) THREADS=$(THREADS)
 
-# ECO 2 (VERSION 3)
-# Release 1.5's sources stay as they are. The patches in eco/ are applied to a copy in the ECO's
-# build folder, and the change is made in metal on release 1.5's routed database.
-ECO_BUILD ?= build/eco2
-ECO_SRC := $(ECO_BUILD)/src
-ECO_RESULTS := $(ECO_BUILD)/results/asap7/gme/base
-ECO_REPORTS := $(ECO_BUILD)/reports/asap7/gme/base
-ECO_LOGS := $(ECO_BUILD)/logs/asap7/gme/base
-# ECO_FAULT may name one more patch, which sign-off's faults plant in a copy.
-ECO_PATCHES ?= eco/rtl.patch eco/tb.patch $(ECO_FAULT)
-
-.PHONY: eco-src eco-synth
-
-# The copy is laid anew on every call, so that it always equals the sources and the patches.
-eco-src:
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
-	@echo "eco-src: $(ECO_SRC) patched with $(ECO_PATCHES)"
-
-eco-synth: eco-src
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json
-
-# The ECO starts from release 1.5's routed database and writes the same stages' files as the flow
-# in its own build folder, so that the final report, the GDS and every check run there unchanged.
-# Its stamp lies in that folder too.
-ECO_SCRIPTS := eco/spares.csv eco/signals.txt scripts/eco_nets.py scripts/netlist_logic.py \
-	flow/eco2.tcl flow/config.mk $(FINAL_SCRIPTS) $(CONSTRAINTS)
-ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	DONT_USE_CELLS="$(DONT_USE)"
-
-.PHONY: eco do-eco
-eco: gds eco-synth
-	$(call staged,eco,$(STAMPS)/gds $(ECO_RESULTS)/1_synth.v $(ECO_SCRIPTS),$(ECO_BUILD)/stamps)
-
-do-eco:
-	@rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_release.odb
-	for sdc in 5_release 5_route 6_1_fill; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
-	python3 scripts/eco_nets.py --liberty $(SYNTH_LIBS) --netlist $(RESULTS)/6_final.v \
-	  --def $(RESULTS)/6_final.def --signals eco/signals.txt --plan eco/spares.csv \
-	  --out $(ECO_RESULTS)/eco2_signals.tcl
-	@$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco2.tcl) RUN_LOG_NAME_STEM=5_6_eco2 \
-	  GME_ECO_SIGNALS=$(abspath $(ECO_RESULTS)/eco2_signals.tcl) GME_ECO_PLAN=$(abspath eco/spares.csv) \
-	  GME_ECO_SCAN_RECORD=$(abspath $(REPORTS)/scan_chains.txt) > /dev/null 2>&1; status=$$?; \
-	grep -h -E '^(ECO|Error)' $(ECO_LOGS)/5_6_eco2.log || echo "ECO: FAIL, the session stopped"; \
-	exit $$status
-	$(ECO_ORFS) do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds
-
-# The ECO's pictures, drawn by OpenROAD from its DEF: the layout, the block with the used spares
-# boxed, and a close view of them with the new nets.
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
-	  GME_PICTURE=$(abspath $(ECO_BUILD)/gme_routed.png) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
-	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_SCRIPT=$(abspath flow/eco_picture.tcl) RUN_LOG_NAME_STEM=6_eco_picture \
-	  GME_ECO_PLAN=$(abspath eco/spares.csv) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  GME_PICTURE_DIE=$(abspath $(ECO_BUILD)/gme_eco_spares.png) GME_PICTURE=$(abspath $(ECO_BUILD)/gme_eco_close.png)
-
-# ECO SIGN-OFF
-# The views, the ECO configuration's whole run and the project's own checks, all on the changed
-# layout and the patched copy. Release 1.5 is rebuilt first where its inputs changed, never signed
-# off again here. The four-state reset run takes the changed layout's netlist, which holds the new
-# flop, and the RTL-level gate and events runs take the patched bench.
-ECO_SIGNOFF_OUT := build/signoff/eco2
-ECO_CHECK := $(MAKE) --no-print-directory -o final -o place BUILD=$(ECO_BUILD) \
-	DESIGN_JSON=$(ECO_SRC)/design.json OWN=$(ECO_BUILD)/own VIEWS=$(ECO_BUILD)/views \
-	STACK=$(ECO_BUILD)/stack TB_DIR=$(ECO_SRC)/tb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-.PHONY: signoff-eco2 gds-layers
-
-signoff-eco2: eco
-	@failed=""; \
-	$(ECO_CHECK) views || failed="$$failed views"; \
-	signoff run signoff/gme_eco2.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) \
-	  $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	$(ECO_CHECK) power-report || failed="$$failed power-report"; \
-	$(ECO_CHECK) hold-report || failed="$$failed hold-report"; \
-	$(ECO_CHECK) check-spares SPARE_USED=eco/spares.csv || failed="$$failed spares"; \
-	$(ECO_CHECK) check-clocks || failed="$$failed clocks"; \
-	$(ECO_CHECK) check-vt || failed="$$failed vt"; \
-	$(ECO_CHECK) check-floorplan CHECK_DESIGN=$(abspath $(ECO_RESULTS))/6_final.odb || failed="$$failed floorplan"; \
-	$(ECO_CHECK) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || failed="$$failed scan-flush"; \
-	$(ECO_CHECK) reset-xcheck RESET_NETLIST=$(ECO_RESULTS)/6_final.v || failed="$$failed reset-xcheck"; \
-	$(ECO_CHECK) sram-gates || failed="$$failed sram-gates"; \
-	$(ECO_CHECK) register-gates || failed="$$failed register-gates"; \
-	$(ECO_CHECK) apb-unit || failed="$$failed apb-unit"; \
-	$(MAKE) --no-print-directory eco-mutants || failed="$$failed eco-mutants"; \
-	$(ECO_CHECK) events-periods || failed="$$failed events-periods"; \
-	$(ECO_CHECK) check-views || failed="$$failed check-views"; \
-	$(ECO_CHECK) check-stack || failed="$$failed check-stack"; \
-	$(ECO_CHECK) check-pins || failed="$$failed check-pins"; \
-	$(MAKE) --no-print-directory check-grid || failed="$$failed check-grid"; \
-	$(MAKE) --no-print-directory eco-lib-diff || failed="$$failed eco-lib-diff"; \
-	$(MAKE) --no-print-directory gds-layers || failed="$$failed gds-layers"; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
-
-# The supply nets' wires and vias of the changed layout against release 1.5's, since sign-off's
-# frozen check leaves M1 to M7 open to the signal wires that share them.
-.PHONY: check-grid
+# COMPARISON WITH AN EARLIER RELEASE
+# REF_BUILD and REF_VIEWS name an earlier release's build folder and views, rebuilt from its own
+# commit. check-grid holds the supply nets' wires and vias to that release's, which a metal-only
+# change must keep, and a drop-in replacement keeps as well. views-diff compares the abstract and
+# the mode constraints byte for byte and gives the largest change of each Liberty timing table.
+REF_BUILD ?=
+REF_VIEWS ?=
+.PHONY: check-grid views-diff
 check-grid:
-	@python3 scripts/check_grid.py --start $(RESULTS)/6_final.def --changed $(ECO_RESULTS)/6_final.def
+	@test -n "$(REF_BUILD)" || { echo "Grid check: FAIL, REF_BUILD names no earlier build folder"; exit 1; }
+	@python3 scripts/check_grid.py --start $(REF_BUILD)/results/asap7/gme/base/6_final.def \
+	  --changed $(RESULTS)/6_final.def
 
-# Release 1.5's GDS against the ECO's, layer by layer. Only the signal layers of the metal-only
-# change, M2 to M7 and V1 to V6, may differ.
-ECO_MASKS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
-gds-layers:
-	@python3 scripts/gds_layers.py --before $(RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
-	  --threads 4 --allowed $(ECO_MASKS)
+views-diff:
+	@test -n "$(REF_VIEWS)" || { echo "Views diff: FAIL, REF_VIEWS names no earlier views folder"; exit 1; }
+	@for view in gme_top.lef $(foreach mode,$(MODES),gme_top_$(mode).sdc); do \
+	  if cmp -s $(REF_VIEWS)/$$view $(VIEWS)/$$view; then echo "Views diff: $$view equal"; \
+	  else echo "Views diff: $$view differs"; fi; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/lib_diff.py $(REF_VIEWS)/gme_top_$$corner.lib $(VIEWS)/gme_top_$$corner.lib \
+	    --show 3 | sed "s/^Liberty diff:/Liberty diff: $$corner/" || exit 1; \
+	done
 
 # MUTANTS OF VERSION 3
-# Sign-off's mutant check drew no mutant in the lines that eco/rtl.patch adds, so eco/mutants.csv
-# lists edits of those lines. Each mutant of the patched copy runs the top-level bench's runs that
-# reach EVENTS and the register unit bench in the simulator, and must fail one of them. The copy
-# as patched must pass them all first.
-ECO_MUTANT_RUNS ?= test=events,seed=9 test=ring,seed=8 test=apb
-ECO_MUTANT_JOBS ?= 4
-ECO_MUTANT_TIMEOUT ?= 300
-.PHONY: eco-mutants
-eco-mutants:
-	@$(MAKE) --no-print-directory eco-src
-	@SIM_EXE=$(SIM_EXE) python3 scripts/eco_mutants.py --copy $(ECO_SRC) --patch eco/rtl.patch \
-	  --mutants eco/mutants.csv --models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
-	  --testbench $(ECO_SRC)/tb/gme_tb.sv --unit-testbench $(ECO_SRC)/tb/unit/apb_regs_tb.sv \
-	  --runs $(ECO_MUTANT_RUNS) --period-ns $(CLK_PERIOD_NS) --simulator $(SIM_HOOK) \
-	  --jobs $(ECO_MUTANT_JOBS) --sim-threads 1 --timeout $(ECO_MUTANT_TIMEOUT) --work $(ECO_BUILD)/own/mutants
-
-# Release 1.5's Liberty models against the ECO's, the largest change of each timing table.
-.PHONY: eco-lib-diff
-eco-lib-diff:
-	@for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/lib_diff.py $(VIEWS)/gme_top_$$corner.lib $(ECO_BUILD)/views/gme_top_$$corner.lib \
-	    --show 1 | sed "s/^Liberty diff:/Liberty diff: $$corner/" || exit 1; \
-	done
+# Sign-off's mutant check draws few mutants in the register unit, so tests/mutants/version3.csv
+# lists edits of the lines that version 3 added. Each mutant runs the top-level bench's runs that
+# reach EVENTS and the register unit bench in the simulator, and must fail one of them. The RTL as
+# it stands must pass them all first.
+MUTANT_RUNS ?= test=events,seed=9 test=ring,seed=8 test=apb
+MUTANT_JOBS ?= 4
+MUTANT_TIMEOUT ?= 300
+.PHONY: version3-mutants
+version3-mutants:
+	@SIM_EXE=$(SIM_EXE) python3 scripts/line_mutants.py --source . \
+	  --mutants tests/mutants/version3.csv --models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
+	  --testbench $(TB_DIR)/gme_tb.sv --unit-testbench $(TB_DIR)/unit/apb_regs_tb.sv \
+	  --runs $(MUTANT_RUNS) --period-ns $(CLK_PERIOD_NS) --simulator $(SIM_HOOK) \
+	  --jobs $(MUTANT_JOBS) --sim-threads 1 --timeout $(MUTANT_TIMEOUT) --work $(OWN)/mutants

@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-LABEL = "ECO mutants"
+LABEL = "Version 3 mutants"
 MUTATED = "apb_regs.sv"
 TOP = "gme_tb"
 UNIT_TOP = "apb_regs_tb"
@@ -35,27 +35,11 @@ def read_text(path):
 
 
 # MUTANT LIST
-def added_lines(patch):
-    # The patch's added lines of the mutated file, without indentation
-    lines = set()
-    inside = False
-    for line in read_text(patch).splitlines():
-        if line.startswith("+++ "):
-            inside = line.split()[1].endswith("/" + MUTATED)
-        elif inside and line.startswith("+"):
-            lines.add(line[1:].strip())
-    lines.discard("")
-    if not lines:
-        raise CheckError(f"{patch} adds no line to {MUTATED}")
-    return lines
-
-
-def read_mutants(path, patch):
+def read_mutants(path):
     rows = [row for row in csv.reader(line for line in read_text(path).splitlines() if not line.startswith("#"))
             if row]
     if not rows or rows[0] != HEADER:
         raise CheckError(f"{path} does not start with the header {','.join(HEADER)}")
-    added = added_lines(patch)
     mutants = []
     for number, row in enumerate(rows[1:], 2):
         if len(row) != len(HEADER):
@@ -68,8 +52,6 @@ def read_mutants(path, patch):
             raise CheckError(f"{name}: the line, the mutant and the note must all be given")
         if mutant["mutant"] == mutant["line"]:
             raise CheckError(f"{name}: the mutant equals the line")
-        if mutant["line"] not in added:
-            raise CheckError(f"{name}: {mutant['line']!r} is not a line that {patch} adds")
         mutants.append(mutant)
     names = [mutant["name"] for mutant in mutants]
     duplicates = sorted({name for name in names if names.count(name) > 1})
@@ -106,10 +88,10 @@ def write_list(path, files):
 
 
 def prepare(folder, args, rtl_files, mutant):
-    # A fresh copy of the patched RTL, the one file changed, and both file lists
+    # A fresh copy of the RTL, the one file changed, and both file lists
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    source_rtl = os.path.join(args.copy, "rtl")
+    source_rtl = os.path.join(args.source, "rtl")
     work_rtl = os.path.join(folder, "rtl")
     shutil.copytree(source_rtl, work_rtl)
     target = os.path.join(work_rtl, MUTATED)
@@ -123,10 +105,10 @@ def prepare(folder, args, rtl_files, mutant):
         relative = os.path.relpath(os.path.abspath(name), os.path.abspath(source_rtl))
         files.append(name if relative.startswith("..") else os.path.join(work_rtl, relative))
     if target not in files:
-        raise CheckError(f"the design description of {args.copy} does not list rtl/{MUTATED}")
+        raise CheckError(f"the design description of {args.source} does not list rtl/{MUTATED}")
     unit_files = [name for unit in UNIT_RTL for name in files if os.path.basename(name) == unit]
     if len(unit_files) != len(UNIT_RTL):
-        raise CheckError(f"the design description of {args.copy} lacks one of {', '.join(UNIT_RTL)}")
+        raise CheckError(f"the design description of {args.source} lacks one of {', '.join(UNIT_RTL)}")
 
     top_list = os.path.join(folder, "top.f")
     unit_list = os.path.join(folder, "unit.f")
@@ -215,8 +197,7 @@ def judge_mutant(args, rtl_files, runs, mutant):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--copy", required=True, help="the patched copy, with design.json and rtl/")
-    parser.add_argument("--patch", required=True, help="the RTL patch whose added lines are mutated")
+    parser.add_argument("--source", required=True, help="the folder with design.json and rtl/")
     parser.add_argument("--mutants", required=True)
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--testbench", required=True)
@@ -232,11 +213,11 @@ def main():
     start = time.monotonic()
 
     try:
-        mutants = read_mutants(args.mutants, args.patch)
-        design = json.loads(read_text(os.path.join(args.copy, "design.json")))
+        mutants = read_mutants(args.mutants)
+        design = json.loads(read_text(os.path.join(args.source, "design.json")))
         rtl_files = design["files"]
-        # Every edit is tried on the patched file before any run.
-        original = read_text(os.path.join(args.copy, "rtl", MUTATED))
+        # Every edit is tried on the file before any run.
+        original = read_text(os.path.join(args.source, "rtl", MUTATED))
         for mutant in mutants:
             apply_mutant(original, mutant)
         os.makedirs(args.work, exist_ok=True)
@@ -246,7 +227,7 @@ def main():
         return 1
     runs = args.runs + [UNIT_RUN]
 
-    # Reference: the patched copy as it stands must pass every run.
+    # Reference: the RTL as it stands must pass every run.
     try:
         lists = prepare(os.path.join(args.work, "reference"), args, rtl_files, None)
     except (CheckError, OSError) as error:
@@ -259,7 +240,7 @@ def main():
     for run, detail in failed:
         print(f"{LABEL}: reference fails {run} ({detail}), see {os.path.join(args.work, 'reference', run + '.log')}")
     if failed:
-        print(f"{LABEL}: FAIL, the patched copy without a mutant does not pass")
+        print(f"{LABEL}: FAIL, the RTL without a mutant does not pass")
         return 1
     print(f"{LABEL}: reference passes {', '.join(runs)}")
 

@@ -158,6 +158,25 @@ name = "events_soft_reset_clears"
 build = "python3 tests/faults/events_fault.py rtl/apb_regs.sv --kind soft_reset_clears"
 fails = "bench:run/test=events,seed=9"
 
+# EVENTS.QUEUE_FULL cleared by write data bit 0, or never set: the events run must fail on each.
+[[fault]]
+name = "queue_full_cleared_by_bit0"
+patch = "tests/faults/queue_full_cleared_by_bit0.patch"
+fails = "bench:run/test=events,seed=9"
+
+[[fault]]
+name = "queue_full_never_set"
+patch = "tests/faults/queue_full_never_set.patch"
+fails = "bench:run/test=events,seed=9"
+
+# A clearing write wins over a full queue in the same cycle. The register unit bench places the
+# two in one cycle and must fail.
+[[fault]]
+name = "queue_full_clear_wins"
+patch = "tests/faults/queue_full_clear_wins.patch"
+command = "make apb-unit SIM_THREADS=2"
+says = "after a clearing write with a full queue at distance 0, expected 00000100 (QUEUE_FULL 0, expected 1)"
+
 # One SRAM's gate stays open a cycle after each read, which changes no result, or closes at the
 # SRAM's write edges. The SRAM gate monitor of the second bench must name the SRAM in both.
 [[fault]]
