@@ -2,11 +2,11 @@
 # The tree step chooses each SRAM's clock path from placement parasitics, which missed the routed
 # lead by up to 30 ps, in steps of about 20 ps. Here the leads are read at SS from the extracted
 # routed layout, and an SRAM that leads the mean register by less than GME_SRAM_LEAD_FLOOR gets a
-# shorter clock path: its buffer one size stronger, one or two delay buffers fewer before its gate,
-# or its gate one level further up the tree behind two, one or no delay buffers. These are tried in
-# that order, each routed and extracted, until the lead lies within the floor and
-# GME_SRAM_LEAD_CEILING. The hold ECO follows, so the SRAM's input paths are repaired against the
-# new clock.
+# shorter clock path: its buffer one size stronger, its delay buffer taken out, or its tap one level
+# further up the tree with the tap buffer and with or without the delay buffer. One that leads by
+# more than GME_SRAM_LEAD_CEILING gets the delay buffer, or its buffer one size weaker. These are
+# tried in that order, each routed and extracted, until the lead lies within the floor and the
+# ceiling. The hold ECO follows, so the SRAM's input paths are repaired against the new clock.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -84,8 +84,8 @@ proc sram_path {sram} {
   dict create buffer $buffer gate $gate delays $delays feed $net size [[$buffer getMaster] getName]
 }
 
-# Rebuilds the path from the tap net through the given number of delay buffers, which stand at
-# the gate and are legalized later. Returns the nets whose wires must go.
+# Rebuilds the path from the tap net through the tap buffer, beside the tap net's driver, and the
+# delay buffer, at the gate, all legalized later. Returns the nets whose wires must go.
 proc set_path {sram path feed stages size} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -112,10 +112,16 @@ proc set_path {sram path feed stages size} {
     $gate_clock disconnect
   }
   lassign [$gate getLocation] x y
+  lassign [[[driver_of $feed] getInst] getLocation] tap_x tap_y
   set net $feed
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "${sram}_clock_delay_$stage"]
-    $delay setLocation $x $y
+    if {$stage == 1} {
+      set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_TAP)] "${sram}_clock_delay_$stage"]
+      $delay setLocation $tap_x $tap_y
+    } else {
+      set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "${sram}_clock_delay_$stage"]
+      $delay setLocation $x $y
+    }
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $net
     set net [odb::dbNet_create $block "${sram}_gate_clock_$stage"]
@@ -134,24 +140,34 @@ proc set_path {sram path feed stages size} {
   lsort -unique $touched
 }
 
-# The changes to try for an SRAM that leads too little, in the order of the time that they save.
-proc trim_choices {path} {
+# The changes to try for an SRAM that leads too little, in the order of the time that they save,
+# or for one that leads too much, in the order of the time that they add. The tap buffer stays.
+proc trim_choices {path early} {
   set choices {}
   set feed [dict get $path feed]
   set stages [llength [dict get $path delays]]
   set size [dict get $path size]
   set sizes $::env(GME_SRAM_CLOCK_BUFFERS)
   set position [lsearch -exact $sizes $size]
+  if {$early} {
+    if {$stages < 2} {
+      lappend choices [list $feed [expr {$stages + 1}] $size "one delay buffer more"]
+    }
+    if {$position >= 0 && $position < [llength $sizes] - 1} {
+      lappend choices [list $feed $stages [lindex $sizes [expr {$position + 1}]] "buffer [lindex $sizes [expr {$position + 1}]]"]
+    }
+    return $choices
+  }
   if {$position > 0} {
     lappend choices [list $feed $stages [lindex $sizes [expr {$position - 1}]] "buffer [lindex $sizes [expr {$position - 1}]]"]
   }
-  for {set fewer 1} {$fewer <= $stages} {incr fewer} {
+  for {set fewer 1} {$stages - $fewer >= 1} {incr fewer} {
     lappend choices [list $feed [expr {$stages - $fewer}] $size "$fewer delay buffers fewer"]
   }
   set driver [driver_of $feed]
   if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     set upper [[[$driver getInst] findITerm A] getNet]
-    foreach upper_stages {2 1 0} {
+    foreach upper_stages {2 1} {
       lappend choices [list $upper $upper_stages $size "one level up on [$upper getName], $upper_stages delay buffers"]
     }
   }
@@ -192,10 +208,10 @@ dict for {sram lead} $before {
 }
 
 # TRIALS
-# Every SRAM below the floor takes each of its choices in turn, one a round, and the first choice
-# that lands within the floor and the ceiling is kept, else the one that comes nearest. A change on
-# a tree net also moves the registers below it, and so the mean, so an SRAM that falls below the
-# floor in this way is trimmed in a further pass.
+# Every SRAM outside the floor and the ceiling takes each of its choices in turn, one a round, and
+# the first choice that lands within them is kept, else the one that comes nearest. A change on a
+# tree net also moves the registers below it, and so the mean, so an SRAM that leaves the bounds
+# in this way is trimmed in a further pass.
 proc outside {lead} {
   expr {$lead < $::env(GME_SRAM_LEAD_FLOOR) ? $::env(GME_SRAM_LEAD_FLOOR) - $lead
         : ($lead > $::env(GME_SRAM_LEAD_CEILING) ? $lead - $::env(GME_SRAM_LEAD_CEILING) : 0.0)}
@@ -219,11 +235,11 @@ set round 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set trials [dict create]
   dict for {sram lead} [sram_leads] {
-    if {$lead >= $floor || $sram in $trimmed} continue
+    if {[outside $lead] == 0.0 || $sram in $trimmed} continue
     lappend trimmed $sram
     set path [sram_path $sram]
     set routed [list [dict get $path feed] [llength [dict get $path delays]] [dict get $path size] "the path as routed"]
-    dict set trials $sram [dict create choices [concat [trim_choices $path] [list $routed]] \
+    dict set trials $sram [dict create choices [concat [trim_choices $path [expr {$lead > $ceiling}]] [list $routed]] \
       results [list [list $routed $lead]]]
   }
   if {![dict size $trials]} break

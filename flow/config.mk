@@ -76,7 +76,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_onl
 # Sizes of each SRAM's own clock buffer after its gate, tried with each level above its pin
 # registers' leaf. A BUFx3 or BUFx2 left the SRAM clock pin at 77 ps of slew at TT.
 export GME_SRAM_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-# Delay buffer that may stand between the tap and an SRAM's gate, to set the lead within a level
+# Buffer beside the tap net's driver that drives the wire to an SRAM's gate or a lifted gate, and
+# the delay buffer that may follow it at the gate, to set the lead within a level
+export GME_SRAM_CLOCK_TAP = BUFx12f_ASAP7_75t_L
 export GME_SRAM_CLOCK_DELAY = BUFx4_ASAP7_75t_L
 # Designed lead (ps at SS, placement parasitics) of each SRAM clock over the mean register. The
 # routed leads came out 15 ps below to 14 ps above this estimate, and the check wants 10 to 55,

@@ -67,120 +67,11 @@ set arrivals [clk_register_arrivals]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS" $register_mean [llength $arrivals]]
 
-# LATE GATED BRANCHES
-# The tree builder hangs a clock gate like a register, on a leaf, and builds the gated branch
-# below it, so a gate on a late leaf can put its registers 40 ps behind the mean (the 128 read
-# registers of P0 in trial s1). That spread adds to the SRAMs' lead in the skew limit. A gate
-# whose registers trail the mean by more than GME_GATED_BRANCH_LAG is tried one level up the tree,
-# with none, one or two delay buffers before it, and the choice nearest the mean is kept.
-proc gated_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[is_flop $inst]} {
-      lappend sinks "[$inst getName]/CLK"
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $sinks
-}
-
-proc branch_lag {sinks mean} {
-  set total 0.0
-  foreach sink $sinks {
-    set total [expr {$total + [get_property [get_pins $sink] arrival_max_rise]}]
-  }
-  expr {$total / [llength $sinks] - $mean}
-}
-
-# Connects the gate's clock to the net through the first STAGES delay buffers.
-proc hang_on {gate_clock delays delay_nets net stages} {
-  foreach iterm [concat [list $gate_clock] [lmap delay $delays {$delay findITerm A}]] {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-  }
-  foreach delay [lrange $delays 0 [expr {$stages - 1}]] delay_net [lrange $delay_nets 0 [expr {$stages - 1}]] {
-    [$delay findITerm A] connect $net
-    set net $delay_net
-  }
-  $gate_clock connect $net
-}
-
-# A move changes the load of the net that the gate leaves and of the one it joins, and the mean,
-# so the gates not yet moved are judged again after a pass that moved one, up to three passes. A
-# gate moves once at most, since a level is more than any lag.
-set sram_gate_names [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]
-set gates {}
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]] && [$gate getName] ni $sram_gate_names
-      && [llength [gated_sinks [[$gate findITerm GCLK] getNet]]]} {
-    lappend gates $gate
-  }
-}
-set lifted [dict create]
-set moves 1
-for {set pass 1} {$pass <= 3 && $moves} {incr pass} {
-  set moves 0
+proc register_mean {} {
   set arrivals [clk_register_arrivals]
-  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  foreach gate $gates {
-    if {[dict exists $lifted [$gate getName]]} continue
-    set gate_clock [$gate findITerm CLK]
-    set feed [$gate_clock getNet]
-    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-    set lag [branch_lag $sinks $register_mean]
-    set driver [driver_of $feed]
-    if {$lag <= $::env(GME_GATED_BRANCH_LAG) || $driver eq "NULL"
-        || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-    set upper [[[$driver getInst] findITerm A] getNet]
-    lassign [$gate getLocation] gate_x gate_y
-    set delays {}
-    set delay_nets {}
-    foreach stage {1 2} {
-      set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "[$gate getName]_clock_delay_${pass}_$stage"]
-      $delay setLocation $gate_x $gate_y
-      $delay setPlacementStatus PLACED
-      set delay_net [odb::dbNet_create $block "[$gate getName]_gate_clock_${pass}_$stage"]
-      $delay_net setSigType CLOCK
-      [$delay findITerm Y] connect $delay_net
-      lappend delays $delay
-      lappend delay_nets $delay_net
-    }
-    set best [list [expr {abs($lag)}] $feed 0 $lag]
-    foreach stages {0 1 2} {
-      hang_on $gate_clock $delays $delay_nets $upper $stages
-      estimate_parasitics -placement
-      set moved [branch_lag $sinks $register_mean]
-      if {abs($moved) < [lindex $best 0]} {
-        set best [list [expr {abs($moved)}] $upper $stages $moved]
-      }
-    }
-    lassign $best miss net stages moved
-    hang_on $gate_clock $delays $delay_nets $net $stages
-    foreach delay [lrange $delays $stages end] delay_net [lrange $delay_nets $stages end] {
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $delay_net
-    }
-    estimate_parasitics -placement
-    if {$net ne $feed} {
-      incr moves
-      dict set lifted [$gate getName] 1
-      puts [format "Clock tree: pass %d, gate %s moved from %s to %s with %d delay buffers, its %d registers from %+.1f to %+.1f ps against the mean at SS" \
-        $pass [$gate getName] [$feed getName] [$net getName] $stages [llength $sinks] $lag $moved]
-    }
-  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# The gates as they stand, against the mean that the SRAMs' leads count from.
-set arrivals [clk_register_arrivals]
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS after the gated branches" $register_mean [llength $arrivals]]
-foreach gate $gates {
-  set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-  puts [format "Clock tree: gate %s on %s, its %d registers at %+.1f ps against the mean at SS" \
-    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $sinks] [branch_lag $sinks $register_mean]]
-}
 
 dict for {sram_name gate_and_port} $::sram_clock_gates {
   lassign $gate_and_port gate_name port
@@ -232,11 +123,16 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
   $pin connect $net
   set gate_clock [$gate findITerm CLK]
 
-  # Up to two delay buffers may stand between the tap and the gate.
+  # One or two buffers stand between the tap and the gate. The first sits beside the tap net's
+  # driver, so that the tree net carries a short branch and not the wire to the SRAM. Hung on the
+  # tree directly, the eight gates added 55 to 194 um of wire each to three trunk nets, which put
+  # the mean register 19 ps later and the units up to 22 ps apart, after the leads and the gated
+  # branches had been judged (run r17-base).
   set delays {}
   set delay_nets {}
   foreach stage {1 2} {
-    set delay [odb::dbInst_create $block [$db findMaster $::env(GME_SRAM_CLOCK_DELAY)] "${sram_name}_clock_delay_$stage"]
+    set master [expr {$stage == 1 ? $::env(GME_SRAM_CLOCK_TAP) : $::env(GME_SRAM_CLOCK_DELAY)}]
+    set delay [odb::dbInst_create $block [$db findMaster $master] "${sram_name}_clock_delay_$stage"]
     $delay setLocation $pin_x $pin_y
     $delay setPlacementStatus PLACED
     set delay_net [odb::dbNet_create $block "${sram_name}_gate_clock_$stage"]
@@ -249,6 +145,7 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
     foreach iterm [concat [list $gate_clock] [lmap delay $delays {$delay findITerm A}]] {
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     }
+    [lindex $delays 0] setLocation {*}[[[driver_of $feed] getInst] getLocation]
     set net $feed
     foreach delay [lrange $delays 0 [expr {$stages - 1}]] delay_net [lrange $delay_nets 0 [expr {$stages - 1}]] {
       [$delay findITerm A] connect $net
@@ -257,22 +154,25 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
     $gate_clock connect $net
   }
 
-  # Try the branches one to three levels above the leaf buffer's input, with none, one or two
-  # delay buffers before the gate and every size of the SRAM's buffer, and keep the choice whose
+  # Try the branches one to three levels above the leaf buffer's input, with the tap buffer alone
+  # or with a delay buffer after it, and every size of the SRAM's buffer, and keep the choice whose
   # lead over the mean register at the slow corner comes nearest the designed lead. One level of
   # the tree is 45 to 80 ps at SS and the gate adds about one more, a delay buffer about 20 ps and
-  # the size of the SRAM's buffer up to 12 ps.
+  # the size of the SRAM's buffer up to 12 ps. The mean is read again for each tap, since the tap
+  # loads the tree.
   set candidates {}
   for {set level 1} {$level <= 3} {incr level} {
     set driver [driver_of $feed]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
     set feed [[[$driver getInst] findITerm A] getNet]
-    foreach stages {0 1 2} {
+    foreach stages {1 2} {
       hang_gate $gate_clock $delays $delay_nets $feed $stages
+      estimate_parasitics -placement
+      set mean [register_mean]
       foreach size $::env(GME_SRAM_CLOCK_BUFFERS) {
         $buffer swapMaster [$db findMaster $size]
         estimate_parasitics -placement
-        set lead [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
+        set lead [expr {$mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]
         # A lead above the aim costs twice, since the clock check's upper bound and the skew
         # limit lie nearer the aim than the hold margin does.
         set miss [expr {$lead > $::env(GME_SRAM_CLOCK_LEAD) ? 2.0 * ($lead - $::env(GME_SRAM_CLOCK_LEAD)) : $::env(GME_SRAM_CLOCK_LEAD) - $lead}]
@@ -302,6 +202,125 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
   puts [format "Clock tree: %s gated by %s on %s, %d levels above its pin registers' leaf, %d delay buffers, buffer %s, %.1f ps ahead of the mean register at SS, %.1f um from the clock pin" \
     $sram_name $gate_name [$feed getName] $level $stages $size $lead [expr {$nearest / 1000.0}]]
 }
+# LATE GATED BRANCHES
+# Judged once the SRAM gates hang on the tree, since their taps move the registers below them.
+# The tree builder hangs a clock gate like a register, on a leaf, and builds the gated branch
+# below it, so a gate on a late leaf can put its registers 40 ps behind the mean (the 128 read
+# registers of P0 in trial s1). That spread adds to the SRAMs' lead in the skew limit. A gate
+# whose registers trail the mean by more than GME_GATED_BRANCH_LAG is tried one level up the tree,
+# behind the tap buffer alone or with a delay buffer, and the choice nearest the mean is kept.
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend sinks "[$inst getName]/CLK"
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc branch_lag {sinks mean} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [get_property [get_pins $sink] arrival_max_rise]}]
+  }
+  expr {$total / [llength $sinks] - $mean}
+}
+
+# Connects the gate's clock to the net through the first STAGES delay buffers, the first of them
+# beside the net's driver, as for the SRAM gates.
+proc hang_on {gate_clock delays delay_nets net stages} {
+  foreach iterm [concat [list $gate_clock] [lmap delay $delays {$delay findITerm A}]] {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  }
+  [lindex $delays 0] setLocation {*}[[[driver_of $net] getInst] getLocation]
+  foreach delay [lrange $delays 0 [expr {$stages - 1}]] delay_net [lrange $delay_nets 0 [expr {$stages - 1}]] {
+    [$delay findITerm A] connect $net
+    set net $delay_net
+  }
+  $gate_clock connect $net
+}
+
+# A move changes the load of the net that the gate leaves and of the one it joins, and the mean,
+# so the gates not yet moved are judged again after a pass that moved one, up to three passes. A
+# gate moves once at most, since a level is more than any lag.
+set sram_gate_names [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]
+set gates {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [$gate getName] ni $sram_gate_names
+      && [llength [gated_sinks [[$gate findITerm GCLK] getNet]]]} {
+    lappend gates $gate
+  }
+}
+set lifted [dict create]
+set moves 1
+for {set pass 1} {$pass <= 3 && $moves} {incr pass} {
+  set moves 0
+  set arrivals [clk_register_arrivals]
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach gate $gates {
+    if {[dict exists $lifted [$gate getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set feed [$gate_clock getNet]
+    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+    set lag [branch_lag $sinks $register_mean]
+    set driver [driver_of $feed]
+    if {$lag <= $::env(GME_GATED_BRANCH_LAG) || $driver eq "NULL"
+        || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    set delays {}
+    set delay_nets {}
+    foreach stage {1 2} {
+      set master [expr {$stage == 1 ? $::env(GME_SRAM_CLOCK_TAP) : $::env(GME_SRAM_CLOCK_DELAY)}]
+      set delay [odb::dbInst_create $block [$db findMaster $master] "[$gate getName]_clock_delay_${pass}_$stage"]
+      $delay setLocation $gate_x $gate_y
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block "[$gate getName]_gate_clock_${pass}_$stage"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm Y] connect $delay_net
+      lappend delays $delay
+      lappend delay_nets $delay_net
+    }
+    set best [list [expr {abs($lag)}] $feed 0 $lag]
+    foreach stages {1 2} {
+      hang_on $gate_clock $delays $delay_nets $upper $stages
+      estimate_parasitics -placement
+      set moved [branch_lag $sinks $register_mean]
+      if {abs($moved) < [lindex $best 0]} {
+        set best [list [expr {abs($moved)}] $upper $stages $moved]
+      }
+    }
+    lassign $best miss net stages moved
+    hang_on $gate_clock $delays $delay_nets $net $stages
+    foreach delay [lrange $delays $stages end] delay_net [lrange $delay_nets $stages end] {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+    }
+    estimate_parasitics -placement
+    if {$net ne $feed} {
+      incr moves
+      dict set lifted [$gate getName] 1
+      puts [format "Clock tree: pass %d, gate %s moved from %s to %s with %d delay buffers, its %d registers from %+.1f to %+.1f ps against the mean at SS" \
+        $pass [$gate getName] [$feed getName] [$net getName] $stages [llength $sinks] $lag $moved]
+    }
+  }
+}
+
+# The gates as they stand, against the mean that the SRAMs' leads count from.
+set arrivals [clk_register_arrivals]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Clock tree: mean arrival %.1f ps over %d clk registers at SS after the gated branches" $register_mean [llength $arrivals]]
+foreach gate $gates {
+  set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+  puts [format "Clock tree: gate %s on %s, its %d registers at %+.1f ps against the mean at SS" \
+    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $sinks] [branch_lag $sinks $register_mean]]
+}
+
 global_connect
 set_dont_touch [get_cells {*_clock_buffer *_clock_delay_*}]
 set_dont_touch [get_cells [lmap {sram gate_and_port} $::sram_clock_gates {lindex $gate_and_port 0}]]
@@ -368,3 +387,14 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/4_cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/4_cts_hold_paths.rpt
+
+# The leads and the gated branches as the tree step leaves them
+set register_mean [register_mean]
+dict for {sram_name gate_and_port} $::sram_clock_gates {
+  puts [format "Clock tree: %s leads the mean register by %.1f ps at SS at the end of the tree step" \
+    $sram_name [expr {$register_mean - [get_property [get_pins "$sram_name/clk"] arrival_max_rise]}]]
+}
+foreach gate $gates {
+  puts [format "Clock tree: gate %s, its registers at %+.1f ps against the mean at SS at the end of the tree step" \
+    [$gate getName] [branch_lag [gated_sinks [[$gate findITerm GCLK] getNet]] $register_mean]]
+}
