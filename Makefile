@@ -547,6 +547,8 @@ stack-tolerance:
 # the mode constraints byte for byte and gives the largest change of each Liberty timing table.
 REF_BUILD ?=
 REF_VIEWS ?=
+# Budgets count from a register at the mean clock arrival, which another layout names differently
+REFERENCE_PIN := s/-reference_pin \[get_pins {[^}]*}\]/-reference_pin/
 .PHONY: check-grid views-diff
 check-grid:
 	@test -n "$(REF_BUILD)" || { echo "Grid check: FAIL, REF_BUILD names no earlier build folder"; exit 1; }
@@ -557,8 +559,11 @@ views-diff:
 	@test -n "$(REF_VIEWS)" || { echo "Views diff: FAIL, REF_VIEWS names no earlier views folder"; exit 1; }
 	@for view in gme_top.lef $(foreach mode,$(MODES),gme_top_$(mode).sdc); do \
 	  if cmp -s $(REF_VIEWS)/$$view $(VIEWS)/$$view; then echo "Views diff: $$view equal"; \
+	  elif sed "$(REFERENCE_PIN)" $(REF_VIEWS)/$$view > $(VIEWS)/earlier.tmp && \
+	    sed "$(REFERENCE_PIN)" $(VIEWS)/$$view | cmp -s $(VIEWS)/earlier.tmp -; then \
+	    echo "Views diff: $$view equal but for the registers named as reference pins"; \
 	  else echo "Views diff: $$view differs"; fi; \
-	done
+	done; rm -f $(VIEWS)/earlier.tmp
 	@for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/lib_diff.py $(REF_VIEWS)/gme_top_$$corner.lib $(VIEWS)/gme_top_$$corner.lib \
 	    --show 3 | sed "s/^Liberty diff:/Liberty diff: $$corner/" || exit 1; \
