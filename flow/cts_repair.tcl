@@ -127,7 +127,7 @@ dict for {sram_name gate_and_port} $::sram_clock_gates {
   # driver, so that the tree net carries a short branch and not the wire to the SRAM. Hung on the
   # tree directly, the eight gates added 55 to 194 um of wire each to three trunk nets, which put
   # the mean register 19 ps later and the units up to 22 ps apart, after the leads and the gated
-  # branches had been judged (run r17-base).
+  # branches had been judged (record taps-1, trial t0).
   set delays {}
   set delay_nets {}
   foreach stage {1 2} {
