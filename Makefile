@@ -266,6 +266,7 @@ signoff: gds
 	$(MAKE) --no-print-directory apb-unit || failed="$$failed apb-unit"; \
 	$(MAKE) --no-print-directory version3-mutants || failed="$$failed version3-mutants"; \
 	$(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
+	$(MAKE) --no-print-directory events-periods-verilated || failed="$$failed events-periods-verilated"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
@@ -381,10 +382,12 @@ sram-gates:
 # REGISTER GATE CHECK
 # The same second bench, with the monitor of the pixel read data registers' and the result queue's
 # gated clocks bound into the pixel store and the queue, runs in the simulator on the RTL, in the
-# second bench's runs that move data (the ring run fills the queue). A run passes only with the
-# bench's own verdict and all five checks free of errors, and in the workload every check must
-# have judged loads.
-REGISTER_GATE_RUNS ?= test=workload test=soft_reset,seed=6 test=ring,seed=8 test=reset_core,seed=3
+# second bench's runs that move data (the ring run fills the queue) and in the read_reset run, which
+# places the soft reset at and around pixel reads. A run passes only with the bench's own verdict
+# and all five checks free of errors, and in the workload every check must have judged loads. The
+# read_reset run needs the monitor, so it is not among sign-off's second-bench runs, whose mutants
+# are judged on a flattened netlist.
+REGISTER_GATE_RUNS ?= test=workload test=soft_reset,seed=6 test=ring,seed=8 test=reset_core,seed=3 test=read_reset,seed=10
 register-gates:
 	@mkdir -p $(OWN)/register-gates
 	@printf '%s\n' $(abspath $(RTL_FILES) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
@@ -414,7 +417,8 @@ register-gates:
 
 # REGISTER UNIT BENCH
 # The unit bench of apb_regs places a full queue or a drop in each clk cycle around a read or a
-# clearing write, which the top-level bench cannot, so it runs on its own.
+# clearing write. The top-level bench times clearing writes against a full queue too, but cannot
+# place a read in the cycle in which QUEUE_FULL sets, since the verifier sets when the queue fills.
 APB_UNIT_RTL := $(filter %/sync_2ff.sv %/reset_sync.sv %/apb_regs.sv,$(RTL_FILES))
 .PHONY: apb-unit
 apb-unit:
@@ -432,8 +436,9 @@ apb-unit:
 # in the simulator on the RTL at the release 1.3 clock, the design's, 909 ps (a drift of 1 ps a
 # pclk cycle), 1,000 ps (an exact ratio) and 830 ps, with three seeds each. Seed 340 at 1,000 ps
 # puts every pclk edge on a clk edge, and seed 149 at 875 ps one edge in every seven within 1 ps
-# of one, so that every transfer spans one; pclk must slip in both. EVENTS_BENCH and
-# EVENTS_WATCHDOG measure another bench, such as release 1.4's, whose run ends on its watchdog.
+# of one, so that every transfer spans one; pclk must slip in both. Each run times every reset
+# and APB drive against the pclk edges (+edge_probe). EVENTS_BENCH and EVENTS_WATCHDOG measure
+# another bench, such as release 1.4's, whose run ends on its watchdog, without the probe.
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 EVENTS_PERIODS ?= 0.943 $(CLK_PERIOD_NS) 0.909 1.000 0.830
 EVENTS_SEEDS ?= 9 21 47
@@ -444,7 +449,17 @@ events-periods:
 	$(CHECK_ENV) python3 scripts/events_periods.py --rtl $(RTL_FILES) \
 	  --rtl-models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v --testbench $(EVENTS_BENCH) \
 	  --periods $(EVENTS_PERIODS) --seeds $(EVENTS_SEEDS) --extra $(EVENTS_EXTRA) \
-	  $(if $(EVENTS_WATCHDOG),--watchdog $(EVENTS_WATCHDOG)) --simulator $(SIM_HOOK) --work $(EVENTS_WORK)
+	  $(if $(EVENTS_WATCHDOG),--watchdog $(EVENTS_WATCHDOG),--edge-probe) --simulator $(SIM_HOOK) --work $(EVENTS_WORK)
+
+# The same runs verilated, as sign-off runs the bench, so that the bench's placement of resets and
+# APB drives off the pclk edges is seen in both simulators at every ratio.
+VERILATE_HOOK := tools/verilate.sh
+.PHONY: events-periods-verilated
+events-periods-verilated:
+	$(CHECK_ENV) python3 scripts/events_periods.py --rtl $(RTL_FILES) \
+	  --rtl-models $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v --testbench $(EVENTS_BENCH) \
+	  --periods $(EVENTS_PERIODS) --seeds $(EVENTS_SEEDS) --extra $(EVENTS_EXTRA) \
+	  --edge-probe --simulator $(VERILATE_HOOK) --work $(OWN)/events-verilated
 
 # HAND-OFF VIEWS
 # The views are written from the routed design as it stands and never start the flow: run make

@@ -479,9 +479,14 @@ was found while the bench was open.
        it), while section 9 said that the register loads after every
        read. No run reaches the case.
      - low
-     - Section 9 states it. A run that asserts the soft reset in a read
-       is not added, which is listed in the README.
-     - none
+     - Section 9 states it. From release 1.7 the bench's ``read_reset``
+       run begins the job reset at each clk edge from two before a pixel
+       read to two after it, and fails if an offset was never reached;
+       the monitor names a clock edge after a read under the job reset.
+       The run needs the monitor, so it runs in ``make register-gates``
+       and not among sign-off's second-bench runs.
+     - ``make register-gates`` (``test=read_reset,seed=10``); sign-off
+       fault ``read_loads_in_reset``
    * - 35
      - The bench, the specification and the Makefile said that the
        margin and the span make the sweep correct. The ``clk`` edge of
@@ -503,11 +508,17 @@ was found while the bench was open.
        nanoseconds. A reset can therefore land on a ``pclk`` edge. No run
        was seen to fail on it.
      - low
-     - Not fixed in release 1.4.1, whose bench change is held to the
-       ``events`` run and the gate checks. The steady-edge search has its
-       own conversion, which copies ``$realtime`` first and rounds once.
-       It is listed in the README.
-     - none
+     - From release 1.7 one conversion copies ``$realtime`` first and
+       rounds once, and the edge checks read the pclk generator's own
+       latest and next edges, which also holds during a slipped low
+       phase. The APB reset's assertion, both resets' releases and the
+       power-on release are placed off the edges too. With
+       ``+edge_probe`` the bench times every reset and APB drive against
+       the pclk edges and aims 96 placements at edges and a picosecond
+       either side. Every ``events`` run at the six clocks keeps at
+       least 1 ps from a pclk edge in both simulators.
+     - ``make events-periods`` and ``make events-periods-verilated``;
+       sign-off fault ``edge_rounding``
 
 Spare cell review
 =================

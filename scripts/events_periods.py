@@ -48,7 +48,7 @@ def watchdog_of(bench):
 
 def read_run(log):
     lines = open(log).read().splitlines() if os.path.isfile(log) else []
-    figure = {"cycles": None, "accesses": None, "wait": None, "slips": None, "crossing": None}
+    figure = {"cycles": None, "accesses": None, "wait": None, "slips": None, "crossing": None, "probe": None}
     for line in lines:
         if line.startswith("FIGURE cycles "):
             figure["cycles"] = int(line.split()[-1])
@@ -56,6 +56,10 @@ def read_run(log):
                           r"cycles of waiting, with (\d+) slips of pclk", line)
         if steady:
             figure["accesses"], figure["wait"], figure["slips"] = (int(value) for value in steady.groups())
+        probe = re.match(r"NOTE edge probe, clk \d+ ps: (\d+) reset, closest (\d+) ps; (\d+) APB drive, closest "
+                         r"(\d+) ps; (\d+) aimed placement, closest (\d+) ps", line)
+        if probe:
+            figure["probe"] = tuple(int(value) for value in probe.groups())
         crossing = re.match(r"NOTE a drop at offset (\d+) or later lands", line)
         if crossing:
             figure["crossing"] = int(crossing.group(1))
@@ -73,8 +77,11 @@ def main():
     parser.add_argument("--extra", nargs="*", default=[], help="more runs as PERIOD_NS:SEED")
     parser.add_argument("--watchdog", type=int, help="raise the run's watchdog in a copy of the bench")
     parser.add_argument("--simulator", required=True)
+    parser.add_argument("--edge-probe", action="store_true",
+                        help="time every reset and APB drive against the pclk edges in each run")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
+    closest = None
 
     runs = [(period, seed) for period in args.periods for seed in args.seeds]
     for item in args.extra:
@@ -103,7 +110,7 @@ def main():
         name = f"events_{period}_{seed}"
         log = os.path.join(args.work, f"{name}.log")
         status = subprocess.run(["bash", args.simulator, files, TOP, log, "rtl", "+test=events", f"+seed={seed}",
-                                 f"+period_ns={period}"]).returncode
+                                 f"+period_ns={period}"] + (["+edge_probe"] if args.edge_probe else [])).returncode
         lines, figure, problems = read_run(log)
         passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and not problems
         cycles = figure["cycles"]
@@ -111,13 +118,23 @@ def main():
         if passed and (cycles is None or figure["crossing"] is None or (figure["wait"] is None and not args.watchdog)):
             passed = False
             problems.append("the log lacks the cycle count, the steady-edge note or the crossing")
+        if passed and args.edge_probe:
+            if figure["probe"] is None or 0 in figure["probe"][0::2]:
+                passed = False
+                problems.append("the log lacks the edge probe's counts, or a class had no placement")
+            else:
+                nearest = min(figure["probe"][1::2])
+                closest = nearest if closest is None else min(closest, nearest)
         shown = "no" if cycles is None else f"{cycles}"
         steady = ("" if figure["wait"] is None else
                   f", {figure['accesses']} timed accesses, longest wait {figure['wait']} pclk cycles, "
                   f"{figure['slips']} slips")
         crossing = "" if figure["crossing"] is None else f", crossing at offset {figure['crossing']}"
+        probe = ("" if figure["probe"] is None else
+                 ", edge probe {} resets, {} APB drives, {} aimed placements, closest {} ps".format(
+                     figure["probe"][0], figure["probe"][2], figure["probe"][4], min(figure["probe"][1::2])))
         print(f"{LABEL}: {period} ns seed {seed}: {'pass' if passed else 'FAIL'}, {shown} cycles of "
-              f"{watchdog}{steady}{crossing}")
+              f"{watchdog}{steady}{crossing}{probe}")
         for line in problems[:5]:
             print(f"{LABEL}: {period} ns seed {seed}: {line}")
         if not passed:
@@ -128,7 +145,8 @@ def main():
             print(f"{LABEL}: failed: {problem}")
         print(f"{LABEL}: FAIL, {len(failed)} of {len(runs)} runs")
         return 1
-    print(f"{LABEL}: PASS, {len(runs)} runs with a watchdog of {watchdog} cycles")
+    probed = "" if closest is None else f", no reset or APB drive nearer a pclk edge than {closest} ps"
+    print(f"{LABEL}: PASS, {len(runs)} runs with a watchdog of {watchdog} cycles{probed}")
     return 0
 
 

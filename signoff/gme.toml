@@ -169,13 +169,27 @@ name = "queue_full_never_set"
 patch = "tests/faults/queue_full_never_set.patch"
 fails = "bench:run/test=events,seed=9"
 
-# A clearing write wins over a full queue in the same cycle. The register unit bench places the
-# two in one cycle and must fail.
+# A clearing write wins over a full queue in the same cycle. The events run times a clearing write
+# into the last cycle with 8 queued and must fail, and so must the register unit bench, which
+# places a full queue in every cycle around the write.
 [[fault]]
 name = "queue_full_clear_wins"
 patch = "tests/faults/queue_full_clear_wins.patch"
+fails = "bench:run/test=events,seed=9"
+
+[[fault]]
+name = "queue_full_clear_wins_unit"
+patch = "tests/faults/queue_full_clear_wins.patch"
 command = "make apb-unit SIM_THREADS=2"
 says = "after a clearing write with a full queue at distance 0, expected 00000100 (QUEUE_FULL 0, expected 1)"
+
+# The bench's time conversion takes back its half-picosecond bias, so that a placement aimed a
+# picosecond before a pclk edge lands on it. The edge probe must see it in the verilated run.
+[[fault]]
+name = "edge_rounding"
+patch = "tests/faults/edge_rounding.patch"
+command = "make events-periods-verilated EVENTS_PERIODS=0.833 EVENTS_SEEDS=9 EVENTS_EXTRA= SIM_THREADS=2"
+says = "edge probe: aimed placement at"
 
 # One SRAM's gate stays open a cycle after each read, which changes no result, or closes at the
 # SRAM's write edges. The SRAM gate monitor of the second bench must name the SRAM in both.
@@ -200,6 +214,14 @@ name = "read_gate_shut_early"
 build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind early --gate read1"
 command = "make register-gates SIM_THREADS=2"
 says = "Register gates: test=workload: u_pixel.u_gate_read1: no clock edge where the registers load"
+
+# The read data register of P0 loads after a read at an edge with the job reset asserted. The
+# read_reset run of the second bench begins the job reset at each edge around a read.
+[[fault]]
+name = "read_loads_in_reset"
+build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind loads_in_reset --gate read0"
+command = "make register-gates SIM_THREADS=2"
+says = "Register gates: test=read_reset,seed=10: u_pixel.u_gate_read0: clock rose after a read at an edge with the job reset asserted"
 
 [[fault]]
 name = "read_gate_held_open"

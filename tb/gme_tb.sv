@@ -1,5 +1,15 @@
 package gate_watch;
   realtime last_edge [string];              // latest rising edge of each gated clock, by monitor instance
+
+  // From the pixel read monitor, in clk edges as the bench counts them
+  bit      read_monitor = 1'b0;
+  longint  reads = 0;
+  longint  read_edge = -1;                  // latest pixel SRAM read
+  longint  read_gap = 0;                    // between the latest two reads
+  longint  job_resets = 0;
+  longint  job_reset_edge = -1;             // first edge of the latest job reset
+  int      job_reset_offset = 0;            // that edge less the nearest read edge, -2 to 2
+  bit      job_reset_near = 1'b0;           // whether a read was that near
 endpackage
 
 module gme_tb;
@@ -154,6 +164,7 @@ module gme_tb;
   logic [63:0] ring_data_2 = '0;
   longint      slots_injected = 0;
   longint      slots_forwarded = 0;
+  longint      ring_release_cycle = -1;     // clk edge at which ring_in holds an empty slot
 
   // RESET TRACKING
   logic [2:0] reset_history = '1;          // rst_n at the last three clk edges, bit 0 newest
@@ -406,7 +417,8 @@ module gme_tb;
     else if (ring_quiet < 8)
       ring_quiet++;
     ring_state = xorshift(ring_state);
-    occupy = ring_quiet >= 8 && (ring_mode == 2 || (ring_mode == 1 && int'(ring_state % 100) < ring_percent));
+    occupy = ring_quiet >= 8 && (ring_mode == 2 || (ring_mode == 1 && int'(ring_state % 100) < ring_percent))
+             && cycle != ring_release_cycle - 1;
     ring_in_valid <= occupy;
     ring_state = xorshift(ring_state);
     ring_in_data[63:32] <= ring_state;
@@ -831,21 +843,45 @@ module gme_tb;
   endtask
 
   // RESETS
-  // Resets are asserted between clk edges, off any pclk edge, so that the
-  // bench itself has no race with the sampling of either clock.
-  function automatic bit on_pclk_edge();
-    longint at_ps;
-    at_ps = longint'($realtime * 1000.0 + 0.5);
-    return (at_ps - pclk_offset_ps) % 5000 == 0;
+  // Resets and immediate APB drives are placed between clk edges, off any pclk edge, so that the
+  // bench itself has no race with the sampling of either clock. The pclk generator keeps its latest
+  // and its next edge, so a slip is counted from the falling edge that starts the longer low phase.
+  longint pclk_edge_ps = -1;
+  longint pclk_next_ps = 0;
+
+  // The simulator drops the fraction of $realtime in a product, so it is copied first. The cast
+  // rounds to the nearest picosecond.
+  function automatic longint now_ps();
+    realtime at_ns;
+    at_ns = $realtime;
+    return longint'(at_ns * 1000.0);
   endfunction
 
-  function automatic int off_pclk_edge(input int offset_ps);
+  // Called in the time step of a pclk edge, the generator may not have counted that edge yet.
+  function automatic bit on_pclk_edge();
     longint at_ps;
-    at_ps = longint'($realtime * 1000.0 + 0.5) + offset_ps;
-    if ((at_ps - pclk_offset_ps) % 5000 == 0)
+    at_ps = now_ps();
+    return at_ps == pclk_edge_ps || at_ps == pclk_next_ps;
+  endfunction
+
+  // Offsets end before the pclk edge after the next one.
+  function automatic int off_pclk_edge(input int offset_ps);
+    if (now_ps() + offset_ps == pclk_next_ps)
       return offset_ps + 1;
     return offset_ps;
   endfunction
+
+  // A long wait ends in a step shorter than half a pclk period, which only the next edge can meet.
+  task automatic wait_off_pclk_edge(input longint until_ps);
+    longint ahead_ps;
+    ahead_ps = until_ps - now_ps();
+    if (ahead_ps > 2000) begin
+      #(real'(ahead_ps - 1000) / 1000.0);
+      ahead_ps = until_ps - now_ps();
+    end
+    if (ahead_ps > 0)
+      #(real'(off_pclk_edge(int'(ahead_ps))) / 1000.0);
+  endtask
 
   task automatic core_reset_assert();
     @(posedge clk);
@@ -855,7 +891,9 @@ module gme_tb;
   endtask
 
   task automatic core_reset_release();
-    #(core_reset_time + RESET_CYCLES * clk_period_ps / 1000.0 - $realtime);
+    realtime asserted;
+    asserted = core_reset_time;
+    wait_off_pclk_edge(longint'(asserted * 1000.0) + longint'(RESET_CYCLES) * clk_period_ps);
     rst_n = 1'b1;
   endtask
 
@@ -865,15 +903,110 @@ module gme_tb;
       #(real'(off_pclk_edge(random_range(2, clk_period_ps - 2))) / 1000.0);
     end else begin
       @(posedge pclk);
-      #(real'(random_range(2, 9998)) / 1000.0);
+      #(real'(off_pclk_edge(random_range(2, 9998))) / 1000.0);
     end
     presetn = 1'b0;
     apb_reset_time = $realtime;
   endtask
 
   task automatic apb_reset_release();
-    #(apb_reset_time + APB_RESET_NS - $realtime);
+    realtime asserted;
+    asserted = apb_reset_time;
+    wait_off_pclk_edge(longint'(asserted * 1000.0) + longint'(APB_RESET_NS * 1000.0));
     presetn = 1'b1;
+  endtask
+
+  // EDGE PROBE
+  // With +edge_probe, every change of rst_n and presetn and every APB setup drive is timed against
+  // the pclk edges on both sides of it. At the end, placements are aimed through off_pclk_edge at
+  // pclk edges and at a picosecond either side of them.
+  localparam int EDGE_MARGIN_PS   = 1;
+  localparam int AIMED_PLACEMENTS = 96;
+
+  bit      edge_probe = 1'b0;
+  realtime probe_edge_time = -1.0;          // latest pclk edge
+  realtime probe_pending [$];               // placements since then
+  string   probe_pending_kind [$];
+  int      probe_count [string];
+  longint  probe_closest [string];
+
+  function automatic void probe_judge(input string kind, input realtime at, input realtime edge_time);
+    longint distance_ps;
+    distance_ps = longint'((at - edge_time) * 1000.0);
+    if (distance_ps < 0)
+      distance_ps = -distance_ps;
+    if (!probe_closest.exists(kind) || distance_ps < probe_closest[kind])
+      probe_closest[kind] = distance_ps;
+    if (distance_ps < EDGE_MARGIN_PS)
+      fail($sformatf("edge probe: %s at %0.3f ns, %0d ps from the pclk edge at %0.3f ns", kind, at,
+                     distance_ps, edge_time));
+  endfunction
+
+  // Some simulators start a process waiting on a signal at time 0, when the signal takes its
+  // first value, which places nothing.
+  function automatic void probe_note(input string kind);
+    realtime at;
+    at = $realtime;
+    if (!edge_probe || at == 0.0)
+      return;
+    probe_count[kind] = probe_count.exists(kind) ? probe_count[kind] + 1 : 1;
+    if (probe_edge_time >= 0.0)
+      probe_judge(kind, at, probe_edge_time);
+    probe_pending.push_back(at);
+    probe_pending_kind.push_back(kind);
+  endfunction
+
+  always @(pclk) begin
+    realtime at;
+    at = $realtime;
+    if (at > 0.0) begin
+      foreach (probe_pending[index])
+        probe_judge(probe_pending_kind[index], probe_pending[index], at);
+      probe_pending.delete();
+      probe_pending_kind.delete();
+      probe_edge_time = at;
+    end
+  end
+
+  always @(rst_n)
+    probe_note("reset");
+  always @(presetn)
+    probe_note("reset");
+  always @(posedge apb_psel)
+    probe_note("APB drive");
+
+  // The probe takes the time on its own, so that a fault of now_ps cannot hide from it.
+  task automatic aim_at_pclk_edges();
+    realtime at;
+    longint  ahead_ps;
+    int      aimed;
+    aimed = 0;
+    while (aimed < AIMED_PLACEMENTS) begin
+      @(posedge clk);
+      #(real'(random_range(2, clk_period_ps - 2)) / 1000.0);
+      at = $realtime;
+      ahead_ps = pclk_next_ps - longint'(at * 1000.0);
+      if (ahead_ps >= 2 && ahead_ps < 4000) begin
+        #(real'(off_pclk_edge(int'(ahead_ps) + aimed % 3 - 1)) / 1000.0);
+        probe_note("aimed placement");
+        aimed++;
+      end
+    end
+    repeat (2) @(pclk);
+  endtask
+
+  function automatic string probe_figure(input string kind);
+    if (!probe_count.exists(kind))
+      return $sformatf("no %s", kind);
+    return $sformatf("%0d %s, closest %0d ps", probe_count[kind], kind, probe_closest[kind]);
+  endfunction
+
+  task automatic edge_probe_summary();
+    aim_at_pclk_edges();
+    $display("NOTE edge probe, clk %0d ps: %s; %s; %s", clk_period_ps, probe_figure("reset"),
+             probe_figure("APB drive"), probe_figure("aimed placement"));
+    if (!probe_count.exists("reset") || !probe_count.exists("APB drive"))
+      fail("edge probe: the run placed no reset or no APB drive");
   endtask
 
   // Both resets fall just after time 0, so that the synchronizers see an
@@ -890,7 +1023,7 @@ module gme_tb;
       end
       begin
         repeat (RESET_CYCLES) @(posedge clk);
-        #0.001;
+        #(real'(off_pclk_edge(1)) / 1000.0);
         rst_n = 1'b1;
       end
     join
@@ -1835,6 +1968,204 @@ module gme_tb;
       fail($sformatf("bench: the frame meant for clk edge %0d was accepted at %0d", accept_cycle, serial_end[serial]));
   endtask
 
+  // An access begun at a steady pclk edge, with one empty slot on ring_in at the clk edge offset
+  // edges after the first clk edge of the transfer, counted as for a timed drop. Every other slot
+  // is taken, so the empty one carries exactly the oldest queued message away.
+  task automatic access_with_release(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     input logic [3:0] strobe, input int offset, input int span,
+                                     output logic [31:0] read_data);
+    int shift;
+    int seen;
+    bit slverr;
+    bit aborted;
+    if (ring_mode != 2)
+      fail("bench: a slot is released on a ring that is not full");
+    repeat (6) @(posedge pclk);
+    wait_steady_pclk(span);
+    shift = access_edge_shift();
+    #0.001;
+    ring_release_cycle = cycle + offset + shift;
+    seen = messages_seen;
+    apb_access(write, address, data, strobe, 1'b1, read_data, slverr, aborted);
+    if (aborted || slverr)
+      fail($sformatf("access to %03h (write %0d) with a slot released at offset %0d failed", address, write, offset));
+    while (cycle < ring_release_cycle + 20)
+      @(posedge clk);
+    if (messages_seen != seen + 1)
+      fail($sformatf("bench: the slot released at clk edge %0d carried %0d messages", ring_release_cycle,
+                     messages_seen - seen));
+  endtask
+
+  // A timed STATUS read tells whether the slot released at offset took its message out of the
+  // queue before the cycle that performs the read (1) or not (0).
+  function automatic int queue_left(input int offset, input logic [31:0] status, input int queued);
+    if (status[8:5] == 4'(queued - 1))
+      return 1;
+    if (status[8:5] != 4'(queued))
+      fail($sformatf("offset %0d: STATUS %08h with %0d messages queued before a released slot", offset, status,
+                     queued));
+    return 0;
+  endfunction
+
+  task automatic wait_queue_count(input int count, input int limit);
+    longint      start;
+    logic [31:0] status;
+    start = cycle;
+    status = '0;
+    while (status[8:5] != 4'(count) && cycle - start < limit)
+      read_register(ADDR_STATUS, 1'b0, status);
+    if (status[8:5] != 4'(count))
+      fail($sformatf("STATUS %08h: the queue did not reach %0d messages on a full ring", status, count));
+  endtask
+
+  // CLEARING WRITES AROUND A FULL QUEUE
+  // Called with the ring full and 8 messages queued, none other due. Timed STATUS reads find the
+  // offset at which a released slot first leaves the queue in the cycle that performs the access,
+  // and each pair sent then fills the queue again for a timed clearing write. The queue reaches 8
+  // at a cycle that the verifier sets, not the ports, so a read in the cycle in which QUEUE_FULL
+  // sets is left to the register unit bench.
+  task automatic sweep_queue_full(input int drops);
+    int          transfer_cycles;
+    int          transfer_pclk;
+    int          low;
+    int          high;
+    int          offset;
+    int          queued;
+    int          last_left;                // highest offset whose slot left before the access
+    int          first_kept;               // lowest offset whose slot left after it
+    int          lanes;
+    int          cleared_below = 0;
+    int          kept_full = 0;
+    int          kept_refilled = 0;
+    longint      full_since;
+    logic [31:0] count;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    read_register(ADDR_PARAMS, 1'b0, value);
+    lanes = int'(value[3:0]);
+    if (lanes < 3 || lanes > 9) begin
+      fail($sformatf("PARAMS %08h, LANES outside 3 to 9", value));
+      return;
+    end
+    send_pair(0, 1'b1);
+    if (set_size[serials - 1] != 4 || serial_selected[serials - 1])
+      fail($sformatf("bench: %s does not give four translation messages", pair_name(serials - 1)));
+    wait_stream(3000);
+
+    // offset of the cycle that performs a timed access, from the drops
+    measure_transfer(transfer_cycles, transfer_pclk);
+    low = 0;
+    high = transfer_cycles + 4;
+    while (high - low > 1) begin
+      offset = (low + high) / 2;
+      count = 32'(pairs_dropped);
+      access_with_drop(1'b0, ADDR_DROP_COUNT, '0, 4'h0, drops, offset, transfer_pclk + 1, value);
+      if (value === count + 1)
+        low = offset;
+      else if (value === count)
+        high = offset;
+      else
+        fail($sformatf("offset %0d: DROP_COUNT read %08h with %0d drops before the read's drop", offset, value, count));
+    end
+    check_write(ADDR_EVENTS, DROPPED, 4'h1, 1'b0);
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after clearing DROPPED with the queue full");
+
+    // four released slots, from 8 down to 4 queued messages
+    last_left = -1;
+    first_kept = -1;
+    offset = high;
+    for (queued = 8; queued > 4; queued--) begin
+      access_with_release(1'b0, ADDR_STATUS, '0, 4'h0, offset, transfer_pclk + 1, status);
+      if (queue_left(offset, status, queued) == 1) begin
+        if (first_kept >= 0 && offset >= first_kept)
+          fail($sformatf("offset %0d: the slot left the queue before the access, but not at offset %0d", offset,
+                         first_kept));
+        if (offset > last_left)
+          last_left = offset;
+      end else begin
+        if (offset <= last_left)
+          fail($sformatf("offset %0d: the slot left the queue after the access, but before it at offset %0d",
+                         offset, last_left));
+        if (first_kept < 0 || offset < first_kept)
+          first_kept = offset;
+      end
+      if (first_kept < 0)
+        offset = last_left + 1;
+      else if (last_left < 0)
+        offset = first_kept - 1;
+      else if (first_kept - last_left > 1)
+        offset = (first_kept + last_left) / 2;
+      else
+        offset = (queued % 2 == 0) ? first_kept + 1 : last_left - 1;
+    end
+    if (last_left < 0 || first_kept != last_left + 1) begin
+      fail($sformatf("bench: no offset found at which a released slot first leaves the queue full (%0d, %0d)",
+                     last_left, first_kept));
+      return;
+    end
+    $display("NOTE a slot released at offset %0d or later leaves the queue in or after the cycle that performs the access (a drop from offset %0d)",
+             first_kept, high);
+
+    // first pair: a clearing write in the first cycle below 8 clears the flag
+    send_pair(1, 1'b1);
+    if (set_size[serials - 1] != 4 || serial_selected[serials - 1])
+      fail($sformatf("bench: %s does not give four translation messages", pair_name(serials - 1)));
+    wait_queue_count(8, 40000);
+    full_since = cycle;
+    access_with_release(1'b1, ADDR_EVENTS, QUEUE_FULL, 4'h2, last_left, transfer_pclk + 1, value);
+    read_register(ADDR_EVENTS, 1'b0, value);
+    if (value !== 32'h0)
+      fail($sformatf("offset %0d: EVENTS %08h after a clearing write in the first cycle with 7 queued", last_left,
+                     value));
+    access_with_release(1'b0, ADDR_STATUS, '0, 4'h0, last_left, transfer_pclk + 1, status);
+    if (queue_left(last_left, status, 7) == 1)
+      cleared_below++;
+    else
+      fail($sformatf("offset %0d: the slot left the queue after the access this time", last_left));
+    if (cycle - full_since > 4096)
+      fail("bench: the clearing write with the queue full took longer than a pass, so a message may have come");
+
+    // Second pair: two of its messages fill the queue and two wait. A write in the one cycle below
+    // 8 clears the flag, and the waiting message sets it again in the next cycle.
+    wait_queue_count(8, 40000);
+    wait_cycles(640 * ((20 + lanes - 1) / lanes) + 64);    // a tile's verification at most
+    access_with_release(1'b1, ADDR_EVENTS, QUEUE_FULL, 4'h2, last_left, transfer_pclk + 1, value);
+    read_register(ADDR_EVENTS, 1'b0, value);
+    if (value !== QUEUE_FULL)
+      fail($sformatf("offset %0d: EVENTS %08h after a clearing write in the cycle before a waiting message refills the queue",
+                     last_left, value));
+    read_register(ADDR_STATUS, 1'b0, status);
+    if (status[8:5] != 4'd8)
+      fail($sformatf("bench: STATUS %08h, no message waited for the released slot", status));
+    access_with_release(1'b0, ADDR_STATUS, '0, 4'h0, last_left, transfer_pclk + 1, status);
+    if (status[8:5] == 4'd7)
+      kept_refilled++;
+    else
+      fail($sformatf("offset %0d: STATUS %08h in the cycle between a released slot and the waiting message", last_left,
+                     status));
+    read_register(ADDR_STATUS, 1'b0, status);
+    if (status[8:5] != 4'd8)
+      fail($sformatf("bench: STATUS %08h, no message waited for the released slot", status));
+
+    // its last message in, a write in the last cycle at 8 keeps the flag
+    access_with_release(1'b1, ADDR_EVENTS, QUEUE_FULL, 4'h2, first_kept, transfer_pclk + 1, value);
+    read_register(ADDR_EVENTS, 1'b0, value);
+    if (value !== QUEUE_FULL)
+      fail($sformatf("offset %0d: EVENTS %08h after a clearing write in the last cycle with 8 queued", first_kept,
+                     value));
+    access_with_release(1'b0, ADDR_STATUS, '0, 4'h0, first_kept, transfer_pclk + 1, status);
+    if (queue_left(first_kept, status, 7) == 0)
+      kept_full++;
+    else
+      fail($sformatf("offset %0d: the slot left the queue before the access this time", first_kept));
+
+    $display("NOTE clearing writes timed against a released slot: %0d in the first cycle below 8, %0d in the last cycle at 8, %0d in the cycle below 8 before a refill",
+             cleared_below, kept_full, kept_refilled);
+    if (cleared_below == 0 || kept_full == 0 || kept_refilled == 0)
+      fail("bench: a clearing write did not reach each cycle around the full queue");
+  endtask
+
   // RUN: EVENTS
   task automatic run_events();
     int          drops;
@@ -1849,7 +2180,7 @@ module gme_tb;
     logic [31:0] flag_after;
     logic [31:0] unused;
     logic [31:0] status;
-    watchdog_limit = 150000;
+    watchdog_limit = 250000;
     load_case("short");
     drops = serials;
     serials++;
@@ -1884,12 +2215,13 @@ module gme_tb;
     read_register(ADDR_STATUS, 1'b0, status);
     if (status[8:5] != 4'd8)
       fail($sformatf("STATUS %08h: the queue no longer full after the clearing writes on a full ring", status));
+    sweep_queue_full(drops);
 
     // A soft reset empties the queue and leaves QUEUE_FULL. Its messages are lost.
     soft_reset(1'b0, 0, -1);
     ring_mode = 0;
-    check_read(ADDR_STATUS, 32'h0, "STATUS after a soft reset with the queue full");
-    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after a soft reset with the queue full");
+    check_read(ADDR_STATUS, 32'h0, "STATUS after a soft reset with messages queued");
+    check_read(ADDR_EVENTS, QUEUE_FULL, "EVENTS after a soft reset with messages queued");
 
     // writes that leave QUEUE_FULL: bit 8 written 0 or without pstrb[1]
     check_write(ADDR_EVENTS, 32'h0, 4'h2, 1'b0);
@@ -2035,6 +2367,109 @@ module gme_tb;
     end_checks();
   endtask
 
+  // RUN: READ RESET
+  // The soft reset pulse begins at each clk edge from two before a pixel read to two after it, and
+  // the register gate monitor judges the read data register's loads. A write that begins half a clk
+  // period after a clk edge starts its pulse a fixed number of edges later, so the low phase of
+  // pclk before the write is stretched to the clk edge that puts the pulse at the wanted offset from
+  // the window unit's evenly spaced reads.
+  localparam int READ_RESET_TRIES = 24;
+
+  // Time of the rising clk edge that the bench counts as edge_number
+  function automatic longint clk_edge_ps(input longint edge_number);
+    return longint'(clk_period_ps - clk_period_ps / 2) + edge_number * clk_period_ps;
+  endfunction
+
+  task automatic run_read_reset();
+    int          hits [5];                 // offsets -2 to 2
+    int          order [5];
+    int          latency;
+    int          wanted;
+    int          tries;
+    int          missing;
+    longint      reads_before;
+    longint      resets_before;
+    longint      start;
+    longint      next_rise_ps;
+    longint      first_edge;
+    longint      edge_number;
+    longint      phase;
+    watchdog_limit = 120000;
+    if (!gate_watch::read_monitor) begin
+      fail("bench: the read_reset run needs the pixel read monitor of the second bench");
+      return;
+    end
+    load_case("short");
+    write_control(1'b1, case_channel);
+    foreach (hits[index])
+      hits[index] = 0;
+    order = '{0, 1, -1, 2, -2};
+    latency = -1;
+    missing = 5;
+
+    for (tries = 0; tries < READ_RESET_TRIES && missing > 0; tries++) begin
+      // a pair, until its window reads have begun
+      reads_before = gate_watch::reads;
+      send_pair(tries % case_pairs, 1'b1);
+      start = cycle;
+      while (gate_watch::reads < reads_before + 2 && cycle - start < 3000)
+        @(posedge clk);
+      if (gate_watch::reads < reads_before + 2 || gate_watch::read_gap < 3) begin
+        fail($sformatf("bench: the window reads of %s did not begin", pair_name(serials - 1)));
+        return;
+      end
+
+      // wanted offset: the first of 0, 1, -1, 2 and -2 not reached yet
+      wanted = 0;
+      for (int pick = 4; pick >= 0; pick--)
+        if (hits[order[pick] + 2] == 0)
+          wanted = order[pick];
+
+      // The write begins half a clk period after clk edge first_edge, the earliest one until the
+      // pulse's latency is known and then the one that puts the pulse at the wanted offset.
+      @(posedge pclk);
+      next_rise_ps = now_ps() + PCLK_PERIOD_PS;
+      first_edge = cycle;
+      while (clk_edge_ps(first_edge) + clk_period_ps / 2 < next_rise_ps)
+        first_edge++;
+      if (latency >= 0) begin
+        phase = (gate_watch::read_edge + wanted - latency - first_edge) % gate_watch::read_gap;
+        if (phase < 0)
+          phase += gate_watch::read_gap;
+        first_edge += phase;
+      end
+      pclk_slip_ps = int'(clk_edge_ps(first_edge) + clk_period_ps / 2 - next_rise_ps);
+      resets_before = gate_watch::job_resets;
+      soft_reset(1'b0, 0, -1);
+      if (gate_watch::job_resets != resets_before + 1) begin
+        fail($sformatf("bench: %0d job resets seen for one SOFT_RESET write", gate_watch::job_resets - resets_before));
+        return;
+      end
+      edge_number = gate_watch::job_reset_edge;
+      if (latency < 0)
+        latency = int'(edge_number - first_edge);
+      $display("NOTE cycle %0d: the job reset begins at clk edge %0d, %0d edges after the SOFT_RESET write, %s",
+               cycle, edge_number, edge_number - first_edge,
+               gate_watch::job_reset_near ? $sformatf("offset %0d from a pixel read", gate_watch::job_reset_offset)
+                                          : "no pixel read within two edges");
+      if (gate_watch::job_reset_near) begin
+        if (hits[gate_watch::job_reset_offset + 2] == 0)
+          missing--;
+        hits[gate_watch::job_reset_offset + 2]++;
+      end
+    end
+
+    $display("NOTE job resets at offsets -2 to 2 from a pixel read: %0d %0d %0d %0d %0d, in %0d soft resets",
+             hits[0], hits[1], hits[2], hits[3], hits[4], tries);
+    if (missing > 0)
+      fail($sformatf("bench: %0d of the five offsets from a pixel read never had the job reset begin there", missing));
+
+    // then a pair gives its results
+    send_pair(0, 1'b1);
+    wait_results(40000);
+    end_checks();
+  endtask
+
   // MAIN
   initial begin : main
     real clk_half;
@@ -2044,6 +2479,7 @@ module gme_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     watch_gates = $test$plusargs("gates");
+    edge_probe = $test$plusargs("edge_probe");
     test_state = xorshift(32'h9E37_79B9 ^ 32'(seed));
     stream_state = xorshift(32'h85EB_CA6B ^ 32'(seed) * 3);
     ring_state = xorshift(32'hC2B2_AE35 ^ 32'(seed) * 7);
@@ -2067,10 +2503,15 @@ module gme_tb;
         clk = 1'b0;
       end
       begin
+        pclk_next_ps = pclk_offset_ps;
         #(real'(pclk_offset_ps) / 1000.0);
         forever begin
+          pclk_edge_ps = pclk_next_ps;
+          pclk_next_ps += 5000;
           pclk = 1'b1;
           #5.0;
+          pclk_edge_ps = pclk_next_ps;
+          pclk_next_ps += 5000 + pclk_slip_ps;
           pclk = 1'b0;
           #(real'(5000 + pclk_slip_ps) / 1000.0);
           pclk_offset_ps += pclk_slip_ps;
@@ -2092,12 +2533,15 @@ module gme_tb;
       "ring":       run_ring();
       "edges":      run_edges();
       "idle":       run_idle();
+      "read_reset": run_read_reset();
       "events":     run_events();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("NOTE %0d messages checked, %0d slots forwarded of %0d injected, %0d expected messages discarded by resets",
              messages_seen, slots_forwarded, slots_injected, messages_lost);
+    if (edge_probe)
+      edge_probe_summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -8,7 +8,8 @@ module register_gate_check #(
 ) (
   input wire gclk,
   input wire load_in,     // the registers load at the coming clk edge; sampled while clk is low
-  input wire reset_in     // the gate's reset term, the same way
+  input wire reset_in,    // the gate's reset term, the same way
+  input wire stopped_in   // a read that the job reset stopped would load at the coming edge
 );
 
   timeunit 1ns;
@@ -27,10 +28,12 @@ module register_gate_check #(
   bit          load_before = 1'b0;         // load_in, reset_in and scan_en through the low phase
   bit          reset_before = 1'b0;
   bit          scan_before = 1'b0;
+  bit          stopped_before = 1'b0;
   bit          edge_pending = 1'b0;
   bit          edge_load = 1'b0;
   bit          edge_reset = 1'b0;
   bit          edge_scan = 1'b0;
+  bit          edge_stopped = 1'b0;
   realtime     edge_time = 0;
 
   longint checked_edges = 0;
@@ -56,6 +59,7 @@ module register_gate_check #(
     edge_time = $realtime;
     edge_load = load_before;
     edge_scan = scan_before;
+    edge_stopped = stopped_before;
     edge_reset = reset_before || !rst_n || release_edges < 2;
     if (rst_n && release_edges < 2)
       release_edges++;
@@ -74,6 +78,8 @@ module register_gate_check #(
       problem = "";
       if (rises > 1)
         problem = $sformatf("clock rose %0d times in one clk cycle", rises);
+      else if (rises == 1 && !edge_load && !edge_reset && edge_stopped)
+        problem = "clock rose after a read at an edge with the job reset asserted";
       else if (rises == 1 && !edge_load && !edge_reset)
         problem = "clock rose with no load and no reset";
       else if (rises == 0 && edge_load)
@@ -97,6 +103,7 @@ module register_gate_check #(
     load_before = load_in;
     reset_before = reset_in;
     scan_before = scan_en;
+    stopped_before = stopped_in;
   end
 
   // A check that judged no edge has checked nothing, which counts as a failure.
@@ -129,6 +136,7 @@ module read_gate_monitor (
   logic [3:0] we_low = '0;
   bit         rst_low = 1'b0;
   logic [3:0] load_next = '0;              // read at the last clk edge, to load at the next one
+  logic [3:0] stopped_next = '0;           // read at the last clk edge under the job reset
 
   always @(negedge clk) begin
     ce_low = pin_ce;
@@ -136,20 +144,58 @@ module read_gate_monitor (
     rst_low = rst;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     load_next = ce_low & ~we_low & {4{!rst_low}};
+    stopped_next = ce_low & ~we_low & {4{rst_low}};
+  end
+
+  // READS AND JOB RESETS FOR THE BENCH
+  // The read_reset run places the job reset around a read from what is published here. The first
+  // edge of a job reset is classed by the read edge nearest it: a read at that edge or up to two
+  // before it, or the next read of the same spacing up to two edges later, which the reset stops.
+  bit     rst_before = 1'b0;
+  longint read_last = -1;
+  longint read_gap = 0;
+
+  initial
+    gate_watch::read_monitor = 1'b1;
+
+  always @(posedge clk) begin
+    longint at;
+    at = gme_tb.cycle;
+    if (|(ce_low & ~we_low)) begin
+      if (read_last >= 0)
+        read_gap = at - read_last;
+      read_last = at;
+      gate_watch::reads++;
+      gate_watch::read_edge = at;
+      gate_watch::read_gap = read_gap;
+    end
+    if (rst_low && !rst_before) begin
+      gate_watch::job_resets++;
+      gate_watch::job_reset_edge = at;
+      gate_watch::job_reset_near = 1'b1;
+      if (read_last >= 0 && at - read_last <= 2)
+        gate_watch::job_reset_offset = int'(at - read_last);
+      else if (read_last >= 0 && read_gap > 4 && read_last + read_gap - at >= 1 && read_last + read_gap - at <= 2)
+        gate_watch::job_reset_offset = int'(at - read_last - read_gap);
+      else
+        gate_watch::job_reset_near = 1'b0;
+    end
+    rst_before = rst_low;
+  end
 
   register_gate_check #(.GATE ("u_pixel.u_gate_read0")) u_read0 (
-    .gclk (read_clk[0]), .load_in (load_next[0]), .reset_in (core_rst)
+    .gclk (read_clk[0]), .load_in (load_next[0]), .reset_in (core_rst), .stopped_in (stopped_next[0])
   );
   register_gate_check #(.GATE ("u_pixel.u_gate_read1")) u_read1 (
-    .gclk (read_clk[1]), .load_in (load_next[1]), .reset_in (core_rst)
+    .gclk (read_clk[1]), .load_in (load_next[1]), .reset_in (core_rst), .stopped_in (stopped_next[1])
   );
   register_gate_check #(.GATE ("u_pixel.u_gate_read2")) u_read2 (
-    .gclk (read_clk[2]), .load_in (load_next[2]), .reset_in (core_rst)
+    .gclk (read_clk[2]), .load_in (load_next[2]), .reset_in (core_rst), .stopped_in (stopped_next[2])
   );
   register_gate_check #(.GATE ("u_pixel.u_gate_read3")) u_read3 (
-    .gclk (read_clk[3]), .load_in (load_next[3]), .reset_in (core_rst)
+    .gclk (read_clk[3]), .load_in (load_next[3]), .reset_in (core_rst), .stopped_in (stopped_next[3])
   );
 
 endmodule
@@ -169,9 +215,10 @@ module queue_gate_monitor (
   timeprecision 1ps;
 
   register_gate_check #(.GATE ("u_gate_queue")) u_queue (
-    .gclk     (clk),
-    .load_in  ((push_valid && push_ready) || pop),
-    .reset_in (rst)
+    .gclk       (clk),
+    .load_in    ((push_valid && push_ready) || pop),
+    .reset_in   (rst),
+    .stopped_in (1'b0)
   );
 
 endmodule

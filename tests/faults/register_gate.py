@@ -4,7 +4,7 @@ import re
 
 parser = argparse.ArgumentParser()
 parser.add_argument("rtl", help="pixel_store.sv (read gates) or gme_top.sv (queue gate)")
-parser.add_argument("--kind", choices=["early", "held"], required=True)
+parser.add_argument("--kind", choices=["early", "held", "loads_in_reset"], required=True)
 parser.add_argument("--gate", required=True, help="read0 to read3, or queue")
 args = parser.parse_args()
 
@@ -13,6 +13,20 @@ enable = re.search(r"(  clock_gate u_gate_" + re.escape(args.gate) + r" \(\n(?: 
                    r"(.*)(\),\n)", text)
 if not enable:
     raise SystemExit(f"register_gate: the gate u_gate_{args.gate} of {args.rtl} is not in the expected form")
+
+# A read data register that loads after a read at an edge at which the job reset is asserted: its
+# read strobe takes the read in spite of the reset, and the gate opens for it.
+if args.kind == "loads_in_reset":
+    if not args.gate.startswith("read"):
+        raise SystemExit("register_gate: loads_in_reset is a fault of a read data register")
+    done = "    if (rst)\n      read_done <= '0;\n"
+    if text.count(done) != 1:
+        raise SystemExit(f"register_gate: the read strobe of {args.rtl} is not in the expected form")
+    bank = int(args.gate[len("read"):])
+    text = text.replace(done, f"    if (rst)\n      read_done <= pin_ce & ~pin_we & 4'b{1 << bank:04b};\n")
+    open(args.rtl, "w").write(text)
+    print(f"register_gate: {args.kind} planted in the read strobe of u_gate_{args.gate} of {args.rtl}")
+    raise SystemExit(0)
 
 # A read data register's gate opens only while the next cycle loads too, so the last load of each
 # run of reads gets no edge. The queue's gate misses the pop that empties the queue. A held gate
