@@ -968,13 +968,17 @@ the wire from the tap to it then switch in the cycles without an
 access. The tree step takes the gate and its SRAM off the tree before
 the tree is built and hangs the gate on the branch one to three levels
 above the leaf buffers of the SRAM's pin registers, since the gate adds
-about one level's delay. One level of the tree is 45 to 80 ps at SS, so
-the tap alone sets the lead only to within a level. At each level the
-step tries none, one or two delay buffers (BUFx4, about 20 ps each)
-before the gate and a BUFx16f, BUFx12f or BUFx8 as the SRAM's buffer,
-and keeps the choice that brings the SRAM nearest 40 ps ahead of the mean
-register at SS with placement parasitics, a lead above the aim counting
-twice. It keeps the lowest level that comes within 10 ps of that aim.
+about one level's delay. From release 1.7 the gate hangs through a tap
+buffer (BUFx12f) placed beside the driver of the tap net, so that the
+tree net carries one short branch. Hung directly, the gates added 55 to
+194 um of wire each to the trunk nets, which put the registers below them
+up to 22 ps later (record taps-1). One level of the tree is 45 to 80 ps
+at SS, so the tap alone sets the lead only to within a level. At each
+level the step tries the tap buffer alone or with one delay buffer
+(BUFx4, about 20 ps) at the gate, and a BUFx16f, BUFx12f or BUFx8 as the
+SRAM's buffer, reads the mean register again for each tap, and keeps the
+choice that brings the SRAM nearest 40 ps ahead of the mean register at
+SS with placement parasitics, a lead above the aim counting twice. It keeps the lowest level that comes within 10 ps of that aim.
 Weaker buffers read up to 23 ps slower into the SRAM's clock pin after
 routing than in the estimate (BUFx4), or left the pin at 77 ps of slew at
 TT (BUFx3, BUFx2). The routed leads have
@@ -1362,11 +1366,22 @@ estimate one level further up the tree, with none, one or two delay
 buffers before it, and keeps the choice nearest the mean. After a pass
 that moved a gate, the gates not yet moved are judged again against the
 new mean, up to three passes. In trial s2 the step moved three of the
-pixel read gates, and the skew fell to 46.5 ps. The estimate still reads
-a late leaf about 20 ps early: the queue's and peak unit's registers,
-at -3.0 and -0.2 ps at the estimate, came out about 18 ps late, and the
-peak unit's scan input missed hold at SS by 1.1 ps until the route ECO
-gained its round at SS (section 12).
+pixel read gates, and the skew fell to 46.5 ps. The queue's and peak
+unit's registers, at -3.0 and -0.2 ps at the step, still came out about
+18 ps late, and the peak unit's scan input missed hold at SS by 1.1 ps
+until the route ECO gained its round at SS (section 12).
+
+That lag was not the estimate's. The step judged the gated branches
+before it hung the SRAM gates, and each of those gates, hung directly on
+a trunk net, added tens of um of wire to it. On release 1.5's tree the
+estimate reads the queue's and peak unit's registers at +24.3 and +17.4
+ps with the SRAM gates hung and at +9.6 and +2.6 ps without them (record
+taps-1). From release 1.7 the SRAM gates and a lifted gate hang through
+a tap buffer beside the tap net's driver, and the gated branches are
+judged after the SRAM gates hang, behind the tap buffer alone or with one
+delay buffer. The units then moved by -7.4 to +7.9 ps from the step to
+the routed tree, which is what the placement estimate of the leaf wires
+misses, and the skew at SS with the SRAM pins counted is 53.7 ps.
 
 From release 1.5 the routed layout is trimmed. Release 1.4.1's S0 led by
 only 10.3 ps at SS, just over the floor, and its inputs took most of the
@@ -1375,9 +1390,12 @@ ECO extracts the routed layout and reads each SRAM's lead at SS as the
 clock check reads it. An SRAM that leads by less than 17 ps tries, in
 this order, a buffer one size stronger, one or two delay buffers fewer
 before its gate, and its gate one level further up the tree behind two,
-one or no delay buffers. Each choice is routed, extracted and read, and
-the first that lands within 17 to 45 ps is kept, else the one that comes
-nearest. A change on a tree net also moves the registers below it and so
+one or no delay buffers (from release 1.7 the tap buffer stays, so one
+delay buffer fewer, and the level up behind the tap buffer with or
+without the delay buffer). One that leads by more than 45 ps tries one
+more delay buffer, then a buffer one size weaker. Each choice is routed,
+extracted and read, and the first that lands within 17 to 45 ps is kept,
+else the one that comes nearest. A change on a tree net also moves the registers below it and so
 the mean, by up to 3 ps, so an SRAM that falls below 17 ps through
 another's change is trimmed in a second pass. The margins of 2 and 5 ps
 inside the clock check's bounds cover that and the hold ECO. The clock
