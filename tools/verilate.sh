@@ -22,8 +22,8 @@ for argument in "$@"; do
   esac
 done
 
-# The build is kept by the content of the file list and its files.
-key=$( { cat "$files"; xargs cat < "$files"; echo "$top ${parameters[*]:-}"; } | sha256sum | cut -c1-16)
+# The build is kept by the content of the file list, its files and this script.
+key=$( { cat "$files"; xargs cat < "$files"; cat "$0"; echo "$top ${parameters[*]:-}"; } | sha256sum | cut -c1-16)
 build="$(dirname "$log")/verilated/$key"
 if [ ! -x "$build/bench" ]; then
   mkdir -p "$build"
