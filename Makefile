@@ -412,13 +412,15 @@ register-gates:
 	      failed="$$failed $$run"; }; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "Register gates: FAIL in$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "Register gates: FAIL in $$(printf '%s\n' $$failed | sort -u | tr '\n' ' ')"; exit 1; fi; \
 	echo "Register gates: PASS"
 
 # REGISTER UNIT BENCH
 # The unit bench of apb_regs places a full queue or a drop in each clk cycle around a read or a
-# clearing write. The top-level bench times clearing writes against a full queue too, but cannot
-# place a read in the cycle in which QUEUE_FULL sets, since the verifier sets when the queue fills.
+# clearing write. The top-level bench times clearing writes against a full queue too, but no read
+# in the cycle in which QUEUE_FULL sets: after a refill the flag can be clear before that cycle only
+# with a clearing write in the one cycle at 7, and a read takes about 71 clk cycles, while the
+# cycle of a verifier's push is not given by the specification.
 APB_UNIT_RTL := $(filter %/sync_2ff.sv %/reset_sync.sv %/apb_regs.sv,$(RTL_FILES))
 .PHONY: apb-unit
 apb-unit:

@@ -171,7 +171,7 @@ fails = "bench:run/test=events,seed=9"
 
 # A clearing write wins over a full queue in the same cycle. The events run times a clearing write
 # into the last cycle with 8 queued and must fail, and so must the register unit bench, which
-# places a full queue in every cycle around the write.
+# places a full queue in every cycle around the write and a read in the cycle the flag sets.
 [[fault]]
 name = "queue_full_clear_wins"
 patch = "tests/faults/queue_full_clear_wins.patch"
