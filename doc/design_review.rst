@@ -480,13 +480,15 @@ was found while the bench was open.
        read. No run reaches the case.
      - low
      - Section 9 states it. From release 1.7 the bench's ``read_reset``
-       run begins the job reset at each clk edge from two before a pixel
-       read to two after it, and fails if an offset was never reached;
+       run begins the job reset at a read of each pixel SRAM (offset 0,
+       the case of the rule), one and two edges after a read of P0 and
+       P1, and two and one edges before a read of P0, which the reset
+       then takes away (row 49). It fails if a case was not reached, and
        the monitor names a clock edge after a read under the job reset.
        The run needs the monitor, so it runs in ``make register-gates``
        and not among sign-off's second-bench runs.
      - ``make register-gates`` (``test=read_reset,seed=10``); sign-off
-       fault ``read_loads_in_reset``
+       faults ``read_loads_in_reset`` and ``read_loads_in_reset_p2``
    * - 35
      - The bench, the specification and the Makefile said that the
        margin and the span make the sweep correct. The ``clk`` edge of
@@ -673,3 +675,74 @@ hold at FF held. The rows below are what the reader reported.
      - None needed. The equivalence check proves the changed netlist
        against the patched RTL, so a wrong polarity fails sign-off.
      - run eco-2 (equiv)
+
+Release 1.7 testbench review
+============================
+
+The bench changes of release 1.7 (the ``read_reset`` run, the edge probe
+and the time conversion, and the timed clearing writes of ``QUEUE_FULL``
+in the ``events`` run) were reviewed by a reader who had the
+requirements, sections 6 and 9 of the specification and the changes. The
+reader ran the register gate, events and unit targets in both
+simulators, ran five more bench runs with the edge probe at six clocks
+and five seeds in each simulator, and planted errors in copies of the RTL
+and the bench. The time conversion and the edge probe were found sound,
+and the edge fault fails in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 48
+     - The ``read_reset`` run placed the job reset against reads of P0
+       alone. The same fault on P1, P2 or P3 (the read data register
+       loading after a read under the job reset) passed ``make
+       register-gates``.
+     - medium
+     - The monitor publishes reads for each SRAM. The run aims at P0 and
+       P1 in passes 1 and 2 of a pair, and at P2 and P3 in a second pair
+       that waits in slot 1, and fails unless a read of each SRAM was
+       judged at an edge with the job reset asserted. The run takes
+       109,751 cycles (36,917 before). Offsets +1 and +2 are aimed at P0
+       and P1 only, since each for P2 or P3 costs a pair's time.
+     - ``make register-gates``; faults ``read_loads_in_reset`` and
+       ``read_loads_in_reset_p2``, and the same fault on read1 and read3
+       by hand (each fails with its gate named)
+   * - 49
+     - Offsets -1 and -2 were counted against a read that the bench
+       predicted, which the job reset then takes away (it clears the
+       chip-enable pin register), so they checked only that no clock
+       rose without a load.
+     - low
+     - They are logged as reads taken away by the reset and are not
+       counted as reads reached; the run checks that no read happened
+       there. Offset 0 is the case of section 9's rule.
+     - ``make register-gates``
+   * - 50
+     - The ``events`` run's case of a clearing write in the one cycle
+       below 8 just before a waiting message refills the queue cannot
+       fail: the queue is full again in the next cycle, so the flag
+       reads 1 whatever the write did.
+     - low
+     - The case is described as checking that the flag sets again
+       after the refill, and the run's condition rests on the cleared
+       and the kept case, which each catch a planted fault.
+     - ``events`` run
+   * - 51
+     - The reason given for leaving a read in the cycle in which
+       ``QUEUE_FULL`` sets to the unit bench (the verifier sets when the
+       queue fills) was wrong: the bench itself fills the queue at a
+       cycle it sets, through the refill after a released slot.
+     - low
+     - The reason is stated as it is: after a refill the flag can be
+       clear before the setting cycle only with a clearing write in the
+       one cycle at 7, and an APB read takes 59 to 71 clk cycles; the
+       cycle of a verifier push is not given by the specification. A
+       planted read of the next state fails ``make apb-unit`` and passes
+       the ``events`` run.
+     - ``make apb-unit``

@@ -215,13 +215,20 @@ build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind early -
 command = "make register-gates SIM_THREADS=2"
 says = "Register gates: test=workload: u_pixel.u_gate_read1: no clock edge where the registers load"
 
-# The read data register of P0 loads after a read at an edge with the job reset asserted. The
-# read_reset run of the second bench begins the job reset at each edge around a read.
+# The read data register of P0, or of P2, loads after a read at an edge with the job reset
+# asserted. The read_reset run of the second bench begins the job reset at a read of each pixel
+# SRAM, P2's in a pair that waits in the second slot.
 [[fault]]
 name = "read_loads_in_reset"
 build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind loads_in_reset --gate read0"
 command = "make register-gates SIM_THREADS=2"
 says = "Register gates: test=read_reset,seed=10: u_pixel.u_gate_read0: clock rose after a read at an edge with the job reset asserted"
+
+[[fault]]
+name = "read_loads_in_reset_p2"
+build = "python3 tests/faults/register_gate.py rtl/pixel_store.sv --kind loads_in_reset --gate read2"
+command = "make register-gates SIM_THREADS=2"
+says = "Register gates: test=read_reset,seed=10: u_pixel.u_gate_read2: clock rose after a read at an edge with the job reset asserted"
 
 [[fault]]
 name = "read_gate_held_open"

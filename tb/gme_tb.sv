@@ -1,15 +1,17 @@
 package gate_watch;
   realtime last_edge [string];              // latest rising edge of each gated clock, by monitor instance
 
-  // From the pixel read monitor, in clk edges as the bench counts them
+  // From the pixel read monitor, in clk edges as the bench counts them, by SRAM P0 to P3
   bit      read_monitor = 1'b0;
-  longint  reads = 0;
-  longint  read_edge = -1;                  // latest pixel SRAM read
-  longint  read_gap = 0;                    // between the latest two reads
+  longint  reads [4] = '{0, 0, 0, 0};
+  longint  read_edge [4] = '{-1, -1, -1, -1};   // latest read
+  longint  read_gap [4] = '{0, 0, 0, 0};        // between the latest two reads
   longint  job_resets = 0;
-  longint  job_reset_edge = -1;             // first edge of the latest job reset
-  int      job_reset_offset = 0;            // that edge less the nearest read edge, -2 to 2
-  bit      job_reset_near = 1'b0;           // whether a read was that near
+  longint  job_reset_edge = -1;                 // first edge of the latest job reset
+  int      job_reset_offset [4] = '{0, 0, 0, 0};   // that edge less the nearest read edge, -2 to 2
+  bit      job_reset_near [4] = '{0, 0, 0, 0};     // whether a read was that near
+  longint  suppressed [4] = '{0, 0, 0, 0};      // expected reads that a job reset took away
+  longint  stopped_judged [4] = '{0, 0, 0, 0};  // edges judged after a read under the job reset
 endpackage
 
 module gme_tb;
@@ -849,8 +851,7 @@ module gme_tb;
   longint pclk_edge_ps = -1;
   longint pclk_next_ps = 0;
 
-  // The simulator drops the fraction of $realtime in a product, so it is copied first. The cast
-  // rounds to the nearest picosecond.
+  // The cast rounds to the nearest picosecond.
   function automatic longint now_ps();
     realtime at_ns;
     at_ns = $realtime;
@@ -2021,9 +2022,14 @@ module gme_tb;
   // CLEARING WRITES AROUND A FULL QUEUE
   // Called with the ring full and 8 messages queued, none other due. Timed STATUS reads find the
   // offset at which a released slot first leaves the queue in the cycle that performs the access,
-  // and each pair sent then fills the queue again for a timed clearing write. The queue reaches 8
-  // at a cycle that the verifier sets, not the ports, so a read in the cycle in which QUEUE_FULL
-  // sets is left to the register unit bench.
+  // and each pair sent then fills the queue again for a timed clearing write.
+  //
+  // A read in the cycle in which QUEUE_FULL sets is left to the register unit bench. When a waiting
+  // message refills the queue after a released slot, the flag is clear before that cycle only if
+  // the clearing write lands in the single cycle at 7, and no read can follow in the next cycle,
+  // since an APB read takes six pclk cycles (about 60 to 71 clk cycles). When the verifier pushes
+  // the eighth message, the cycle is not given by the specification and would have to be found by
+  // timed sweeps over repeated pairs.
   task automatic sweep_queue_full(input int drops);
     int          transfer_cycles;
     int          transfer_pclk;
@@ -2036,7 +2042,7 @@ module gme_tb;
     int          lanes;
     int          cleared_below = 0;
     int          kept_full = 0;
-    int          kept_refilled = 0;
+    int          set_after_refill = 0;
     longint      full_since;
     logic [31:0] count;
     logic [31:0] value;
@@ -2126,24 +2132,26 @@ module gme_tb;
     if (cycle - full_since > 4096)
       fail("bench: the clearing write with the queue full took longer than a pass, so a message may have come");
 
-    // Second pair: two of its messages fill the queue and two wait. A write in the one cycle below
-    // 8 clears the flag, and the waiting message sets it again in the next cycle.
+    // Second pair: two of its messages fill the queue and two wait. The waiting message refills
+    // the queue in the cycle after the write's cycle at 7 and the queue stays full, so the flag
+    // reads 1 whatever the write did. This case checks only that the flag sets again after the
+    // refill, and cannot show that the write cleared it.
     wait_queue_count(8, 40000);
     wait_cycles(640 * ((20 + lanes - 1) / lanes) + 64);    // a tile's verification at most
     access_with_release(1'b1, ADDR_EVENTS, QUEUE_FULL, 4'h2, last_left, transfer_pclk + 1, value);
     read_register(ADDR_EVENTS, 1'b0, value);
     if (value !== QUEUE_FULL)
-      fail($sformatf("offset %0d: EVENTS %08h after a clearing write in the cycle before a waiting message refills the queue",
+      fail($sformatf("offset %0d: EVENTS %08h, QUEUE_FULL not set again after the queue refilled behind a clearing write",
                      last_left, value));
     read_register(ADDR_STATUS, 1'b0, status);
     if (status[8:5] != 4'd8)
       fail($sformatf("bench: STATUS %08h, no message waited for the released slot", status));
     access_with_release(1'b0, ADDR_STATUS, '0, 4'h0, last_left, transfer_pclk + 1, status);
-    if (status[8:5] == 4'd7)
-      kept_refilled++;
-    else
+    if (status[8:5] != 4'd7)
       fail($sformatf("offset %0d: STATUS %08h in the cycle between a released slot and the waiting message", last_left,
                      status));
+    else if (value === QUEUE_FULL)
+      set_after_refill++;
     read_register(ADDR_STATUS, 1'b0, status);
     if (status[8:5] != 4'd8)
       fail($sformatf("bench: STATUS %08h, no message waited for the released slot", status));
@@ -2160,9 +2168,11 @@ module gme_tb;
     else
       fail($sformatf("offset %0d: the slot left the queue before the access this time", first_kept));
 
-    $display("NOTE clearing writes timed against a released slot: %0d in the first cycle below 8, %0d in the last cycle at 8, %0d in the cycle below 8 before a refill",
-             cleared_below, kept_full, kept_refilled);
-    if (cleared_below == 0 || kept_full == 0 || kept_refilled == 0)
+    $display("NOTE clearing writes timed against a released slot: %0d in the first cycle below 8 (cleared), %0d in the last cycle at 8 (kept)",
+             cleared_below, kept_full);
+    $display("NOTE writes in the one cycle below 8 followed by a refill that set QUEUE_FULL again: %0d (they do not show whether the write cleared it)",
+             set_after_refill);
+    if (cleared_below == 0 || kept_full == 0)
       fail("bench: a clearing write did not reach each cycle around the full queue");
   endtask
 
@@ -2368,101 +2378,156 @@ module gme_tb;
   endtask
 
   // RUN: READ RESET
-  // The soft reset pulse begins at each clk edge from two before a pixel read to two after it, and
-  // the register gate monitor judges the read data register's loads. A write that begins half a clk
-  // period after a clk edge starts its pulse a fixed number of edges later, so the low phase of
-  // pclk before the write is stretched to the clk edge that puts the pulse at the wanted offset from
-  // the window unit's evenly spaced reads.
-  localparam int READ_RESET_TRIES = 24;
+  // The soft reset pulse begins at and around a read of each pixel SRAM, and the register gate
+  // monitor judges the read data registers. A pair in slot 0 reads P0 in its pass 1 and P1 in its
+  // pass 2. A second pair sent behind it waits in slot 1 until the first one's pass 6 ends, then
+  // reads P2 and P3 in its passes 1 and 2 while the verifier reads P0 and P1 of the first. A write
+  // that begins half a clk period after a clk edge starts its pulse a fixed number of edges later,
+  // so the low phase of pclk before the write is stretched to the clk edge that puts the pulse at
+  // the wanted offset from the window unit's evenly spaced reads of the aimed SRAM.
+  //
+  // Offset 0, a read at the first edge of the pulse, is the case that checks the rule: that read
+  // must not load its data register. At +1 and +2 the read comes before the reset and must load.
+  // At -1 and -2 the reset clears the chip enable of the next read, so no read happens and only a
+  // gate that opens without a load can fail. A slot 1 pair takes a pair time to reach its reads,
+  // so P2 and P3 are aimed at offset 0 alone.
+  localparam int READ_RESET_TRIES = 16;
+  localparam int READ_RESET_CASES = 10;
 
   // Time of the rising clk edge that the bench counts as edge_number
   function automatic longint clk_edge_ps(input longint edge_number);
     return longint'(clk_period_ps - clk_period_ps / 2) + edge_number * clk_period_ps;
   endfunction
 
+  function automatic string read_offset_name(input int bank);
+    int offset;
+    offset = gate_watch::job_reset_offset[bank];
+    if (!gate_watch::job_reset_near[bank])
+      return $sformatf("P%0d no read within two edges", bank);
+    if (offset == 0)
+      return $sformatf("P%0d read at that edge", bank);
+    if (offset > 0)
+      return $sformatf("P%0d read %0d before", bank, offset);
+    return $sformatf("P%0d read suppressed by the reset %0d later", bank, -offset);
+  endfunction
+
   task automatic run_read_reset();
-    int          hits [5];                 // offsets -2 to 2
-    int          order [5];
-    int          latency;
-    int          wanted;
-    int          tries;
-    int          missing;
-    longint      reads_before;
-    longint      resets_before;
-    longint      start;
-    longint      next_rise_ps;
-    longint      first_edge;
-    longint      edge_number;
-    longint      phase;
-    watchdog_limit = 120000;
+    int     case_bank [READ_RESET_CASES];
+    int     case_offset [READ_RESET_CASES];
+    int     hits [4][5];                   // by SRAM, offsets -2 to 2
+    int     bank;
+    int     wanted;
+    int     offset;
+    int     latency;
+    int     tries;
+    int     missing;
+    int     limit;
+    longint reads_before;
+    longint resets_before;
+    longint stopped_before [4];
+    longint suppressed_before [4];
+    longint start;
+    longint next_rise_ps;
+    longint first_edge;
+    longint edge_number;
+    longint phase;
+    watchdog_limit = 200000;
     if (!gate_watch::read_monitor) begin
       fail("bench: the read_reset run needs the pixel read monitor of the second bench");
       return;
     end
     load_case("short");
+    if (case_pairs < 2 || stream_mem[case_first[0]][144] || stream_mem[case_first[1]][144]) begin
+      fail($sformatf("bench: case %s has no two unselected pairs, so none can wait in slot 1", case_name));
+      return;
+    end
     write_control(1'b1, case_channel);
-    foreach (hits[index])
-      hits[index] = 0;
-    order = '{0, 1, -1, 2, -2};
+    case_bank = '{0, 0, 0, 0, 0, 1, 1, 1, 2, 3};
+    case_offset = '{0, 1, -1, 2, -2, 0, 1, 2, 0, 0};
+    foreach (hits[index, position])
+      hits[index][position] = 0;
     latency = -1;
-    missing = 5;
+    tries = 0;
 
-    for (tries = 0; tries < READ_RESET_TRIES && missing > 0; tries++) begin
-      // a pair, until its window reads have begun
-      reads_before = gate_watch::reads;
-      send_pair(tries % case_pairs, 1'b1);
-      start = cycle;
-      while (gate_watch::reads < reads_before + 2 && cycle - start < 3000)
-        @(posedge clk);
-      if (gate_watch::reads < reads_before + 2 || gate_watch::read_gap < 3) begin
-        fail($sformatf("bench: the window reads of %s did not begin", pair_name(serials - 1)));
-        return;
-      end
+    for (int index = 0; index < READ_RESET_CASES; index++) begin
+      bank = case_bank[index];
+      wanted = case_offset[index];
+      while (hits[bank][wanted + 2] == 0 && tries < READ_RESET_TRIES) begin
+        tries++;
 
-      // wanted offset: the first of 0, 1, -1, 2 and -2 not reached yet
-      wanted = 0;
-      for (int pick = 4; pick >= 0; pick--)
-        if (hits[order[pick] + 2] == 0)
-          wanted = order[pick];
+        // pairs, until the aimed SRAM's window reads have begun
+        reads_before = gate_watch::reads[bank];
+        send_pair(0, 1'b1);
+        if (bank >= 2)
+          send_pair(1, 1'b1);
+        limit = bank < 2 ? 8000 : 40000;
+        start = cycle;
+        while (gate_watch::reads[bank] < reads_before + 2 && cycle - start < limit)
+          @(posedge clk);
+        if (gate_watch::reads[bank] < reads_before + 2 || gate_watch::read_gap[bank] < 3) begin
+          fail($sformatf("bench: the window reads of P%0d did not begin within %0d cycles", bank, limit));
+          return;
+        end
 
-      // The write begins half a clk period after clk edge first_edge, the earliest one until the
-      // pulse's latency is known and then the one that puts the pulse at the wanted offset.
-      @(posedge pclk);
-      next_rise_ps = now_ps() + PCLK_PERIOD_PS;
-      first_edge = cycle;
-      while (clk_edge_ps(first_edge) + clk_period_ps / 2 < next_rise_ps)
-        first_edge++;
-      if (latency >= 0) begin
-        phase = (gate_watch::read_edge + wanted - latency - first_edge) % gate_watch::read_gap;
-        if (phase < 0)
-          phase += gate_watch::read_gap;
-        first_edge += phase;
-      end
-      pclk_slip_ps = int'(clk_edge_ps(first_edge) + clk_period_ps / 2 - next_rise_ps);
-      resets_before = gate_watch::job_resets;
-      soft_reset(1'b0, 0, -1);
-      if (gate_watch::job_resets != resets_before + 1) begin
-        fail($sformatf("bench: %0d job resets seen for one SOFT_RESET write", gate_watch::job_resets - resets_before));
-        return;
-      end
-      edge_number = gate_watch::job_reset_edge;
-      if (latency < 0)
-        latency = int'(edge_number - first_edge);
-      $display("NOTE cycle %0d: the job reset begins at clk edge %0d, %0d edges after the SOFT_RESET write, %s",
-               cycle, edge_number, edge_number - first_edge,
-               gate_watch::job_reset_near ? $sformatf("offset %0d from a pixel read", gate_watch::job_reset_offset)
-                                          : "no pixel read within two edges");
-      if (gate_watch::job_reset_near) begin
-        if (hits[gate_watch::job_reset_offset + 2] == 0)
-          missing--;
-        hits[gate_watch::job_reset_offset + 2]++;
+        // The write begins half a clk period after clk edge first_edge, the earliest one until the
+        // pulse's latency is known and then the one that puts the pulse at the wanted offset.
+        @(posedge pclk);
+        next_rise_ps = now_ps() + PCLK_PERIOD_PS;
+        first_edge = cycle;
+        while (clk_edge_ps(first_edge) + clk_period_ps / 2 < next_rise_ps)
+          first_edge++;
+        if (latency >= 0) begin
+          phase = (gate_watch::read_edge[bank] + wanted - latency - first_edge) % gate_watch::read_gap[bank];
+          if (phase < 0)
+            phase += gate_watch::read_gap[bank];
+          first_edge += phase;
+        end
+        pclk_slip_ps = int'(clk_edge_ps(first_edge) + clk_period_ps / 2 - next_rise_ps);
+        resets_before = gate_watch::job_resets;
+        stopped_before = gate_watch::stopped_judged;
+        suppressed_before = gate_watch::suppressed;
+        soft_reset(1'b0, 0, -1);
+        if (gate_watch::job_resets != resets_before + 1) begin
+          fail($sformatf("bench: %0d job resets seen for one SOFT_RESET write", gate_watch::job_resets - resets_before));
+          return;
+        end
+        edge_number = gate_watch::job_reset_edge;
+        if (latency < 0)
+          latency = int'(edge_number - first_edge);
+        $display("NOTE cycle %0d: the job reset begins at clk edge %0d, %0d edges after the SOFT_RESET write, aimed at offset %0d from a read of P%0d: %s, %s, %s, %s",
+                 cycle, edge_number, edge_number - first_edge, wanted, bank, read_offset_name(0), read_offset_name(1),
+                 read_offset_name(2), read_offset_name(3));
+
+        // A read at the first edge counts once its data register was judged at the next edge,
+        // and a suppressed read once its edge passed without it.
+        for (int j = 0; j < 4; j++) begin
+          if (!gate_watch::job_reset_near[j])
+            continue;
+          offset = gate_watch::job_reset_offset[j];
+          if (offset == 0 && gate_watch::stopped_judged[j] == stopped_before[j])
+            fail($sformatf("bench: the read data register of P%0d was not judged after its read at the first edge of the job reset", j));
+          else if (offset < 0 && gate_watch::suppressed[j] == suppressed_before[j])
+            fail($sformatf("bench: P%0d was read at the edge that the job reset should have taken", j));
+          else
+            hits[j][offset + 2]++;
+        end
       end
     end
 
-    $display("NOTE job resets at offsets -2 to 2 from a pixel read: %0d %0d %0d %0d %0d, in %0d soft resets",
-             hits[0], hits[1], hits[2], hits[3], hits[4], tries);
+    $display("NOTE reads at offsets 0, 1 and 2 from the first edge of the job reset: P0 %0d %0d %0d, P1 %0d %0d %0d, P2 %0d %0d %0d, P3 %0d %0d %0d, in %0d soft resets",
+             hits[0][2], hits[0][3], hits[0][4], hits[1][2], hits[1][3], hits[1][4], hits[2][2], hits[2][3], hits[2][4],
+             hits[3][2], hits[3][3], hits[3][4], tries);
+    $display("NOTE reads suppressed by the reset at offsets -1 and -2: P0 %0d %0d, P1 %0d %0d, P2 %0d %0d, P3 %0d %0d",
+             hits[0][1], hits[0][0], hits[1][1], hits[1][0], hits[2][1], hits[2][0], hits[3][1], hits[3][0]);
+    missing = 0;
+    for (int index = 0; index < READ_RESET_CASES; index++)
+      if (hits[case_bank[index]][case_offset[index] + 2] == 0) begin
+        missing++;
+        fail($sformatf("bench: the job reset never began at offset %0d from a read of P%0d", case_offset[index],
+                       case_bank[index]));
+      end
     if (missing > 0)
-      fail($sformatf("bench: %0d of the five offsets from a pixel read never had the job reset begin there", missing));
+      return;
 
     // then a pair gives its results
     send_pair(0, 1'b1);

@@ -4,7 +4,8 @@
 // A gated clock must rise at every clk edge at which a register behind it loads, and at no other
 // edge but a reset's, since these gates have no cycle of their own after the last load.
 module register_gate_check #(
-  parameter string GATE = ""              // the gate's instance in the block
+  parameter string GATE = "",             // the gate's instance in the block
+  parameter int    BANK = -1              // the pixel SRAM whose read data register it clocks, or -1
 ) (
   input wire gclk,
   input wire load_in,     // the registers load at the coming clk edge; sampled while clk is low
@@ -39,7 +40,9 @@ module register_gate_check #(
   longint checked_edges = 0;
   longint load_edges = 0;
   longint reset_edges = 0;
+  longint stopped_edges = 0;
   longint errors = 0;
+  int     bank = BANK;
 
   always @(posedge gclk)
     gated_rises++;
@@ -91,6 +94,13 @@ module register_gate_check #(
       else if (edge_reset)
         reset_edges++;
 
+      // reads under the job reset, for the read_reset run
+      if (edge_stopped) begin
+        stopped_edges++;
+        if (bank >= 0)
+          gate_watch::stopped_judged[bank]++;
+      end
+
       // Only the first few are reported, so that a gate held open cannot fill the log.
       if (problem != "") begin
         errors++;
@@ -108,8 +118,8 @@ module register_gate_check #(
 
   // A check that judged no edge has checked nothing, which counts as a failure.
   final begin
-    $display("Register gate check %s: %0d edges checked, %0d load edges, %0d reset edges, %0d errors",
-             gate_name, checked_edges, load_edges, reset_edges, errors);
+    $display("Register gate check %s: %0d edges checked, %0d load edges, %0d reset edges, %0d reads stopped by the job reset, %0d errors",
+             gate_name, checked_edges, load_edges, reset_edges, stopped_edges, errors);
     if (checked_edges == 0)
       $error("%s: no clk edge was checked", gate_name);
   end
@@ -150,51 +160,67 @@ module read_gate_monitor (
   end
 
   // READS AND JOB RESETS FOR THE BENCH
-  // The read_reset run places the job reset around a read from what is published here. The first
-  // edge of a job reset is classed by the read edge nearest it: a read at that edge or up to two
-  // before it, or the next read of the same spacing up to two edges later, which the reset stops.
+  // The read_reset run places the job reset around a read of each SRAM from what is published here.
+  // At the first edge of a job reset each SRAM is classed by its nearest read: one at that edge or
+  // up to two before it, or the next read of the same spacing one or two edges later, which the
+  // reset takes away by clearing the chip enable. Such a taken read is confirmed at its edge.
   bit     rst_before = 1'b0;
-  longint read_last = -1;
-  longint read_gap = 0;
+  longint read_last [4] = '{-1, -1, -1, -1};
+  longint read_gap [4] = '{0, 0, 0, 0};
+  longint taken_edge [4] = '{-1, -1, -1, -1};
 
   initial
     gate_watch::read_monitor = 1'b1;
 
   always @(posedge clk) begin
-    longint at;
+    longint     at;
+    logic [3:0] read;
     at = gme_tb.cycle;
-    if (|(ce_low & ~we_low)) begin
-      if (read_last >= 0)
-        read_gap = at - read_last;
-      read_last = at;
-      gate_watch::reads++;
-      gate_watch::read_edge = at;
-      gate_watch::read_gap = read_gap;
+    read = ce_low & ~we_low;
+
+    for (int j = 0; j < 4; j++) begin
+      if (read[j]) begin
+        if (read_last[j] >= 0)
+          read_gap[j] = at - read_last[j];
+        read_last[j] = at;
+        gate_watch::reads[j]++;
+        gate_watch::read_edge[j] = at;
+        gate_watch::read_gap[j] = read_gap[j];
+      end
+      if (taken_edge[j] == at && !read[j])
+        gate_watch::suppressed[j]++;
     end
+
     if (rst_low && !rst_before) begin
       gate_watch::job_resets++;
       gate_watch::job_reset_edge = at;
-      gate_watch::job_reset_near = 1'b1;
-      if (read_last >= 0 && at - read_last <= 2)
-        gate_watch::job_reset_offset = int'(at - read_last);
-      else if (read_last >= 0 && read_gap > 4 && read_last + read_gap - at >= 1 && read_last + read_gap - at <= 2)
-        gate_watch::job_reset_offset = int'(at - read_last - read_gap);
-      else
-        gate_watch::job_reset_near = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        gate_watch::job_reset_near[j] = 1'b1;
+        taken_edge[j] = -1;
+        if (read_last[j] >= 0 && at - read_last[j] <= 2) begin
+          gate_watch::job_reset_offset[j] = int'(at - read_last[j]);
+        end else if (read_last[j] >= 0 && read_gap[j] > 4 && read_last[j] + read_gap[j] - at >= 1
+                     && read_last[j] + read_gap[j] - at <= 2) begin
+          gate_watch::job_reset_offset[j] = int'(at - read_last[j] - read_gap[j]);
+          taken_edge[j] = read_last[j] + read_gap[j];
+        end else begin
+          gate_watch::job_reset_near[j] = 1'b0;
+        end
+      end
     end
     rst_before = rst_low;
   end
 
-  register_gate_check #(.GATE ("u_pixel.u_gate_read0")) u_read0 (
+  register_gate_check #(.GATE ("u_pixel.u_gate_read0"), .BANK (0)) u_read0 (
     .gclk (read_clk[0]), .load_in (load_next[0]), .reset_in (core_rst), .stopped_in (stopped_next[0])
   );
-  register_gate_check #(.GATE ("u_pixel.u_gate_read1")) u_read1 (
+  register_gate_check #(.GATE ("u_pixel.u_gate_read1"), .BANK (1)) u_read1 (
     .gclk (read_clk[1]), .load_in (load_next[1]), .reset_in (core_rst), .stopped_in (stopped_next[1])
   );
-  register_gate_check #(.GATE ("u_pixel.u_gate_read2")) u_read2 (
+  register_gate_check #(.GATE ("u_pixel.u_gate_read2"), .BANK (2)) u_read2 (
     .gclk (read_clk[2]), .load_in (load_next[2]), .reset_in (core_rst), .stopped_in (stopped_next[2])
   );
-  register_gate_check #(.GATE ("u_pixel.u_gate_read3")) u_read3 (
+  register_gate_check #(.GATE ("u_pixel.u_gate_read3"), .BANK (3)) u_read3 (
     .gclk (read_clk[3]), .load_in (load_next[3]), .reset_in (core_rst), .stopped_in (stopped_next[3])
   );
 
