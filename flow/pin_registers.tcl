@@ -89,3 +89,40 @@ foreach sram [$block getInsts] {
   }
 }
 puts "Pin registers: $moved moved beside their SRAM pins, $missing pins without a register of their own"
+
+# PORT BUFFERS BESIDE THEIR PINS
+# The ring's registers stand in the north band, and the placer left most ring output buffers beside
+# them, so the wire to a south pin hung on the port (up to 197 ps of transition at the pin at SS,
+# record taps-1). Each output's port buffer is moved to the row or column at its pin, and the wire
+# behind it is left to the repair after placement.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![string match output* [$driver getName]]} continue
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$driver getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x - $width / 2))}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set row [expr {int(round(($pin_y - $core_y0) / double($row_height)))}]
+  set rows [expr {([$core yMax] - $core_y0) / $row_height}]
+  set y [expr {$core_y0 + max(0, min($rows - 1, $row)) * $row_height}]
+  if {[$pin xMax] <= [$die xMin] + 1 || [$pin xMin] <= [$core xMin]} {
+    set x [$core xMin]
+  }
+  lassign [$driver getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) < 10 * $dbu} continue
+  $driver setLocation $x $y
+  incr buffers
+}
+puts "Pin registers: $buffers output port buffers moved beside their pins"
