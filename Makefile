@@ -265,6 +265,8 @@ signoff: gds
 	$(MAKE) --no-print-directory register-gates || failed="$$failed register-gates"; \
 	$(MAKE) --no-print-directory apb-unit || failed="$$failed apb-unit"; \
 	$(MAKE) --no-print-directory version3-mutants || failed="$$failed version3-mutants"; \
+	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
+	$(MAKE) --no-print-directory mutant-proofs-check || failed="$$failed mutant-proofs-check"; \
 	$(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
 	$(MAKE) --no-print-directory events-periods-verilated || failed="$$failed events-periods-verilated"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
@@ -329,6 +331,28 @@ selftest:
 
 test:
 	signoff run signoff/gme.toml --only lock,design,bench,mutants,coverage
+
+# MUTANT PROOFS
+# Two of sign-off's mutants change nothing at the block's ports, and no test can catch them. Each is
+# proved equivalent to the RTL from reset for every input sequence, and the check runs prove a
+# nearby mutant that does differ, which must fail. Each proof prints one line with its verdict.
+MUTANT_PROOFS := window_tag fft_direction
+FORMAL_BUILD ?= build/formal
+
+.PHONY: mutant-proofs mutant-proofs-check
+mutant-proofs:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  bash formal/prove.sh $(FORMAL_BUILD) $$proof || failed=1; \
+	done; \
+	exit $$failed
+
+mutant-proofs-check:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  bash formal/prove.sh $(FORMAL_BUILD) $$proof check || failed=1; \
+	done; \
+	exit $$failed
 
 # SCAN SHIFT AND RESET CHECKS
 # Both read what the flow has built and never start it: run make place first.
