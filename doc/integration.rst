@@ -12,7 +12,7 @@ and zoom estimator: specification*.
 
 Every figure below comes from run speed-3 (release 1.4, 833 ps) unless
 another run is named; the clock, ring joint, model, scan and power
-tables are release 1.5's (run spares-1).
+tables are release 1.7's (run taps-1).
 Figures of the layout stand in tables or in the generated pin tables, so
 that they can be found and replaced when a newer run takes its place.
 
@@ -71,6 +71,48 @@ compares the abstract's pins with release 1.1's list
      - 336b73d, eco-2, release-1.6
      - ``EVENTS.QUEUE_FULL``, made by ECO 2 in metal and vias alone on 11
        spare cells of release 1.5's layout; signed off
+   * - 1.7
+     - 3 (474D4503)
+     - (release commit), taps-1, release-1.7
+     - version 3 from the RTL, laid out anew at release 1.5's outline,
+       pins, power grid, SRAM places and spare plan; a full-mask drop-in
+       for 1.6; signed off
+
+What changes for the chip with release 1.7:
+
+- Masks. Every mask is new: the block is laid out anew from the RTL of
+  version 3. The outline, the pins (``make check-pins``), the supply
+  straps and the whole power grid (``make check-grid REF_BUILD=``, equal
+  to release 1.5's wire for wire), the SRAM places and the spare groups'
+  places are release 1.6's, so the block drops in where 1.6 stands.
+- Firmware. Nothing changes: ``ID`` reads 474D4503 and the registers,
+  ``EVENTS.QUEUE_FULL`` included, are release 1.6's.
+- Abstract and constraints. The LEF is byte for byte release 1.6's. Both
+  modes' SDC files equal release 1.6's but for the register that each
+  budget names as its reference pin, which the new layout names
+  differently (``make views-diff REF_VIEWS=``).
+- Models. The netlist, SPEF, Liberty, GDS, scan chain file and spare map
+  are new. Nearly every port arc moved. Compared within the loads and
+  transitions that both models tabulate, clock-to-output delays moved by
+  -201 to +126 ps at SS (``scan_out[11]`` and ``ring_out_data[56]``), and
+  setup and hold constraints by -124 to +107 ps (``scan_in[5]`` and
+  ``s_axis_tdata[103]``); every one stays within its budget (sign-off's
+  port checks). The output transitions fell for the ring outputs, by up
+  to 626 ps at the largest load (``ring_out_data[0]``), since their port
+  buffers now stand at the pins; the slowest output switches in 76.7 ps at
+  its own load at SS (release 1.6: 186.5 ps). A few scan outputs switch
+  more slowly into large loads (``scan_out[10]``, +320 ps at SS at the
+  largest load).
+- Clock. Insertion 290.1 ps and skew 52.9 ps at SS with the SRAM pins
+  counted (release 1.6: 301.2 ps and 64.4 ps); every SRAM leads by 21.4
+  to 37.6 ps at SS. The ring joint allows the southern pin to lag by
+  119 ps and to lead by 176 ps (124 ps and 191 ps).
+- Scan. The chains are new; the test program must take the new scan chain
+  file.
+- Spares. The same 24 groups in the same places; the spare map shows every
+  spare free (the 11 that ECO 2 used are free again).
+- Power and timing. 50.2 mW on the workload at TT, +29.0 ps of setup
+  slack at SS and +3.4 ps of hold slack at FF.
 
 What changes for the chip with release 1.6:
 
@@ -79,8 +121,8 @@ What changes for the chip with release 1.6:
   held 8 messages, so a congested ring held the block back (specification,
   section 6). Every other register, field and cycle timing is as before.
 - Masks. Only metal and via layers change: M2 to M6 and V1 to V5
-  (``make gds-layers``, run eco-2: 10 of 46 GDS layers differ, every
-  changed cell instance a via). Every cell, the fill, the power grid
+  (``make gds-layers`` at commit 435bcca, run eco-2: 10 of 46 GDS layers
+  differ, every changed cell instance a via). Every cell, the fill, the power grid
   (``make check-grid``), V7, M8, V8 and M9 are release 1.5's, so the base
   masks and the upper power masks are reused.
 - Abstract and constraints. The LEF is byte for byte release 1.5's, and
@@ -296,25 +338,25 @@ with the 28 ps and 8 ps of uncertainty and the 5% derates. ``STACK_SKEW``
 is negative, and ``make stack-tolerance`` searches both ways to the
 picosecond. The skew is nominal and the derate is applied on top of it.
 
-.. list-table:: Clock and ring joint, run spares-1 (release 1.5)
+.. list-table:: Clock and ring joint, run taps-1 (release 1.7)
    :header-rows: 1
 
    * - figure
      - value
    * - insertion delay of ``clk`` at SS (``make check-clocks``)
-     - 301.2 ps
+     - 290.1 ps (release 1.6: 301.2 ps)
    * - skew of ``clk`` at SS, SRAM clock pins counted
-     - 64.4 ps
+     - 52.9 ps (64.4 ps)
    * - north and south ring registers, arrival apart at SS
-     - 10.8 ps
+     - 6.6 ps (10.8 ps)
    * - joint slack with equal pins: setup at SS, hold at FF
-     - +201.4 ps, +131.0 ps
+     - +185.5 ps, +125.5 ps (+201.4 ps, +131.0 ps)
    * - joint slack with equal pins: hold at SS, setup at FF
-     - +284.4 ps, +474.9 ps
+     - +263.4 ps, +473.0 ps (+284.4 ps, +474.9 ps)
    * - southern ``clk`` pin may lag the northern one by
-     - 124 ps (hold at FF fails at 125 ps, -0.3 ps)
+     - 119 ps (hold at FF fails at 120 ps, -0.5 ps); release 1.6: 124 ps
    * - southern ``clk`` pin may lead the northern one by
-     - 191 ps (setup at SS fails at 192 ps, -0.2 ps)
+     - 176 ps (setup at SS fails at 177 ps, -0.3 ps); release 1.6: 191 ps
 
 Release 1.1 allowed a lead of 330 ps. In release 1.2 ``ring_in_valid``
 also enables the 64 data registers of the ring input, so that they rest
@@ -427,7 +469,7 @@ routed netlist with its parasitics, both in OpenSTA, at three pairs of
 input transition and output load (0 ps and 10 fF, 30 ps and 5 fF, 90 ps and
 30 fF). The specification allows 10 ps.
 
-.. list-table:: Models against the routed block, run spares-1 (release 1.5)
+.. list-table:: Models against the routed block, run taps-1 (release 1.7)
    :header-rows: 1
 
    * - corner
@@ -435,13 +477,13 @@ input transition and output load (0 ps and 10 fF, 30 ps and 5 fF, 90 ps and
      - worst difference
    * - SS
      - 4,365
-     - +1.4 ps (``ring_out_data[13]``, late rise, 90 ps and 30 fF)
+     - -1.4 ps (``scan_out[9]``, late fall, 30 ps and 5 fF)
    * - TT
      - 4,365
-     - -1.1 ps (``ring_out_data[57]``, late fall, 90 ps and 30 fF)
+     - -0.9 ps (``scan_out[9]``, early rise, 30 ps and 5 fF)
    * - FF
      - 4,365
-     - -1.3 ps (``ring_out_data[35]``, early fall, 90 ps and 30 fF)
+     - +0.8 ps (``ring_out_data[54]``, late rise, 90 ps and 30 fF)
 
 Not in the models or not checked:
 
@@ -461,7 +503,7 @@ flops of the reset synchronizers are not on any chain. ``make scan-flush``
 shifted every chain of the routed netlist in simulation, with both clocks
 in phase and both resets high.
 
-.. list-table:: Scan chains, run spares-1 (release 1.5)
+.. list-table:: Scan chains, run taps-1 (release 1.7)
    :header-rows: 1
 
    * - chains
@@ -511,15 +553,15 @@ straps are fed from M9 inside the block and need no connection from the
 chip. The chip's own drop down to the M9 straps is not in the figures
 below and comes on top of them.
 
-.. list-table:: Power and drop, run spares-1 (release 1.5, estimates)
+.. list-table:: Power and drop, run taps-1 (release 1.7, estimates)
    :header-rows: 1
 
    * - figure
      - value
    * - power, workload at TT at 833 ps
-     - 50.0 mW (release 1.4.1: 50.1 mW, release 1.3 at 943 ps: 46.6 mW)
+     - 50.2 mW (releases 1.5 and 1.6: 50.0 mW, release 1.3 at 943 ps: 46.6 mW)
    * - static drop, worst rail
-     - 1.33% (9.3 mV, ``VDD``)
+     - 1.21% (8.5 mV, ``VDD``; releases 1.5 and 1.6: 1.33%)
 
 SRAM views
 ==========
@@ -557,8 +599,9 @@ flop on the tree and on chain 12.
 final DEF. It has a row for each spare and tie: instance, master, group,
 kind, the lower-left corner in um, orientation, the tie nets that hold
 its inputs, and its state: ``free`` while every pin is on a tie net or
-open, ``used`` once an ECO has connected it, or ``tie``. Release 1.6 uses
-11 spares of ``apb_north`` (specification, section 16). A fix takes spares from the group nearest the logic that it
+open, ``used`` once an ECO has connected it, or ``tie``. Release 1.6 used
+11 spares of ``apb_north`` (specification, section 16); in release 1.7
+every spare is free. A fix takes spares from the group nearest the logic that it
 changes, cuts their inputs from the tie nets and routes them into the
 logic on M2 to M7. No cell moves and no fill changes, so only the metal
 and via masks from V1 to M7 are new; M8, M9 and the pins stay. A spare flop

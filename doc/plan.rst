@@ -914,16 +914,27 @@ the west edge, about 84 um, so the pixel and FFT channels are about 34 um
 wide and the cross-power channel 17 um.
 
 The strips run north to south and are centred in y, which leaves a band of
-about 35 um at each end. The north band holds the ring input stage,
-``pass_sequencer``, ``apb_regs`` with the crossings at its west end, and
-``log_polar``. The south band holds the ring output stage,
-``result_queue``, ``peak_top4`` and, below the FFT channel,
-``cross_power``. The stream pins face the pixel channel and cross P0 and
+about 35 um at each end. The placer puts the ring node with its slot
+registers, ``result_queue``, ``peak_top4``, ``pass_sequencer`` and
+``apb_regs`` with the crossings at its west end in the north band (their
+registers' median lies 214 to 228 um up in run taps-1), ``log_polar``
+about mid-height, and ``cross_power`` in the south band below the FFT
+channel. Up to release 1.6 this section placed the ring output stage,
+the queue and the peak unit in the south band, which neither the layout
+of release 1.6 nor that of release 1.7 matches. The stream pins face the pixel channel and cross P0 and
 P1 on M6. The ring pins lie over the pixel channel, north and south at the
 same x offsets. The ``clk`` pin is at mid-height of the west edge, so the
 clock trunk reaches the north and south ring registers alike (within
 30 ps). Signals use M2 to M7, power M8 and M9 over the lower grid, and the
 macros get a grid on M5 over their M4 supply pins.
+
+The ring's slot registers sit in the north band, next to the ring input
+pins, so each ring output crosses the block to its south pin. From
+release 1.7 each output's port buffer is moved beside its pin after
+global placement and the repair buffers the wire behind it, so that the
+wire does not hang on the port: the slowest output then switches in
+77 ps at its own load at SS, where 54 ring outputs had been slower than
+100 ps (record taps-1).
 
 ``cross_power`` takes a reference sample (S0 and S1) and a current sample
 (S2 and S3) from the steering registers every cycle and returns the product
@@ -1904,6 +1915,13 @@ APB register unit. No cell is added, removed, moved or resized, and the
 fill stays. The RTL change is a patch to ``apb_regs`` that the ECO's build
 applies to a copy. It gives the flag a synchronous reset, as every flop of
 the unit has, because a spare flop has no reset pin.
+
+This section records how release 1.6 was made. The files and targets that
+it names (``eco/``, ``make eco``, ``make gds-layers``, ``make
+eco-mutants``) are those of commit 435bcca. From release 1.7 the patch is
+part of ``rtl/apb_regs.sv`` and the bench, the mutants of its lines are
+``tests/mutants/version3.csv`` (``make version3-mutants``), and the block
+is laid out anew.
 
 Logic
 -----

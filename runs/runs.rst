@@ -13,7 +13,11 @@ speed-1 to speed-3), and release 1.4.1 signs that layout off with a
 corrected testbench (record bench-1). Release 1.5 adds spare cells to the
 layout (record spares-1), and release 1.6 makes version 3 on them in
 metal alone, with the RTL and bench changes as patches in ``eco/``
-(record eco-2).
+(record eco-2). Release 1.7 takes version 3 into ``rtl/`` and ``tb/``
+(``version3-sources.txt``) and lays it out anew, with the SRAM gates'
+taps off the trunk and the output port buffers at their pins (record
+taps-1); the two mutants that no port shows are proved equivalent
+(record mutants-4).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
@@ -416,3 +420,43 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,156
      - :doc:`release-1.6`
+   * - t0
+     - 76841e1
+     - version 3 from the RTL through release 1.5's flow: the SRAM gates' taps load the trunk, S3 leads by 61.7 ps (clock check FAIL), skew 78.6 ps at SS
+     - not read
+     -
+     - not read
+     - 0
+     - 0
+     - not read
+     - :doc:`taps-1`
+   * - t1
+     - cda5767
+     - SRAM gates hung through tap buffers: skew 53.7 ps, leads 22.5 to 39.0 ps; whole sign-off passes but for the record's figures; 54 ring outputs slower than 100 ps at the pin
+     - +30.1 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,160
+     - :doc:`taps-1`
+   * - taps-1
+     - fb31f46
+     - release 1.7's layout (trial p1, commit a921b54: output port buffers at their pins), ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed, faults 24 of 24, nothing pending), every own check passing, the two survivors proved, the job reset at a read of each pixel SRAM
+     - +29.0 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - 9,166
+     - :doc:`taps-1`
+   * - mutants-4
+     - fb31f46
+     - sign-off's two surviving mutants proved equivalent at the block's ports (5 s and 8 s); the check on a nearby mutant of each finds a difference
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants-4`

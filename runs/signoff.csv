@@ -1,19 +1,19 @@
 name,figure,value
 gme,bench_cycles,154037
 gme,bench_pair_cycles,24704
-gme,cell_area_um2,9156.34
+gme,cell_area_um2,9165.92
 gme,core_area_um2,50176.7
 gme,die_area_um2,51153.1
-gme,excepted_endpoints,320
+gme,excepted_endpoints,324
 gme,exceptions,9
-gme,hold_slack_ns,0.004039
+gme,hold_slack_ns,0.003357
 gme,max_delays_ns,10.833
 gme,period_ns,0.833
-gme,power_mw,50.0156
-gme,setup_slack_ns,0.030718
-gme,synth_cells,50538
-gme,timed_endpoints,53304
-gme,wire_length_um,356227
+gme,power_mw,50.2134
+gme,setup_slack_ns,0.028988
+gme,synth_cells,50740
+gme,timed_endpoints,53308
+gme,wire_length_um,343665
 gme_eco1,bench_cycles,154001
 gme_eco1,bench_pair_cycles,24704
 gme_eco1,cell_area_um2,9053.51

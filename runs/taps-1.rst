@@ -4,10 +4,28 @@ Taps-1: version 3 laid out anew, and the SRAM gates' taps off the trunk
 Release 1.7 is the RTL of version 3 (commit 76841e1, equal to the copy that
 release 1.6 patched, ``runs/version3-sources.txt``) laid out by the whole
 flow at release 1.5's outline, pins, power grid, SRAM places and spare
-plan. Trial t0 ran the flow of release 1.5 unchanged on that RTL. The run
-taps-1 (commit cda5767) changes how the tree step hangs the SRAM gates, and
-its layout is the release's. ``make gds`` at 8 threads built it twice with
-the same final DEF (SHA-256 d00d2ccb3f548b09…).
+plan. Trial t0 ran the flow of release 1.5 unchanged on that RTL. Trial t1
+(commit cda5767) changes how the tree step hangs the SRAM gates; ``make
+gds`` at 8 threads built it twice with the same final DEF (SHA-256
+d00d2ccb3f548b09…). Trial p1 (commit a921b54) also moves the output port
+buffers beside their pins, and its layout is the release's (final DEF
+SHA-256 cc99134997074518…, the same from two build folders).
+
+``make signoff SIGNOFF_ARGS=--record`` at commit fb31f46 rebuilt nothing
+(every stage's inputs unchanged) and gave SIGNOFF PASS, 29 checks passed,
+faults 24 of 24, nothing pending, with every own check passing; its
+figures are in ``runs/signoff.csv``:
+
+::
+
+    PASS  slack        42 of 42 items passed, 153 s
+    PASS  faults       24 of 24 items passed, 285 s
+    figures: bench_pair_cycles=24704 bench_cycles=1.5404e+05 synth_cells=50740 die_area_um2=51153 core_area_um2=50177 cell_area_um2=9165.9 wire_length_um=3.4367e+05 power_mw=50.213 period_ns=0.833 setup_slack_ns=0.028988 hold_slack_ns=0.003357 timed_endpoints=53308 exceptions=9 excepted_endpoints=324 max_delays_ns=10.833
+    SIGNOFF PASS gme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    Clock check: SS func pass clk skew 52.9 ps (limit 80), arrivals 215.4 to 268.3 ps
+    Register gates: PASS
+    Events periods: PASS, 17 runs with a watchdog of 250000 cycles, no reset or APB drive nearer a pclk edge than 1 ps
+    Pin check: PASS, 402 pins and 444 shapes equal to release 1.1
 
 The tree step's estimate
 ========================
@@ -90,8 +108,8 @@ The fix
   read against the tree as it then stands.
 - The gated branches are judged after the SRAM gates hang.
 - The routed trim also mends a lead above its ceiling of 45 ps, with one
-  more delay buffer or a weaker SRAM buffer. No lead of taps-1 needed it,
-  so that path has not run.
+  more delay buffer or a weaker SRAM buffer. No lead of t1 or p1 needed
+  it, so that path has not run.
 
 With the taps the eight gates moved the mean by 5.4 ps at the step (295.2
 to 300.6 ps), and the units now move by -7.4 to +7.9 ps from the step's
@@ -108,9 +126,9 @@ routed:
    * - SRAM
      - t0 step
      - t0 routed
-     - taps-1 step's end
-     - taps-1 routed
-     - taps-1 after the trim
+     - t1 step's end
+     - t1 routed
+     - t1 after the trim
    * - P0
      - 32.1
      - 25.8
@@ -164,62 +182,149 @@ t0's step column is the lead against the stale mean, as the step logged
 it. The trim lifted P1's tap one level, with the delay buffer (15.3 to
 25.7 ps).
 
+Port buffers (p1)
+=================
+
+The ring's registers stand in the north band, next to the ring input
+pins, and the ring output pins lie on the south edge. In t1 the placer
+left 64 of the 65 ring output drivers (the port buffers that the flow puts
+on every output) beside the registers, so each drove about 190 um of wire
+to its pin. In the models 54 ring outputs switched slower than 100 ps at
+the pin's own load at SS, up to 197.5 ps (``ring_out_data[1]``, 28.9 fF).
+Release 1.6 had 6 such outputs (up to 186.5 ps), since the repair after
+placement had happened to buffer most of its ring outputs near the pins.
+
+In p1 the step after global placement moves every output port buffer that
+stands more than 10 um from its pin to the row or column at the pin (56
+moved), and the repair after placement buffers the wire behind it. Every
+output now switches within 76.7 ps at its own load at SS, and 8 ring
+drivers stand more than 20 um from the edge. The joint keeps its margins
+(setup +185.5 ps at SS, hold +125.5 ps at FF), and the hold cells rose
+from 243 to 325, 68 of them on SRAM inputs. From the step's end to the
+routed tree the units moved by -5.2 to +8.1 ps (the ingest unit +8.1, the
+pixel store +6.4, the spectrum store -5.2), and the queue's registers, at
++11.9 ps at the step, came out 13.8 ps behind the mean. The routed SRAM
+leads lay 1.5 ps above to 11.2 ps below the step's, and the trim took a delay
+buffer out of P3's path (12.1 to 37.6 ps).
+
 Figures
 =======
+
+``signoff run`` on each layout, the own checks, and ``make views`` with
+``make check-stack`` and ``make stack-tolerance``. Release 1.5's figures
+(run spares-1) are also release 1.6's (run eco-2).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - t0
-     - taps-1
-     - release 1.5 and 1.6 (spares-1, eco-2)
+     - t1
+     - p1 (release 1.7)
+     - release 1.5 and 1.6
+   * - setup at SS, hold at FF
+     - not read
+     - +30.1 ps, +2.8 ps
+     - +29.0 ps, +3.4 ps
+     - +30.7 ps, +4.0 ps
+   * - hold at SS
+     - not read
+     - +20.4 ps
+     - +15.4 ps
+     - +23.8 ps
+   * - power, workload at TT
+     - not read
+     - 50.10 mW
+     - 50.21 mW
+     - 50.02 mW
+   * - cell area
+     - not read
+     - 9,160.5 um2
+     - 9,165.9 um2
+     - 9,156.3 um2
    * - clock insertion at SS, SRAM pins counted
      - 307.8 ps
      - 298.4 ps
+     - 290.1 ps
      - 301.2 ps
    * - clock skew at SS, SRAM pins counted
      - 78.6 ps
      - 53.7 ps
+     - 52.9 ps
      - 64.4 ps
    * - SRAM leads at SS (15 to 50 ps)
      - 24.4 to 61.7 ps, S3 fails
      - 22.5 to 39.0 ps
+     - 21.4 to 37.6 ps
      - 18.1 to 42.9 ps
    * - SRAM leads at FF
      - 11.6 to 32.1 ps
      - 14.4 to 21.8 ps
+     - 13.8 to 27.7 ps
      - 12.3 to 21.8 ps
    * - ring registers at SS (within 30 ps)
      - 7.3 ps
      - 7.5 ps
+     - 6.6 ps
      - 10.8 ps
    * - hold cells (at most 600), on SRAM inputs
      - not read
      - 243, 26
+     - 325, 68
      - 472, 159
-   * - setup at SS, hold at FF (``signoff run --only slack,electrical``)
+   * - SLVT share
      - not read
-     - +30.1 ps, +2.8 ps
-     - +30.7 ps, +4.0 ps
+     - 5.7%
+     - 6.3%
+     - 7.0%
+   * - static IR drop, worst rail
+     - not read
+     - not read
+     - 1.21% (8.5 mV)
+     - 1.33% (9.3 mV)
+   * - wire length
+     - not read
+     - 344,020 um
+     - 343,665 um
+     - 356,227 um
+   * - slowest output transition at SS, own load
+     - not read
+     - 197.5 ps
+     - 76.7 ps
+     - 186.5 ps
    * - two-high stack, setup at SS and hold at FF
      - not read
      - +216.6 ps, +125.2 ps
+     - +185.5 ps, +125.5 ps
      - +201.4 ps, +131.0 ps
    * - ring joint: the southern clock may lag, lead
      - not read
      - 119 ps, 206 ps
+     - 119 ps, 176 ps
      - 124 ps, 191 ps
 
-The hold margin at FF moved from the SRAM inputs to the stream inputs. In
-release 1.5 the worst hold path at FF was an address input of P1 (+4.0
-ps), and the SRAM inputs took 159 hold cells. With the leads of taps-1 the
-SRAM inputs take 26, and the worst path at FF is ``s_axis_tdata[62]`` into
-``u_ingest.wr_data[62]`` at +2.8 ps. The route ECO read that path at
-+4.1 ps on its own extraction before its last round, so sign-off's reading
-is 1.3 ps below the ECO's there; the ECO repairs to 4 ps.
+Four trials of release 1.5 at one RTL read 18.3 to 25.3 ps of setup slack
+in the flow and 472 to 659 hold cells (record spares-1), so setup, power
+and area lie within the run-to-run spread, and so does the fall of 147
+hold cells. The changes with a cause read here are these. The skew fell
+by 11.5 ps and the insertion by 11 ps, since no SRAM tap loads the trunk
+and the trim lifted one tap instead of two gates. The SRAM leads at FF
+start at 13.8 ps and the routed leads lie within 10 ps of the step's, so
+the SRAM inputs take 68 hold cells instead of 159. The slowest output
+transition fell by 110 ps with the port buffers, and the joint's setup at
+SS fell by 16 ps and its lead tolerance by 15 ps, since the ring output
+now passes a buffer at the pin after the long wire.
 
-The routed layout of taps-1, drawn by ``make layout-picture
+The hold margin at FF moved in t1 from the SRAM inputs to the stream
+inputs. In release 1.5 the worst hold path at FF was an address input of
+P1 (+4.0 ps), and the SRAM inputs took 159 hold cells. With the leads of
+t1 the SRAM inputs took 26, and the worst path at FF was
+``s_axis_tdata[62]`` into ``u_ingest.wr_data[62]`` at +2.8 ps, which the
+route ECO had read at +4.1 ps on its own extraction (it repairs to 4 ps).
+In p1 the worst path at FF is S3's write data input ``wd_in[28]`` at
++3.4 ps, and at SS a scan input into the FFT at +15.4 ps.
+
+The routed layout of p1, the release's, drawn by ``make layout-picture
 PICTURE_RESOLUTION=0.5``:
 
 .. image:: taps-1.png

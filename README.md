@@ -1,7 +1,7 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.2 GHz (releases 1.6, 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It estimates the
+1.2 GHz (releases 1.7, 1.6, 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It estimates the
 translation between a reference and a current 64x64 luma window by phase
 correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
@@ -11,12 +11,22 @@ SRAMs for the spectra and four 256x128 SRAMs for the pixel windows. Eight
 copies stack north to south on the chip and pass their results along a
 64-bit ring.
 
-**Status.** Release 1.6 is version 3 (`ID` 474D4503). Releases 1.5, 1.4.1
-and 1.3 are version 2 (`ID` 474D4502), in two speed grades. All have the
-same function and cycle timing at the ports, and the outline, pins, supply
-straps and ring x offsets of release 1.1, so each drops in where the
-releases before it stood (`make check-pins`).
+**Status.** Releases 1.7 and 1.6 are version 3 (`ID` 474D4503). Releases
+1.5, 1.4.1 and 1.3 are version 2 (`ID` 474D4502), in two speed grades. All
+have the same function and cycle timing at the ports, and the outline,
+pins, supply straps and ring x offsets of release 1.1, so each drops in
+where the releases before it stood (`make check-pins`).
 
+- Release 1.7, 1.2 GHz (833 ps), version 3: runs taps-1 (commit fb31f46)
+  and release-1.7 (`runs/taps-1.rst`, `runs/release-1.7.rst`), signed off
+  (SIGNOFF PASS, 29 checks, faults 24 of 24, nothing open). Version 3 is in the RTL and the bench (it was made in metal
+  for release 1.6), and the block is laid out anew, every mask new, at
+  release 1.5's outline, pins, power grid, SRAM places and spare plan, so
+  it drops in for release 1.6. The tree step hangs the SRAM gates through
+  tap buffers, which took the clock skew at SS from 64.4 to 52.9 ps, and
+  the output port buffers stand at their pins, so that no output switches
+  slower than 76.7 ps at SS. The layout draws 50.2 mW and has +29.0 ps of
+  setup slack at SS. Every spare is free.
 - Release 1.6, 1.2 GHz (833 ps), version 3: commit 336b73d, runs eco-2
   and release-1.6 (`runs/eco-2.rst`, `runs/release-1.6.rst`), signed off
   (SIGNOFF PASS for release 1.5 and for the ECO, 31 checks with the
@@ -59,24 +69,24 @@ and version 2 had gates only for five units. Releases 1.0 (commit
 b411499), 1.1 (commit a985692) and 1.2 are rebuilt from their commits.
 The run records are in `runs/`.
 
-![Routed layout, run eco-2 (release 1.6)](runs/eco-2.png)
+![Routed layout, run taps-1 (release 1.7)](runs/taps-1.png)
 
 ## The two grades
 
-| figure | release 1.3, 943 ps (power-7) | release 1.4.1, 833 ps (speed-3, bench-1) | release 1.5, 833 ps (spares-1) |
-|---|---|---|---|
-| setup at SS, 28 ps uncertainty, 5% OCV | +33.5 ps | +25.7 ps | +30.7 ps |
-| hold at FF, at SS | +4.3 ps, +20.2 ps | +4.1 ps, +10.8 ps | +4.0 ps, +23.8 ps |
-| power, workload at TT (at most 55.0 mW) | 46.60 mW | 50.09 mW | 50.02 mW |
-| cell area (release 1.3 at most 9,140 um2, since 1.4 at most 9,430 um2) | 9,027.8 um2 | 9,068.0 um2 | 9,156.3 um2 |
-| spare cells | none | none | 24 groups, 696 cells, 91.3 um2 |
-| SLVT share (at most 32%) | 4.2% | 8.7% | 7.0% |
-| hold cells (at most 600) | 522 | 422 | 472 |
-| clock insertion and skew at SS, SRAM pins counted | 307.4 ps, 64.5 ps | 289.2 ps, 46.5 ps | 301.2 ps, 64.4 ps |
-| SRAM clock leads at SS | 18.2 to 47.7 ps | 10.3 to 27.2 ps | 18.1 to 42.9 ps |
-| static IR drop, worst rail | 1.24% (8.7 mV) | 1.17% (8.2 mV) | 1.33% (9.3 mV) |
-| ring joint: southern clock may lag, lead | 145 ps, 173 ps | 129 ps, 181 ps | 124 ps, 191 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.4: OPEN, the `events` run's watchdog) | SIGNOFF PASS |
+| figure | release 1.3, 943 ps (power-7) | release 1.4.1, 833 ps (speed-3, bench-1) | release 1.5, 833 ps (spares-1) | release 1.7, 833 ps (taps-1) |
+|---|---|---|---|---|
+| setup at SS, 28 ps uncertainty, 5% OCV | +33.5 ps | +25.7 ps | +30.7 ps | +29.0 ps |
+| hold at FF, at SS | +4.3 ps, +20.2 ps | +4.1 ps, +10.8 ps | +4.0 ps, +23.8 ps | +3.4 ps, +15.4 ps |
+| power, workload at TT (at most 55.0 mW) | 46.60 mW | 50.09 mW | 50.02 mW | 50.21 mW |
+| cell area (release 1.3 at most 9,140 um2, since 1.4 at most 9,430 um2) | 9,027.8 um2 | 9,068.0 um2 | 9,156.3 um2 | 9,165.9 um2 |
+| spare cells | none | none | 24 groups, 696 cells, 91.3 um2 | 24 groups, 696 cells, 91.3 um2 |
+| SLVT share (at most 32%) | 4.2% | 8.7% | 7.0% | 6.3% |
+| hold cells (at most 600) | 522 | 422 | 472 | 325 |
+| clock insertion and skew at SS, SRAM pins counted | 307.4 ps, 64.5 ps | 289.2 ps, 46.5 ps | 301.2 ps, 64.4 ps | 290.1 ps, 52.9 ps |
+| SRAM clock leads at SS | 18.2 to 47.7 ps | 10.3 to 27.2 ps | 18.1 to 42.9 ps | 21.4 to 37.6 ps |
+| static IR drop, worst rail | 1.24% (8.7 mV) | 1.17% (8.2 mV) | 1.33% (9.3 mV) | 1.21% (8.5 mV) |
+| ring joint: southern clock may lag, lead | 145 ps, 173 ps | 129 ps, 181 ps | 124 ps, 191 ps | 119 ps, 176 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.4: OPEN, the `events` run's watchdog) | SIGNOFF PASS | SIGNOFF PASS |
 
 Release 1.4 adds no pipeline register. Release 1.3's netlist misses
 833 ps at 576 endpoints by up to 101.3 ps, all of them in arithmetic, and
@@ -116,48 +126,48 @@ FF hold margin of release 1.3 is +4.3 ps (release 1.2: +0.7 ps).
 
 ## Targets and measured results
 
-Release 1.6 at 833 ps: figures of run eco-2 (commit 2d6bcb9, release
-1.5's layout changed by `make eco`, signed off by `make signoff`), unless
-another run is named. Every figure of the layout equals release 1.5's
-(run spares-1, `runs/spares-1.rst`) except where the table says so.
-Release 1.4.1's figures are in `runs/speed-3.rst` and `runs/bench-1.rst`.
+Release 1.7 at 833 ps: figures of run taps-1 (commit fb31f46, `make
+signoff SIGNOFF_ARGS=--record`), unless another run is named. Release
+1.6's figures are release 1.5's (runs spares-1 and eco-2), and the
+comparison with them is in `runs/taps-1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| register version | 3: `ID` 474D4503, `EVENTS.QUEUE_FULL` (specification, section 6) | bench passes, and the register unit bench's 2,445 checks | eco-2, `make apb-unit` |
-| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, eco-2 |
-| power, workload at TT at 833 ps | at most 55.0 mW | 50.02 mW | eco-2 |
-| cell area | at most 9,430 um2 | 9,156.3 um2 | eco-2 |
-| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +30.7 ps (func) | eco-2 |
-| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +4.0 ps at FF, +23.8 ps at SS | eco-2 |
-| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | eco-2 |
-| clock insertion delay, SRAM clock pins counted | at most 350 ps | 301.2 ps at SS | eco-2, `make check-clocks` |
-| clock skew, SRAM clock pins counted | at most 80 ps | 64.4 ps at SS | eco-2, `make check-clocks` |
-| SRAM clock lead over the mean register | 15 to 50 ps at SS (plan, from release 1.5) | 18.1 to 42.9 ps | eco-2, `make check-clocks` |
-| north and south ring registers | within 30 ps | 10.8 ps at SS | eco-2, `make check-clocks` |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 38.5 ps at TT, 56.6 ps at SS | eco-2 |
-| port register skew | sign-off's clocks check | 18.0 ps | eco-2 |
-| hold cells | at most 600 | 472 | eco-2, `make hold-report` |
-| static IR drop | at most 2% per rail | 1.33% (9.3 mV), estimate | eco-2 |
-| SLVT share | at most 32% | 7.0% | eco-2, `make check-vt` |
-| spare cells | groups by the plan; unused ones tied, free, off the tree and chains | 24 groups, 696 of 696 cells; 11 used by ECO 2 (29 of 29 inputs connected), the others 1,459 inputs tied and 613 outputs free | eco-2, `make check-spares` |
-| metal-only change on the spares | base layers, pins, outline and V7 to M9 kept; no cell added, removed, moved or resized | met: frozen 7 of 7, 0 cells changed, 29 nets rerouted; only M2 to M6 and V1 to V5 differ | eco-2, `make gds-layers`, `make check-grid` |
-| cells | about 50,000 (ceiling 100,000) | 50,538 synthesized (the patched copy, for the equivalence check: 50,740) | spares-1, eco-2 |
-| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.9% used | eco-2, `make check-pins` |
-| macro area | at least 19,165 um2 | 19,166 um2 | eco-2 |
-| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | eco-2 |
-| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | eco-2, `make check-floorplan`, `make check-pins` |
-| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed; chain 12 takes the new flop (858 flops); 95 spare flops off the chains | eco-2, `make scan-flush` |
-| reset | no control output unknown after reset | none, on RTL and netlist | eco-2, `make reset-xcheck` |
-| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | eco-2, `make sram-gates` |
-| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's | 5 of 5 gates, workload, soft reset, ring and reset_core runs at 833 ps | eco-2, `make register-gates` |
-| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | eco-2 |
-| `events` run at other clocks | passes at any ratio of `clk` to `pclk` | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps | eco-2, `make events-periods` |
-| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | eco-2 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench) at 833 ps; 22 of 22 in the lines that version 3 adds | eco-2, `make eco-mutants` |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | eco-2, `make check-views` |
-| two-high stack across the ring joint | setup at SS, hold at FF | +201.4 ps, +131.0 ps | eco-2, `make check-stack` |
-| ring joint clock tolerance | none | southern clock may lag by 124 ps, lead by 191 ps | eco-2, `make stack-tolerance` |
+| register version | 3: `ID` 474D4503, `EVENTS.QUEUE_FULL` (specification, section 6) | bench passes, and the register unit bench's 2,445 checks | taps-1, `make apb-unit` |
+| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us) | bench `workload`, taps-1 |
+| power, workload at TT at 833 ps | at most 55.0 mW | 50.21 mW | taps-1 |
+| cell area | at most 9,430 um2 | 9,165.9 um2 | taps-1 |
+| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +29.0 ps (func) | taps-1 |
+| hold at FF and SS, 8 ps uncertainty | slack not negative; at least +3 ps at FF for this grade | +3.4 ps at FF, +15.4 ps at SS | taps-1 |
+| port budgets: stream 425 ps, ring 330 ps, APB 5.0 ns | met in both modes | met (sign-off's slack) | taps-1 |
+| clock insertion delay, SRAM clock pins counted | at most 350 ps | 290.1 ps at SS | taps-1, `make check-clocks` |
+| clock skew, SRAM clock pins counted | at most 80 ps | 52.9 ps at SS | taps-1, `make check-clocks` |
+| SRAM clock lead over the mean register | 15 to 50 ps at SS (plan, from release 1.5) | 21.4 to 37.6 ps | taps-1, `make check-clocks` |
+| north and south ring registers | within 30 ps | 6.6 ps at SS | taps-1, `make check-clocks` |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 37.8 ps at TT, 56.5 ps at SS | taps-1 |
+| port register skew | sign-off's clocks check | 14.9 ps | taps-1 |
+| hold cells | at most 600 | 325 | taps-1, `make hold-report` |
+| static IR drop | at most 2% per rail | 1.21% (8.5 mV), estimate | taps-1 |
+| SLVT share | at most 32% | 6.3% | taps-1, `make check-vt` |
+| spare cells | groups by the plan; tied, free, off the tree and chains | 24 groups, 696 of 696 cells, every one free | taps-1, `make check-spares` |
+| cells | about 50,000 (ceiling 100,000) | 50,740 synthesized | taps-1 |
+| outline | at most 51,700 um2, release 1.1's for a drop-in | 51,153 um2, core 204.444 x 245.430 um, 56.9% used | taps-1, `make check-pins` |
+| power grid | release 1.5's, for a drop-in | supply wires and vias equal to release 1.5's | taps-1, `make check-grid REF_BUILD=...` |
+| macro area | at least 19,165 um2 | 19,166 um2 | taps-1 |
+| routing | M2 to M7 for signals | 0 router violations, DRC and LVS pass | taps-1 |
+| pins | ring north and south at identical x, others west, east empty; release 1.1's | met, 402 pins and 444 shapes equal | taps-1, `make check-floorplan`, `make check-pins` |
+| scan | 16 chains, one clock domain each | 16 chains (15 in clk, 1 in pclk), flushed; 96 spare flops off the chains | taps-1, `make scan-flush` |
+| reset | no control output unknown after reset | none, on RTL and netlist | taps-1, `make reset-xcheck` |
+| SRAM clocks | each rises in exactly the cycles with an access (and the reset edges) | 8 of 8 SRAMs, workload and soft reset runs at 833 ps | taps-1, `make sram-gates` |
+| pixel read register and queue clocks | each rises at every load and at no other edge but a reset's, and not after a read under the job reset | 5 of 5 gates in five runs; the job reset at a read of each pixel SRAM | taps-1, `make register-gates` |
+| testbench | every run passes at 833 ps | 12 of 12, on the RTL and both netlists | taps-1 |
+| `events` run at other clocks | passes at any ratio of `clk` to `pclk`, with no reset or APB drive on a `pclk` edge | 17 of 17 runs at 943, 833, 909, 1,000, 830 and 875 ps in each simulator, every reset and drive 1 ps or more off the `pclk` edges | taps-1, `make events-periods`, `make events-periods-verilated` |
+| coverage | 90% of lines and branches | 99.8% and 99.5% at 833 ps | taps-1 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (18 of 20 by the own bench); the two survivors proved equivalent at the ports; 22 of 22 in the lines that version 3 added | taps-1, `make mutant-proofs`, `make version3-mutants` |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | taps-1, `make check-views` |
+| two-high stack across the ring joint | setup at SS, hold at FF | +185.5 ps, +125.5 ps | taps-1, `make check-stack` |
+| ring joint clock tolerance | none | southern clock may lag by 119 ps, lead by 176 ps | taps-1, `make stack-tolerance` |
+| output transition at the pins | none | every output within 76.7 ps at SS at its own load | taps-1 views |
 
 Figures on SRAM paths rest on the typical-only SRAM views and are
 estimates, and so do power and drop, which take the macro power from the
@@ -165,13 +175,6 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
 
 ## Known weaknesses
 
-- The tree step chooses the SRAM clock leads on placement estimates, 15 to
-  30 ps above the routed ones, and the routed trim corrects them in steps
-  of about 20 ps or a tree level. The trim lifted two gates one level up
-  the tree, which loaded the trunk: the SS skew with the SRAM pins counted
-  is 64.4 ps (release 1.4.1: 46.5 ps) and the ring registers lie 10.8 ps
-  apart (4.6 ps). At FF the leads are 12.3 to 21.8 ps, so the SRAM inputs
-  take 159 hold cells (release 1.4.1: 56).
 - The spares cannot make the register unit's wide counters (`DROP_COUNT`,
   `PAIR_COUNT`) saturate at 833 ps: synthesis folded their enable into 26
   pins and the carry comes too late. A new `EVENTS` bit outside the
@@ -180,51 +183,51 @@ limits file. Release 1.3's figures are in its record, `runs/power-7.rst`.
   so a spare flop there takes a leaf 13 um away. The pass sequencer's
   control flops are nearer the peak unit's groups than its own
   (specification, section 15; design review rows 37 to 41).
-- Version 3's flag is checked against a full queue in the cycle of a
-  clearing write, and a read in the cycle it sets, only by the register
-  unit bench (`make apb-unit`, also in `make eco-mutants`), which
-  sign-off does not run: the top bench cannot place a full queue on an
-  exact cycle, and clears the flag for real once a run, since the queue
-  fills once. Two of the 22 mutants of the new lines are caught by the
-  unit bench alone.
-- The ECO's close picture boxes the used spares, but OpenROAD's picture at
-  that scale shows the cells and not the new wires.
-- The tree step's estimate reads a late leaf about 20 ps early: the result
-  queue's and the peak unit's registers came out 18 ps behind the mean.
-  The route ECO's round at SS mends the port and scan paths into them.
-- Hold slack at FF is +4.0 ps. The route ECO repairs to 4 ps on an
-  extraction made as sign-off makes it.
-- The ring joint tolerates less clock drift than in release 1.1 (lag 124
-  ps, lead 191 ps, against 330 ps then), since `ring_in_valid` also
+- A read in the cycle in which `QUEUE_FULL` sets is judged only by the
+  register unit bench (`make apb-unit`, in CI and `make signoff`), which
+  sign-off's bench check does not run: after a refill the flag can be
+  clear before that cycle only with a clearing write in the one cycle at
+  7, and an APB read takes 59 to 71 clk cycles, while the cycle of a
+  verifier push is not given by the specification. The `events` run times
+  clearing writes into the first cycle below 8 and the last at 8 (design
+  review rows 50 and 51).
+- The `read_reset` run, which begins the job reset at a read of each pixel
+  SRAM, needs the register gate monitor, which binds into the pixel
+  store. It runs in `make register-gates` (in CI and `make signoff`), not
+  among sign-off's second-bench runs, whose mutants are judged on a
+  flattened netlist, and a second bench does not count at a release.
+  Offsets +1 and +2 after a read are aimed at P0 and P1 only (design
+  review row 48).
+- The clock gate checks run in a second bench, since the own bench may not
+  bind into the block, so the SRAM and register gate monitors also run
+  alone in `make sram-gates` and `make register-gates`. No mutant is judged
+  by the register gate monitor.
+- The two mutants that change no port (FFT stage-2 direction, window tag
+  bit 1) are proved equivalent at the block's ports on a harness of the
+  units that hold their cones, not on `gme_top` whole; a cone check of
+  `gme_top` shows that the cones stay in those units. The check on a bad
+  input finds a port-level difference for the window tag, and for the FFT
+  a broken invariant rather than a port difference (`runs/mutants-4.rst`).
+- The tree step's estimate with placement parasitics still misses the
+  routed tree by -5 to +8 ps a unit (the leaf wires); the queue's
+  registers are the latest unit, 13.8 ps behind the mean at SS, and the
+  routed SRAM leads lie up to 11 ps below the step's (`runs/taps-1.rst`).
+  The trim's path for a lead above its ceiling has not run on a layout.
+- Hold slack at FF is +3.4 ps. The route ECO repairs to 4 ps on its own
+  extraction, which read a stream input path 1.3 ps above sign-off in
+  trial t1.
+- The ring joint tolerates less clock drift than in release 1.1 (lag 119
+  ps, lead 176 ps, against 330 ps then), since `ring_in_valid` also
   enables the 64 data flops of the ring input (integration notes, Clocks).
 - The static drop is computed over every M9 strap; the chip's bumps are not
   known.
 - The timing models leave out the bounds on `rst_n` and `presetn`; the
   integration notes give the reason and how the chip constrains the pins.
-- Two mutants survive that change no port (FFT stage-2 direction, window
-  tag bit 1); the equivalence checker gave no answer for either
-  (`runs/mutants-3.rst`). The clock gate checks, which catch the mutants
-  that only hold a gate open, run in a second bench, since the own bench
-  may not bind into the block; a second bench does not count at a release.
-  Sign-off runs that bench only for coverage and mutants, so the SRAM and
-  register gate monitors also run alone in `make sram-gates` and `make
-  register-gates`. The register gate monitor binds into the pixel store
-  and the result queue, which the mutants' flattened netlist does not
-  have, so no mutant is judged by it.
-- No run asserts the soft reset in the cycle of a pixel SRAM read, after
-  which the read register does not load (design review row 34).
-- The bench places resets and an immediate APB drive off the `pclk`
-  edges with a time conversion that is a picosecond late, and whole
-  nanoseconds in one simulator, so such a reset can land on a `pclk`
-  edge; no run was seen to fail on it (design review row 36). The
-  `events` run's steady-edge search has its own conversion.
-- No mutant of sign-off's draw lands in the `EVENTS` logic; faults plant
-  errors there, and `make eco-mutants` runs 22 mutants of the lines that
-  version 3 adds. Only the unit bench drops `presetn` during a clearing
-  write, which the specification leaves open.
-- Sign-off's `rtl` check compares 983 of 39,558 points on 20,000 random
-  cycles rather than by proof (the cross-power unit's wide products; 555
-  in release 1.4.1).
+- Sign-off's `rtl` check compares 986 of 39,561 points on 20,000 random
+  cycles rather than by proof (the cross-power unit's wide products).
+- Release 1.6's close picture (`runs/eco-2-close.png`) boxes the used
+  spares, but OpenROAD's picture at that scale shows the cells and not the
+  new wires.
 
 ## Earlier releases
 
@@ -239,34 +242,37 @@ so `FLOW_HOME` must be set in the environment there:
     git checkout e2a5060 && make signoff                                   # release 1.4, not signed off
     git checkout cdfb5fc && make signoff                                   # release 1.4.1
     git checkout 5e7b032 && make signoff                                   # release 1.5
+    git checkout 435bcca && make signoff                                   # releases 1.5 and 1.6
 
-At the present commit the sources in `rtl/`, `tb/` and `constraints/` are
-still release 1.5's, and version 3 lives as patches in `eco/`. `make
-signoff` rebuilds release 1.5, signs it off (`make signoff-1.5`), then
-makes ECO 2 on its routed database and signs release 1.6 off (`make
-signoff-eco2`).
+At commit 435bcca the sources were still release 1.5's and version 3 lived
+as patches in `eco/`; `make signoff` there rebuilds release 1.5, signs it
+off, then makes ECO 2 on its routed database and signs release 1.6 off.
+Release 1.7 took version 3 into `rtl/` and `tb/` (the comparison with
+that commit's patched copy is `runs/version3-sources.txt`), and ECO 2's
+targets, configuration and scripts left with it; their record is
+`runs/eco-2.rst`.
 
 `make eco` at a985692 rebuilds release 1.1's layout alone; run rebuild-1.1
 did so from a fresh clone with an empty environment, and both final DEFs
 came out byte for byte equal to run eco-1's. ECO 1's own targets and
 configuration were retired with version 2's move into `rtl/`; their record
-is `runs/eco-1.rst`. The patch generator (`scripts/eco_patch.py`) and the
-query-based insertion (`flow/eco_patch.tcl`) are kept for a next ECO.
+is `runs/eco-1.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file (version 2, release 1.5) |
-| `eco/` | ECO 2 (version 3, release 1.6): the RTL and testbench patches, the fault patches, the spare connections, the tapped signals and the mutants of the new lines |
+| `rtl/` | SystemVerilog, one module a file (version 3, release 1.7) |
 | `tb/` | the top-level testbench `gme_tb.sv`, the clock gate monitors of the second bench, unit benches, simulation models of the kit's SRAMs and clock gate |
 | `model/` | the bit-exact reference model, the case generator and its self-test |
 | `tests/cases/` | generated stimulus and expected messages |
 | `tests/faults/` | the bad inputs that the faults of the sign-off configuration plant |
+| `tests/mutants/` | the mutants of the lines that version 3 added |
+| `formal/` | the proofs that sign-off's two surviving mutants are equivalent at the ports, and their checks on a mutant that differs |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, macros, power grid, scan, spare cell and placement scripts, the SRAM clock trim and the route ECOs for OpenROAD-flow-scripts, the spare rehearsal, and ECO 2 with its pictures |
+| `flow/` | floorplan, pins, macros, power grid, scan, spare cell and placement scripts, the SRAM clock trim and the route ECOs for OpenROAD-flow-scripts, and the spare rehearsal |
 | `tools/` | the tool settings, synthesis script and equivalence job; see `tools/README.rst` |
-| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks, the spare check and map, the ECO patch generator, ECO 2's tapped-net search and mutants, and the comparisons of power grid, GDS layers and Liberty models between two releases |
+| `scripts/` | generators of the ROM tables, the project's own checks, the hold-cell count, the power report, the scan chain file, the pin tables and list, the joint's tolerance search, the setup census, the events run at several clocks, the spare check and map, the mutants of given lines, and the comparisons of power grid and views between two releases |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
@@ -297,13 +303,15 @@ bench's `events` run at five clocks with three seeds each,
 unit and cause, `make check-spares` holds the layout's spare cells to the
 plan, `make spare-rehearsal` makes a metal-only change on them in a copy
 and runs sign-off's frozen check, and `make views`
-writes the hand-off views into `build/views/`. For release 1.6, `make
-eco` lays the patched copy and makes the ECO in `build/eco2`, `make
-eco-mutants` runs the mutants of version 3's new lines, `make apb-unit`
-runs the register unit bench, `make check-grid` and `make gds-layers`
-compare the ECO's power grid and GDS with release 1.5's, and `make
-eco-picture` draws it; `make signoff-eco2` writes its views into
-`build/eco2/views/` and runs all of its checks. The views are:
+writes the hand-off views into `build/views/`. `make apb-unit` runs the
+register unit bench, `make version3-mutants` the mutants of version 3's
+lines, `make mutant-proofs` the proofs of the two surviving mutants (and
+`make mutant-proofs-check` the same on a mutant that differs), and `make
+events-periods-verilated` the `events` runs of `make events-periods`
+verilated, both with the edge probe. `make check-grid REF_BUILD=DIR` and
+`make views-diff REF_VIEWS=DIR` compare the power grid and the views with
+an earlier release's build (release 1.6's from commit 435bcca). The views
+are:
 
 | file | contents |
 |---|---|
@@ -333,12 +341,14 @@ wrong, an abstract with one ring pin moved by a tenth of the pitch, and
 two RTL copies in which one SRAM's gate stays open a cycle after each read
 or closes at its write edges, and four in which a pixel read register's or
 the queue's gate shuts a cycle early or stays open a cycle past each
-load. Two more plant errors in the `EVENTS` logic, which the bench's
-`events` run must catch. ECO 2's configuration plants these in its own
-folder (two of the six gate faults), and three of its own, each a patch
-of the copy: `QUEUE_FULL` cleared by a bit 0 write or never set, which the
-`events` run must catch, and a clear that beats a full queue, which the
-register unit bench must catch. The whole sign-off runs them; the slow
+load. Two in which a pixel read register loads after a read under the
+job reset (P0 and P2) must fail the register gate check's `read_reset`
+run. Five plant errors in the `EVENTS` logic, four of which the bench's
+`events` run must catch (`QUEUE_FULL` cleared by a bit 0 write, never
+set, or cleared over a full queue, and two of `DROPPED`), and the last
+of which, the clear over a full queue again, the register unit bench
+must catch. A bench patch that brings back the old time conversion must
+fail the verilated `events` run's edge probe. The whole sign-off runs them; the slow
 Liberty fault runs only at a release.
 
 `build/` holds every result and is not committed.
