@@ -280,8 +280,8 @@ is `runs/eco-1.rst`.
 ## Use
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts
-with the ASAP7 platform, Verilator, Yosys, Python 3, and the tools named
-in `tools/README.rst`.
+with the ASAP7 platform, Verilator, Yosys with SymbiYosys and Yices (for
+the mutant proofs), Python 3, and the tools named in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`:
 
