@@ -111,14 +111,14 @@ The fix
   more delay buffer or a weaker SRAM buffer. No lead of t1 or p1 needed
   it, so that path has not run.
 
-With the taps the eight gates moved the mean by 5.4 ps at the step (295.2
-to 300.6 ps), and the units now move by -7.4 to +7.9 ps from the step's
-end to the routed tree (queue +6.0, verifier +7.9, peak +4.9, log-polar
--7.4). That remainder is the placement estimate of the leaf wires, which
-the step cannot see. The queue's registers are still the latest, 15.7 ps
-behind the mean after routing, below the 10 ps lag at which the step
-lifts a gate (+9.3 ps at the step). The leads at the step's end and as
-routed:
+With the taps (t1) the eight gates moved the mean by 5.4 ps at the step
+(295.2 to 300.6 ps), and the units moved by -7.4 to +7.9 ps from the
+step's end to the routed tree (queue +6.0, verifier +7.9, peak +4.9,
+log-polar -7.4). That remainder is the placement estimate of the leaf
+wires, which the step cannot see. The queue's registers are still the
+latest, 15.7 ps behind the mean after routing; at the step they read
++9.3 ps, under the 10 ps lag at which the step lifts a gate. The leads at
+the step's end and as routed:
 
 .. list-table:: SRAM leads at SS, ps
    :header-rows: 1
