@@ -73,7 +73,7 @@ compares the abstract's pins with release 1.1's list
        spare cells of release 1.5's layout; signed off
    * - 1.7
      - 3 (474D4503)
-     - (release commit), taps-1, release-1.7
+     - 6ae0a76, taps-1, release-1.7
      - version 3 from the RTL, laid out anew at release 1.5's outline,
        pins, power grid, SRAM places and spare plan; a full-mask drop-in
        for 1.6; signed off

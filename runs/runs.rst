@@ -460,3 +460,13 @@ eight SRAMs add 19,166 um2.
      -
      -
      - :doc:`mutants-4`
+   * - release-1.7
+     - 6ae0a76
+     - release 1.7 from a fresh clone with the release bars: SIGNOFF PASS (29 passed, faults 25 of 25, record 17 of 17; lock N/A outside the lock's folder, ``signoff lock --shared`` passing), every own check passing, DEF and LEF equal to taps-1's
+     - +29.0 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - 9,166
+     - :doc:`release-1.7`

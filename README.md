@@ -17,9 +17,10 @@ have the same function and cycle timing at the ports, and the outline,
 pins, supply straps and ring x offsets of release 1.1, so each drops in
 where the releases before it stood (`make check-pins`).
 
-- Release 1.7, 1.2 GHz (833 ps), version 3: runs taps-1 (commit fb31f46)
+- Release 1.7, 1.2 GHz (833 ps), version 3: commit 6ae0a76, runs taps-1
   and release-1.7 (`runs/taps-1.rst`, `runs/release-1.7.rst`), signed off
-  (SIGNOFF PASS, 29 checks, faults 24 of 24, nothing open). Version 3 is in the RTL and the bench (it was made in metal
+  (SIGNOFF PASS with the release bars, faults 25 of 25, record 17 of 17,
+  nothing open; the fresh clone's DEF equals run taps-1's). Version 3 is in the RTL and the bench (it was made in metal
   for release 1.6), and the block is laid out anew, every mask new, at
   release 1.5's outline, pins, power grid, SRAM places and spare plan, so
   it drops in for release 1.6. The tree step hangs the SRAM gates through
