@@ -1,8 +1,8 @@
 # Global motion and zoom estimator
 
 A hard macro for the pre-analysis chip of a broadcast encoder, on ASAP7 at
-1.2 GHz (releases 1.7, 1.6, 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It estimates the
-translation between a reference and a current 64x64 luma window by phase
+1.2 GHz (releases 1.7, 1.6, 1.5 and 1.4.1) and 1.06 GHz (release 1.3). It
+estimates the translation between a reference and a current 64x64 luma window by phase
 correlation, block-matches the four strongest
 candidates, and once a frame estimates rotation and scale from log-polar
 maps of the two magnitude spectra. One 64-point FFT pipeline does all six
@@ -20,10 +20,11 @@ where the releases before it stood (`make check-pins`).
 - Release 1.7, 1.2 GHz (833 ps), version 3: commit 6ae0a76, runs taps-1
   and release-1.7 (`runs/taps-1.rst`, `runs/release-1.7.rst`), signed off
   (SIGNOFF PASS with the release bars, faults 25 of 25, record 17 of 17,
-  nothing open; the fresh clone's DEF equals run taps-1's). Version 3 is in the RTL and the bench (it was made in metal
-  for release 1.6), and the block is laid out anew, every mask new, at
-  release 1.5's outline, pins, power grid, SRAM places and spare plan, so
-  it drops in for release 1.6. The tree step hangs the SRAM gates through
+  nothing open; the fresh clone's DEF equals run taps-1's). Version 3 is
+  in the RTL and the bench (it was made in metal for release 1.6), and
+  the block is laid out anew, every mask new, at release 1.5's outline,
+  pins, power grid, SRAM places and spare plan, so it drops in for
+  release 1.6. The tree step hangs the SRAM gates through
   tap buffers, which took the clock skew at SS from 64.4 to 52.9 ps, and
   the output port buffers stand at their pins, so that no output switches
   slower than 76.7 ps at SS. The layout draws 50.2 mW and has +29.0 ps of
