@@ -2089,3 +2089,188 @@ bench's ``events``, ``ring`` and ``apb`` runs and the register unit
 bench, and every one must be caught. The unit bench (``make apb-unit``)
 is the only one that places a full queue or a drop in each cycle around a
 read or a clearing write.
+
+17. The compact outline
+=======================
+
+The block is placed eight times on the chip, so its die area sets much of
+the chip's cost. At the standard outline of section 12 the cells and
+SRAMs fill 56.9% of the core (run taps-1), and the standard cells fill
+only about 30% of the area that the SRAMs leave free. From release 1.8
+the same block, with the same RTL, bench, registers and ``ID``, is also
+laid out at a compact outline of about 65% utilization, with a die of at
+most 45,000 um2 (standard: 51,153 um2). The standard outline stays, built
+and signed off as before, and the compact one is a second configuration
+of the same flow (``flow/compact.mk``, ``signoff/gme_compact.toml``).
+A chip may use either, but not both in one stack, since the outlines and
+ring x offsets differ.
+
+Outline
+-------
+
+The core is sized as in section 12, from the synthesized cell area at
+scan size (8,712 um2), a 3% allowance for taps and repair and the SRAMs
+(19,166 um2), now at 65% instead of 56%, with the height 1.2 times the
+width and the spectrum SRAMs running north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard (section 12)
+     - compact
+   * - core, width by height
+     - 204.444 by 245.430 um
+     - 189.918 by 227.880 um
+   * - die (1.08 um pin margin on each side)
+     - 206.604 by 247.590 um, 51,153 um2
+     - 192.078 by 230.040 um, 44,186 um2
+   * - utilization at sizing, cells and SRAMs over the core
+     - 56.0%
+     - 65.0%
+   * - pixel, FFT and cross-power channels
+     - 33.7, 33.7 and 16.7 um
+     - 27.9, 27.8 and 13.8 um
+   * - band south of the spectrum strips, north of them
+     - 40.0 and 38.9 um
+     - 31.3 and 30.0 um
+
+The placed and routed block carries the tree, the hold and repair cells,
+the taps and the spares on top of the allowance. In run taps-1 they took
+the standard outline from 56.0% at sizing to 56.9%, so the compact one is
+expected at about 66%, and the floorplan check accepts 64 to 67%. The
+core is not a frozen size as the standard one is. It follows the
+synthesized area, so a change of the netlist moves the outline, and the
+die goal of 45,000 um2 leaves 814 um2 for that.
+
+SRAM places
+-----------
+
+The order of the strips is section 12's, since the data flow is the same.
+The pixel slots stand at the west, P0 above P1 with their pins east and
+P2 above P3 with their pins west, so both face the pixel channel, where
+``axis_ingest`` writes them and the ``verifier`` and ``hann_window`` read
+them. S0 stands back to back with P2, its pins east, and S1 faces it
+across the FFT channel, which holds ``fft64`` and the address generation
+and pin registers of S0 and S1. These two banks are the transpose strips
+of one spectrum. S2 stands back to back with S1, pins east, and S3 at the
+east edge with its pins west, so that the narrow cross-power channel
+holds the pin registers and steering of S2 and S3. ``cross_power`` with
+its multipliers and the normalizer reads a sample from each of the four
+banks' steering and returns its product to the FFT, and the placer puts
+it in the south band below the FFT channel, as in the standard outline.
+The strips are centred in y. The same scripts place them from the core
+box and the macro sizes (``flow/bands.tcl``, ``flow/macro_place.tcl``),
+so no coordinate is written down.
+
+The channels lose 5.8, 5.8 and 2.9 um of width, and the end bands 8.7
+and 8.9 um of height. The free area falls from 31,011 to 24,112 um2, so
+the cells, about 9,400 um2 after routing, fill about 39% of it rather
+than 30%.
+
+Pins
+----
+
+The pins follow section 12 and the architecture's rules, placed by
+``flow/pins.tcl`` from the bands of the compact core. The ring pins sit
+on M5 over the pixel channel, input bit k on the north edge at exactly
+the x of output bit k on the south edge, so that copies abut with no
+channel. The step is the widest whole number of M5 tracks (0.048 um)
+that fits 65 pins into the channel less 1 um at each side, which gives
+8 tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - standard
+     - compact
+   * - ``ring_in_valid``, ``ring_out_valid``
+     - x 24.204
+     - x 24.204
+   * - ``ring_in_data[k]``, ``ring_out_data[k]``
+     - x 24.684 + 0.480 k
+     - x 24.588 + 0.384 k (last 48.780)
+
+Every other pin is on the west edge and the east edge is empty. The APB
+pins, ``pclk``, the resets and the ``pclk`` scan chain stand on M4 in the
+north band, 90 pins in 27.3 um (0.30 um apart, against 0.40 um in the
+standard outline). The stream stands on M6 across P0 and P1, split around
+``clk`` at mid-height, at the standard pitch, since the pixel strips
+have the same height. The ``clk`` scan chains spread on M4 from the south
+edge of the core to the top of P0. The M4 pin pitch of 0.30 um is six
+M4 tracks, and each pin's port buffer stands within 2 um of the edge.
+The compact pin check (``make check-pins-compact``) holds the abstract to
+this plan: the ring pins at the offsets above, north and south at the
+same x, every other pin on the west edge, and the east edge empty.
+
+Power grid
+----------
+
+The grid is section 12's, with the same straps from M1 to M9 at the same
+pitches counted from the core's corner, so that it follows the outline.
+M8 and M9 carry the block's supply pins. The compact block has 11 M8
+straps and 9 M9 straps for each of ``VDD`` and ``VSS`` (standard: 12 and
+10). The block draws about the same 50 mW from a 13.6% smaller area, on
+one strap in ten fewer, so static IR drop is expected to rise from 1.21%
+(run taps-1) to about 1.4%, within the 2% of the specification. Sign-off
+feeds the grid over every M9 strap, as for the standard outline.
+
+Clock tree
+----------
+
+The tree is built as in sections 12 and 14. ``clk`` enters at mid-height
+of the west edge, and the trunk is 14.5 um shorter east to west and
+17.6 um shorter north to south, so insertion is expected a few ps below
+the standard's 290.1 ps at SS. Each SRAM's gate hangs through a tap
+buffer beside the tap net's driver, aimed at 40 ps ahead of the mean
+register, and the SRAM clock trim on the routed layout holds every lead
+to 17 to 45 ps at SS. The north and south ring registers must arrive
+within 30 ps, and the ring input's hold rests on that and on the delay
+cells that the hold repair adds, as in section 12.
+
+Spares
+------
+
+The 24 spare groups of section 15 stand at the median of their units'
+registers, found after global placement, so they move with the placement
+and the outline. They add 91.3 um2, 0.2 points of utilization.
+
+Expected figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard, run taps-1
+     - compact, expected
+   * - utilization after routing
+     - 56.9%
+     - about 66%
+   * - die
+     - 51,153 um2
+     - 44,186 um2
+   * - wire length
+     - as routed
+     - about 5 to 10% shorter
+   * - setup at SS, hold at FF
+     - +29.0 ps, +3.4 ps
+     - within the run-to-run spread of about 10 ps
+   * - power, workload at TT
+     - 50.21 mW
+     - within 1 mW, slightly lower with shorter wires
+   * - hold cells
+     - 325
+     - 300 to 500
+   * - clock insertion, skew at SS
+     - 290.1 ps, 52.9 ps
+     - 270 to 300 ps, under 65 ps
+   * - static IR drop
+     - 1.21%
+     - about 1.4%
+
+Every target of section 14 applies unchanged, and sign-off adds a goal of
+at most 45,000 um2 of die area. The compact outline has its own build
+folder, views and sign-off (``make gds-compact``, ``make views-compact``,
+``make signoff-compact``).
