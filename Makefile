@@ -9,7 +9,29 @@ include tools/tools.mk
 LANES ?= 5
 THREADS ?= 8
 
+# OUTLINE
+# The standard outline is release 1.7's. The compact one is the derivative at 65% utilization
+# (specification, section 17), with its own flow settings, build folder, views and sign-off.
+OUTLINE ?= standard
+ifeq ($(OUTLINE),standard)
+FLOW_CONFIGS := flow/config.mk
 BUILD ?= build/gme
+VIEWS ?= build/views
+STACK ?= build/stack
+SIGNOFF_CONFIG := signoff/gme.toml
+SIGNOFF_OUT := build/signoff/full
+else ifeq ($(OUTLINE),compact)
+FLOW_CONFIGS := flow/config.mk flow/compact.mk
+BUILD ?= build/compact
+VIEWS ?= build/compact-views
+STACK ?= build/compact-stack
+SIGNOFF_CONFIG := signoff/gme_compact.toml
+SIGNOFF_OUT := build/signoff/compact
+else
+$(error OUTLINE is standard or compact, not $(OUTLINE))
+endif
+FLOW_CONFIG := $(lastword $(FLOW_CONFIGS))
+
 RESULTS := $(BUILD)/results/asap7/gme/base
 REPORTS := $(BUILD)/reports/asap7/gme/base
 LOGS := $(BUILD)/logs/asap7/gme/base
@@ -21,15 +43,15 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 FLOW_SDC := $(abspath constraints/gme_func.sdc)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/core_size.tcl flow/scan_swap.tcl flow/bands.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/core_size.tcl flow/scan_swap.tcl flow/bands.tcl \
 	flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_groups.csv flow/spare_mix.csv flow/place_checks.tcl flow/export.tcl
-CTS_SCRIPTS := flow/config.mk flow/cts.tcl flow/cts_repair.tcl
-GRT_SCRIPTS := flow/config.mk flow/global_route.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/detail_route.tcl flow/fill.tcl flow/eco_slew.tcl flow/eco_rc.tcl flow/clock_trim.tcl flow/eco.tcl
-FINAL_SCRIPTS := flow/config.mk flow/final_rc.tcl flow/final_report.tcl
+PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/global_place_post.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_groups.csv flow/spare_mix.csv flow/place_checks.tcl flow/export.tcl
+CTS_SCRIPTS := $(FLOW_CONFIGS) flow/cts.tcl flow/cts_repair.tcl
+GRT_SCRIPTS := $(FLOW_CONFIGS) flow/global_route.tcl
+ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/detail_route.tcl flow/fill.tcl flow/eco_slew.tcl flow/eco_rc.tcl flow/clock_trim.tcl flow/eco.tcl
+FINAL_SCRIPTS := $(FLOW_CONFIGS) flow/final_rc.tcl flow/final_report.tcl
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
@@ -37,6 +59,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 .PHONY: do-synth do-floorplan do-place do-equivalence
 .PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture power-report power-stage
 .PHONY: do-cts do-grt do-route do-final do-gds
+
+# A flow setting as the outline's settings give it, the last one read winning
+config_value = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIGS) | tail -1)
 
 # STAGES
 # A stage runs again only when the content of its inputs changes. Its stamp holds a hash of
@@ -111,14 +136,14 @@ route: grt
 	$(call staged,route,$(STAMPS)/grt $(ROUTE_SCRIPTS))
 
 # The routed design gets a slew ECO at both corners, the SRAM clock trim, then rounds of hold ECO,
-# one corner each as flow/config.mk lists them, each from parasitics that OpenROAD extracts as
+# one corner each as the flow settings list them, each from parasitics that OpenROAD extracts as
 # sign-off does. Each step sees the wires that the one before it changed.
-ECO_ROUNDS := $(shell seq 1 $(words $(shell sed -n 's/^export GME_ECO_CORNERS = //p' flow/config.mk)))
+ECO_ROUNDS := $(shell seq 1 $(words $(call config_value,GME_ECO_CORNERS)))
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_4_eco_slew
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_trim.tcl) RUN_LOG_NAME_STEM=5_5_clock_trim
-	@test -n "$(ECO_ROUNDS)" || { echo "route: flow/config.mk lists no hold ECO corner"; exit 1; }
+	@test -n "$(ECO_ROUNDS)" || { echo "route: $(FLOW_CONFIG) lists no hold ECO corner"; exit 1; }
 	for round in $(ECO_ROUNDS); do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_rc.tcl) RUN_LOG_NAME_STEM=5_eco_rc_$$round \
 	    OPENROAD_EXE=$(shell command -v openroad) || exit 1; \
@@ -180,7 +205,6 @@ SPARE_DEF ?= $(RESULTS)/6_final.def
 SPARE_USED ?=
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef fakeram_256x128.lef)
-config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
 .PHONY: check-spares
 check-spares:
@@ -245,14 +269,16 @@ spare-rehearsal:
 # The views come first, since the faults of the views and stack checks damage copies of them,
 # then the whole run and the project's own checks on the final layout and netlist. Each runs even
 # when an earlier one fails, and the target fails if any did.
-SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The compact outline has the standard one's RTL and bench, so the checks that run on the RTL alone
+# (the gate monitors, the register unit bench, the mutants and their proofs, the events run at
+# several clocks) run once, in the standard outline's sign-off.
 signoff: gds
 	@failed=""; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	signoff run signoff/gme.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory power-report || failed="$$failed power-report"; \
 	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
 	$(MAKE) --no-print-directory check-spares || failed="$$failed spares"; \
@@ -261,14 +287,18 @@ signoff: gds
 	$(MAKE) --no-print-directory -o place check-floorplan CHECK_DESIGN=$(abspath $(RESULTS))/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(RESULTS)/6_final.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
-	$(MAKE) --no-print-directory sram-gates || failed="$$failed sram-gates"; \
-	$(MAKE) --no-print-directory register-gates || failed="$$failed register-gates"; \
-	$(MAKE) --no-print-directory apb-unit || failed="$$failed apb-unit"; \
-	$(MAKE) --no-print-directory version3-mutants || failed="$$failed version3-mutants"; \
-	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
-	$(MAKE) --no-print-directory mutant-proofs-check || failed="$$failed mutant-proofs-check"; \
-	$(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
-	$(MAKE) --no-print-directory events-periods-verilated || failed="$$failed events-periods-verilated"; \
+	if [ "$(OUTLINE)" = standard ]; then \
+	  $(MAKE) --no-print-directory sram-gates || failed="$$failed sram-gates"; \
+	fi; \
+	if [ "$(OUTLINE)" = standard ]; then \
+	  $(MAKE) --no-print-directory register-gates || failed="$$failed register-gates"; \
+	  $(MAKE) --no-print-directory apb-unit || failed="$$failed apb-unit"; \
+	  $(MAKE) --no-print-directory version3-mutants || failed="$$failed version3-mutants"; \
+	  $(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
+	  $(MAKE) --no-print-directory mutant-proofs-check || failed="$$failed mutant-proofs-check"; \
+	  $(MAKE) --no-print-directory events-periods || failed="$$failed events-periods"; \
+	  $(MAKE) --no-print-directory events-periods-verilated || failed="$$failed events-periods-verilated"; \
+	fi; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
@@ -294,7 +324,7 @@ census: place
 	exit $$status
 
 early: place
-	signoff run signoff/gme.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_place.def
 
 # CHECK_DESIGN may name another placed database or DEF.
 CHECK_DESIGN ?= $(abspath $(RESULTS)/3_place.odb)
@@ -309,6 +339,10 @@ picture: place
 
 ci-flow: synth floorplan place equivalence early check-floorplan
 	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(RESULTS)/3_place.def
+
+# Any target of the compact outline, such as make gds-compact, views-compact or signoff-compact
+%-compact:
+	@$(MAKE) --no-print-directory $* OUTLINE=compact
 
 # Each step uses up to THREADS threads, so steps never run side by side.
 .NOTPARALLEL:
@@ -491,7 +525,6 @@ events-periods-verilated:
 # The views are written from the routed design as it stands and never start the flow: run make
 # gds first. Each corner's model and parasitics, and each mode's constraints, come from a session
 # of their own. The models are of the functional mode.
-VIEWS ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEWS_TIMER_TCL := tools/views_timer.tcl
 VIEWS_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(VIEWS)) \
@@ -526,14 +559,22 @@ views:
 	  --out $(VIEWS)/gme_top_spares.csv
 	@echo "views: gme_top_spares.csv"
 
+# The standard abstract must stay a drop-in for release 1.1 (doc/gme_top_pins.csv). The compact one
+# is held to its plan (specification, section 17): the die, and the ring pins' x offsets.
+ifeq ($(OUTLINE),compact)
+PIN_CHECK_ARGS := --plan-size 192.078 230.040 --plan-ring 24.204 24.588 0.384
+else
+PIN_CHECK_ARGS := --list doc/gme_top_pins.csv
+endif
+
 # The pin tables of the integration notes, rewritten from the abstract.
 pin-table:
 	python3 scripts/pin_table.py --lef $(VIEWS)/gme_top.lef --doc doc/integration.rst
 
-# The abstract must stay a drop-in for release 1.1: the same outline, and every pin with the
-# same direction, use, layer and shapes as doc/gme_top_pins.csv, written from that release's LEF.
+# The standard abstract keeps release 1.1's outline, and every pin the same direction, use, layer
+# and shapes as doc/gme_top_pins.csv, written from that release's LEF.
 check-pins:
-	@python3 scripts/check_pins.py $(VIEWS)/gme_top.lef --list doc/gme_top_pins.csv
+	@python3 scripts/check_pins.py $(VIEWS)/gme_top.lef $(PIN_CHECK_ARGS)
 
 # The models are read against the routed netlist and its parasitics by OpenSTA, the timer that
 # sign-off uses, rather than by the router that wrote them. CHECK_LIB_DIR may name another
@@ -560,7 +601,6 @@ check-views:
 # Setup and hold across the ring joint of two abutted copies, timed from the models at SS and
 # FF. STACK_SKEW (ps) delays the clock of the southern copy, or of the northern one where it is
 # negative.
-STACK ?= build/stack
 STACK_CORNERS := SS FF
 STACK_SKEW ?= 0
 

@@ -30,6 +30,20 @@ proc um {value} {
   expr {$value / $dbu}
 }
 
+# OUTLINE TARGETS
+# Utilization at sizing, the range accepted once placed, and the channel widths of the standard
+# outline and of the compact one (specification, sections 12 and 17)
+set outline [expr {[info exists ::env(GME_OUTLINE)] ? $::env(GME_OUTLINE) : "standard"}]
+set targets {
+  standard {sizing 0.56 low 55.0 high 57.0 channel_min 15.0 channel_max 35.0}
+  compact {sizing 0.65 low 64.0 high 67.0 channel_min 12.0 channel_max 30.0}
+}
+if {![dict exists $targets $outline]} {
+  error "check-floorplan: no targets for the $outline outline"
+}
+set target [dict get $targets $outline]
+puts "Outline: $outline"
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [um [$core dx]]
@@ -38,7 +52,7 @@ set core_height [um [$core dy]]
 # FLOW SETTINGS
 check [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "signal routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
-check [expr {abs($::env(GME_UTILIZATION) - 0.56) < 1e-6}] "flow utilization target $::env(GME_UTILIZATION)"
+check [expr {abs($::env(GME_UTILIZATION) - [dict get $target sizing]) < 1e-6}] "flow utilization target $::env(GME_UTILIZATION)"
 check [expr {$::env(GME_SCAN_CHAINS) == 16}] "flow scan chain count $::env(GME_SCAN_CHAINS)"
 
 # UTILIZATION AND OUTLINE
@@ -54,7 +68,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-check [expr {abs($utilization - 56.0) <= 1.0}] [format "utilization %.2f%% (56%% within a point)" $utilization]
+check [expr {$utilization >= [dict get $target low] && $utilization <= [dict get $target high]}] \
+  [format "utilization %.2f%% (%.0f%% to %.0f%%)" $utilization [dict get $target low] [dict get $target high]]
 set aspect [expr {$core_height / $core_width}]
 check [expr {abs($aspect - 1.2) <= 0.05}] [format "core %.1f x %.1f um, height over width %.3f" $core_width $core_height $aspect]
 
@@ -118,7 +133,8 @@ if {[dict size $box] == 8} {
   check [expr {$east_gap >= 0 && $east_gap < 0.1}] [format "S3 at the east core edge (gap %.3f um)" $east_gap]
   foreach {name a b} {pixel p1 p3 fft s0 s1 cross s2 s3} {
     set width [expr {[lindex [dict get $box $b] 0] - [lindex [dict get $box $a] 2]}]
-    check [expr {$width >= 15.0 && $width <= 35.0}] [format "%s channel %.2f um wide" $name $width]
+    check [expr {$width >= [dict get $target channel_min] && $width <= [dict get $target channel_max]}] \
+      [format "%s channel %.2f um wide" $name $width]
   }
   set pixel_middle [expr {($p1y0 + $p0y1) / 2.0}]
   check [expr {abs($pixel_middle - $core_middle) <= 2.5}] [format "pixel strips centred in y (off by %.2f um)" [expr {$pixel_middle - $core_middle}]]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 
 from pin_list import HEADER, lef_rows
@@ -89,13 +90,80 @@ def differences(reference, current):
     return found, len(before), len(reference) - 1
 
 
+# PLAN
+# The compact outline has no earlier release to equal, so its abstract is held to its plan: the
+# outline, the ring pins at the plan's x offsets with input and output bit k at the same x, every
+# other signal pin on the west edge, and the east edge empty.
+def ring_bit(name):
+    match = re.fullmatch(r"ring_(?:in|out)_(valid|data\[(\d+)\])", name)
+    if not match:
+        return None
+    return -1 if match.group(1) == "valid" else int(match.group(2))
+
+
+def side(rect, width, height):
+    x0, y0, x1, y1 = rect
+    if x0 <= 0.0005:
+        return "west"
+    if x1 >= width - 0.0005:
+        return "east"
+    if y1 >= height - 0.0005:
+        return "north"
+    if y0 <= 0.0005:
+        return "south"
+    return "inside"
+
+
+def plan_differences(current, size, valid_x, first_x, step):
+    found = []
+    width, height = float(current[0][7]), float(current[0][8])
+    if abs(width - size[0]) > 0.0005 or abs(height - size[1]) > 0.0005:
+        found.append(f"outline {width:.3f} by {height:.3f}, not {size[0]:.3f} by {size[1]:.3f}")
+
+    checked = 0
+    ring = {}
+    for _, name, direction, use, layer, *rect in current[1:]:
+        if use in ("power", "ground"):
+            continue
+        rect = [float(value) for value in rect]
+        where = side(rect, width, height)
+        bit = ring_bit(name)
+        checked += 1
+        if bit is None:
+            expected = "west"
+        else:
+            expected = "north" if name.startswith("ring_in_") else "south"
+            x = (rect[0] + rect[2]) / 2
+            planned = valid_x if bit < 0 else first_x + bit * step
+            if abs(x - planned) > 0.0005:
+                found.append(f"{name} {layer} at x {x:.3f}, planned x {planned:.3f}")
+            ring.setdefault(bit, {})[name.split("_")[1]] = (rect[0], rect[2])
+        if where != expected:
+            found.append(f"{name} on the {where} edge, not the {expected}")
+    for bit, pair in sorted(ring.items()):
+        if set(pair) != {"in", "out"}:
+            found.append(f"ring bit {bit} has no {'out' if 'in' in pair else 'in'}put pin")
+        elif pair["in"] != pair["out"]:
+            found.append(f"ring bit {bit}: input at x {pair['in'][0]:.3f}, output at x {pair['out'][0]:.3f}")
+    if len(ring) != 65:
+        found.append(f"{len(ring)} ring bits, not 65")
+    return found, checked
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--list", default="doc/gme_top_pins.csv")
+    parser.add_argument("--plan-size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="hold the abstract to a plan instead of the list: the die size")
+    parser.add_argument("--plan-ring", nargs=3, type=float, metavar=("VALID_X", "DATA0_X", "STEP"),
+                        help="the planned x of the ring valid pins, of data bit 0, and the step")
     args = parser.parse_args()
+    if bool(args.plan_size) != bool(args.plan_ring):
+        print("Pin check: FAIL, --plan-size and --plan-ring go together")
+        return 1
     try:
-        reference = read_list(args.list)
+        reference = None if args.plan_size else read_list(args.list)
         current = lef_rows(args.lef)
     except OSError as error:
         print(f"Pin check: FAIL, cannot read {error.filename}: {error.strerror}")
@@ -103,6 +171,16 @@ def main():
     except (TableError, ValueError) as error:
         print(f"Pin check: FAIL, {error}")
         return 1
+
+    if args.plan_size:
+        found, checked = plan_differences(current, args.plan_size, *args.plan_ring)
+        if found:
+            more = f"; and {len(found) - SHOWN} more" if len(found) > SHOWN else ""
+            print(f"Pin check: FAIL, {'; '.join(found[:SHOWN])}{more}")
+            return 1
+        print(f"Pin check: PASS, outline and {checked} signal pins as planned, 65 ring bits north and "
+              f"south at the same x, the others west, east empty")
+        return 0
 
     found, pins, shapes = differences(reference, current)
     if found:
