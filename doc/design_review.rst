@@ -746,3 +746,89 @@ and the edge fault fails in both simulators.
        planted read of the next state fails ``make apb-unit`` and passes
        the ``events`` run.
      - ``make apb-unit``
+
+Compact outline review
+======================
+
+Section 17 of the specification (the compact outline of release 1.8) was
+reviewed before the first compact layout by a reader who had the
+requirements, sections 12, 14, 15 and 17 and the flow scripts. The reader
+recomputed the outline, bands, pins and grid, and built a trial layout
+of the compact configuration in a scratch clone of commit 8179071 (trial
+r0, flow figures and the project's own checks, no sign-off run). The
+outline, the channel and band widths, the ring offsets, the M8 and M9
+strap counts, the spare groups' places and the west-edge pin pitches were
+found as planned. In trial r0, global routing ended with no overflow, its
+tightest cell (101%) beside the joint of P0 and P1 where taps-1's is,
+detailed routing had no violation, the ring registers arrived within
+6.7 ps, and the stack check passed (+239.9 ps setup at SS, +134.5 ps
+hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 52
+     - The compact core followed the synthesized area, and its width lay
+       0.010 um below the next rounding step: 2.9 um2 more cells would
+       give a die of 192.132 um, fail the pin check's planned size and
+       give every placement on the chip a new abstract. The die goal's
+       814 um2 of margin is only about 487 um2 of synthesized cells.
+     - medium
+     - The compact core is held at 189.918 by 227.880 um
+       (``GME_CORE_SIZE`` in ``flow/compact.mk``), as the standard core
+       is, and section 17 says so.
+     - ``make check-pins-compact``, ``make check-floorplan-compact``
+   * - 53
+     - Section 17 gave the north-band pins as 0.30 um apart, six M4
+       tracks, in 27.3 um. The pin script spreads them over 28.94 um to
+       the unsnapped top of P0, so they alternate 0.288 and 0.336 um,
+       and the lowest five stand beside P0.
+     - low
+     - The text gives the script's placement. The pitch is wider than
+       first stated, so routing is not affected.
+     - compact abstract (pin y values)
+   * - 54
+     - Section 17 expected 5 to 10% shorter wires, slightly lower power
+       and a few ps less insertion. Trial r0 routed 2.4% more wire, drew
+       0.33 mW more at the stage estimate, and had 296.6 ps of insertion
+       at SS, because the placer moved logic from the narrower channels
+       into the south band and the cross-power channel (south band 1,593
+       to 2,098 um2 of cells, cross-power channel 148 to 516 um2).
+     - low
+     - The expected figures are restated: wire length about equal, power
+       within 1 mW, insertion 285 to 305 ps.
+     - ``make signoff-compact`` figures, runs table
+   * - 55
+     - Section 17 said the trim holds every lead to 17 to 45 ps, but the
+       trim keeps the nearest choice when none lands there, and its path
+       above the ceiling has never run. Section 12 and a flow comment
+       still gave the clock check's old window of 10 to 55 ps (trial r0:
+       leads 17.8 to 34.1 ps, P0 and S0 2.8 ps above the check's floor).
+     - low
+     - The text says that the trim aims at 17 to 45 ps and the clock
+       check holds every lead to 15 to 50 ps; section 12 and the comment
+       are corrected.
+     - ``make check-clocks-compact``
+   * - 56
+     - The requirements set the utilization at 56%, and section 17 did
+       not say that the compact outline departs from it.
+     - low
+     - Section 17 says that the standard outline meets the requirement
+       and the compact one is delivered beside it, not instead of it.
+       The standard floorplan check still holds 56% within a point.
+     - ``make check-floorplan``
+   * - 57
+     - The 2% drop limit is shared between the block and the chip. At an
+       expected 1.4% (trial r0's grid analysis: 48.3 mV against 43.0 mV
+       for taps-1, 1.12 times) the compact block leaves the chip about
+       0.2 points less than the standard one.
+     - low
+     - Section 17 and the integration notes state the block's drop and
+       that the chip's drop to the M9 straps comes on top of it.
+     - ``make signoff-compact`` (ir)

@@ -994,7 +994,7 @@ Weaker buffers read up to 23 ps slower into the SRAM's clock pin after
 routing than in the estimate (BUFx4), or left the pin at 77 ps of slew at
 TT (BUFx3, BUFx2). The routed leads have
 differed from that estimate by up to 19 ps either way. The clock check
-requires 10 to 55 ps at SS, and an SRAM input needs a lead of about
+requires 15 to 50 ps at SS, and an SRAM input needs a lead of about
 17 ps at FF, some 30 ps at SS, to go without hold cells, so the aim
 lies above the middle of the check's window and a lead above it is
 avoided.
@@ -1362,7 +1362,8 @@ sets the unit gates' margin.
 
 The aim stays at 40 ps with placement parasitics. The routed leads of
 trial s2 came out 4 ps above to 29 ps below that estimate, 10.3 to 27.2 ps
-in all, within the check's 10 to 55 ps. The step's choices move by a
+in all, within the check's 10 to 55 ps of that time (15 to 50 ps since
+the trim of release 1.5). The step's choices move by a
 delay buffer (about 20 ps) or a level, so an aim of 45 ps only moved S3
 over the ceiling (trial s3, 57.8 ps), and the aim cannot centre the
 routed leads (design review, row 26).
@@ -2103,7 +2104,10 @@ most 45,000 um2 (standard: 51,153 um2). The standard outline stays, built
 and signed off as before, and the compact one is a second configuration
 of the same flow (``flow/compact.mk``, ``signoff/gme_compact.toml``).
 A chip may use either, but not both in one stack, since the outlines and
-ring x offsets differ.
+ring x offsets differ. The requirements set the utilization at 56%, and
+the standard outline is the one that meets them. The compact outline
+departs from that figure on purpose and is delivered beside the standard
+one, not instead of it.
 
 Outline
 -------
@@ -2138,10 +2142,12 @@ width and the spectrum SRAMs running north to south:
 The placed and routed block carries the tree, the hold and repair cells,
 the taps and the spares on top of the allowance. In run taps-1 they took
 the standard outline from 56.0% at sizing to 56.9%, so the compact one is
-expected at about 66%, and the floorplan check accepts 64 to 67%. The
-core is not a frozen size as the standard one is. It follows the
-synthesized area, so a change of the netlist moves the outline, and the
-die goal of 45,000 um2 leaves 814 um2 for that.
+expected at about 66%, and the floorplan check accepts 64 to 67%. Sized
+from the netlist, the width lies only 0.010 um below the next rounding
+step, so 3 um2 more cells would move the outline and every pin. The core
+is therefore held at 189.918 by 227.880 um from release 1.8 on
+(``GME_CORE_SIZE`` in ``flow/compact.mk``), as the standard one is held
+at release 1.1's.
 
 SRAM places
 -----------
@@ -2194,12 +2200,15 @@ that fits 65 pins into the channel less 1 um at each side, which gives
 
 Every other pin is on the west edge and the east edge is empty. The APB
 pins, ``pclk``, the resets and the ``pclk`` scan chain stand on M4 in the
-north band, 90 pins in 27.3 um (0.30 um apart, against 0.40 um in the
-standard outline). The stream stands on M6 across P0 and P1, split around
-``clk`` at mid-height, at the standard pitch, since the pixel strips
-have the same height. The ``clk`` scan chains spread on M4 from the south
-edge of the core to the top of P0. The M4 pin pitch of 0.30 um is six
-M4 tracks, and each pin's port buffer stands within 2 um of the edge.
+north band, 90 pins spread from 1 um below the core's top down to the top
+of the pixel strips before it is snapped to the pin grid (y 227.96 to
+199.02), so they lie 0.288 or 0.336 um apart (six or seven M4 tracks),
+against about 0.42 um in the standard outline. The lowest five stand
+beside the top of P0, which the snapping raised to y 200.64. The stream
+stands on M6 across P0 and P1, split around ``clk`` at mid-height, at the
+standard pitch of 1.108 um, since the pixel strips have the same height.
+The ``clk`` scan chains spread on M4 from the south edge of the core to
+the top of P0.
 The compact pin check (``make check-pins-compact``) holds the abstract to
 this plan: the ring pins at the offsets above, north and south at the
 same x, every other pin on the west edge, and the east edge empty.
@@ -2213,19 +2222,25 @@ M8 and M9 carry the block's supply pins. The compact block has 11 M8
 straps and 9 M9 straps for each of ``VDD`` and ``VSS`` (standard: 12 and
 10). The block draws about the same 50 mW from a 13.6% smaller area, on
 one strap in ten fewer, so static IR drop is expected to rise from 1.21%
-(run taps-1) to about 1.4%, within the 2% of the specification. Sign-off
-feeds the grid over every M9 strap, as for the standard outline.
+(run taps-1) to about 1.4%. The 2% of the specification is the block's
+share. The chip's own drop down to the M9 straps comes on top, so the
+compact block leaves the chip grid about 0.2 points less than the
+standard one does, and the integration notes say so. Sign-off feeds the
+grid over every M9 strap, as for the standard outline.
 
 Clock tree
 ----------
 
 The tree is built as in sections 12 and 14. ``clk`` enters at mid-height
 of the west edge, and the trunk is 14.5 um shorter east to west and
-17.6 um shorter north to south, so insertion is expected a few ps below
-the standard's 290.1 ps at SS. Each SRAM's gate hangs through a tap
-buffer beside the tap net's driver, aimed at 40 ps ahead of the mean
-register, and the SRAM clock trim on the routed layout holds every lead
-to 17 to 45 ps at SS. The north and south ring registers must arrive
+17.6 um shorter north to south, but the placer moves logic out of the
+narrower channels into the end bands, so insertion is expected about the
+standard's 290.1 ps at SS (285 to 305 ps). Each SRAM's gate hangs through
+a tap buffer beside the tap net's driver, aimed at 40 ps ahead of the mean
+register, and the SRAM clock trim on the routed layout aims at 17 to
+45 ps at SS. Where no choice lands there, the trim keeps the nearest one,
+and the clock check holds every lead to 15 to 50 ps. The north and south
+ring registers must arrive
 within 30 ps, and the ring input's hold rests on that and on the delay
 cells that the hold repair adds, as in section 12.
 
@@ -2253,19 +2268,19 @@ Expected figures
      - 44,186 um2
    * - wire length
      - as routed
-     - about 5 to 10% shorter
+     - about equal, since logic moves from the channels to the end bands
    * - setup at SS, hold at FF
      - +29.0 ps, +3.4 ps
      - within the run-to-run spread of about 10 ps
    * - power, workload at TT
      - 50.21 mW
-     - within 1 mW, slightly lower with shorter wires
+     - within 1 mW
    * - hold cells
      - 325
      - 300 to 500
    * - clock insertion, skew at SS
      - 290.1 ps, 52.9 ps
-     - 270 to 300 ps, under 65 ps
+     - 285 to 305 ps, under 65 ps
    * - static IR drop
      - 1.21%
      - about 1.4%
