@@ -57,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture census
 .PHONY: do-synth do-floorplan do-place do-equivalence
-.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture power-report power-stage
+.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture congestion-picture power-report power-stage
 .PHONY: do-cts do-grt do-route do-final do-gds
 
 # A flow setting as the outline's settings give it, the last one read winning
@@ -244,6 +244,16 @@ layout-picture: final
 	  RUN_SCRIPT=$(abspath flow/routed_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 	  GME_PICTURE=$(abspath $(BUILD)/gme_routed.png) GME_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  GME_SPARE_PICTURE=$(abspath $(BUILD)/gme_spares.png)
+
+# The estimated routing congestion of the global-routed design, to judge a floorplan before
+# detailed routing, beside the router's overflow and tightest area in the global-route log
+congestion-picture: grt
+	@$(ORFS) run RUN_SCRIPT=$(abspath flow/grt_def.tcl) RUN_LOG_NAME_STEM=5_1_grt_def > /dev/null 2>&1 \
+	  || { echo "congestion-picture: the DEF session failed, see $(LOGS)/5_1_grt_def.log"; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/congestion_picture.tcl) RUN_LOG_NAME_STEM=5_1_congestion_picture \
+	  GME_PICTURE=$(abspath $(BUILD)/gme_congestion.png)
+	@grep -h "Overflow: \|Tightest area" $(LOGS)/5_1_grt.log | tail -2
 
 # SPARE REHEARSAL
 # A metal-only change on the spares, made on a copy of the routed design in a folder of its own,
