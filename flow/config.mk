@@ -81,8 +81,9 @@ export GME_SRAM_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_AS
 export GME_SRAM_CLOCK_TAP = BUFx12f_ASAP7_75t_L
 export GME_SRAM_CLOCK_DELAY = BUFx4_ASAP7_75t_L
 # Designed lead (ps at SS, placement parasitics) of each SRAM clock over the mean register. The
-# routed leads came out 15 ps below to 14 ps above this estimate, and the check wants 10 to 55,
-# so the aim is the middle of 25 to 41 ps.
+# routed leads came out 15 ps below to 14 ps above this estimate. The clock check wants 15 to 50,
+# and an SRAM input goes without hold cells from about 30 ps at SS, so the aim lies above the
+# middle of the check's window, and the trim on the routed layout mends the rest.
 export GME_SRAM_CLOCK_LEAD = 40
 # A gated branch whose registers trail the mean register by more than this (ps at SS, placement
 # parasitics) is tried one level further up the tree, so that it does not spend the skew that the
