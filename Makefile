@@ -18,6 +18,7 @@ FLOW_CONFIGS := flow/config.mk
 BUILD ?= build/gme
 VIEWS ?= build/views
 STACK ?= build/stack
+OWN ?= build/own
 SIGNOFF_CONFIG := signoff/gme.toml
 SIGNOFF_OUT := build/signoff/full
 else ifeq ($(OUTLINE),compact)
@@ -25,6 +26,7 @@ FLOW_CONFIGS := flow/config.mk flow/compact.mk
 BUILD ?= build/compact
 VIEWS ?= build/compact-views
 STACK ?= build/compact-stack
+OWN ?= build/compact-own
 SIGNOFF_CONFIG := signoff/gme_compact.toml
 SIGNOFF_OUT := build/signoff/compact
 else
@@ -400,7 +402,6 @@ mutant-proofs-check:
 
 # SCAN SHIFT AND RESET CHECKS
 # Both read what the flow has built and never start it: run make place first.
-OWN ?= build/own
 SIM_HOOK := tools/sim.sh
 # TB_DIR may name the testbench folder of a patched copy.
 TB_DIR ?= tb
@@ -579,7 +580,7 @@ endif
 
 # The pin tables of the integration notes, rewritten from the abstract.
 pin-table:
-	python3 scripts/pin_table.py --lef $(VIEWS)/gme_top.lef --doc doc/integration.rst
+	python3 scripts/pin_table.py --lef $(VIEWS)/gme_top.lef --doc doc/integration.rst --outline $(OUTLINE)
 
 # The standard abstract keeps release 1.1's outline, and every pin the same direction, use, layer
 # and shapes as doc/gme_top_pins.csv, written from that release's LEF.
