@@ -17,14 +17,18 @@ metal alone, with the RTL and bench changes as patches in ``eco/``
 (``version3-sources.txt``) and lays it out anew, with the SRAM gates'
 taps off the trunk and the output port buffers at their pins (record
 taps-1); the two mutants that no port shows are proved equivalent
-(record mutants-4).
+(record mutants-4). Release 1.8 adds a compact outline of the same block
+at 66% utilization (record compact-1).
 
 One row a run that decided something. Timing is at SS with 5% derates and
 28 ps setup uncertainty; before the clock tree it uses ideal clocks and
 placement parasitics. Figures that rest on the SRAM views are estimates,
 since those views are typical only. ``signoff.csv`` is written by
-``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``) and holds
-the figures of the last recorded run. Area is the standard-cell area; the
+``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record`` and ``make
+signoff-compact SIGNOFF_ARGS=--record``) and holds the figures of the last
+recorded run of each configuration at HEAD, ``gme`` and ``gme_compact``.
+The rows of the ECO configurations of releases 1.1 and 1.6 left it with
+release 1.8; their figures are in records eco-1 and eco-2. Area is the standard-cell area; the
 eight SRAMs add 19,166 um2.
 
 .. list-table::
@@ -470,3 +474,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,166
      - :doc:`release-1.7`
+   * - compact-1
+     - 6c4e0b1
+     - the compact outline (trials r0 and c1, the same DEF), ``make signoff-compact SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed, faults 9 of 9, nothing pending), every own check passing; die 44,186 um2 at 66.0%
+     - +26.0 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,206
+     - :doc:`compact-1`
