@@ -78,6 +78,20 @@ block (Compact outline below), which has an abstract of its own.
      - version 3 from the RTL, laid out anew at release 1.5's outline,
        pins, power grid, SRAM places and spare plan; a full-mask drop-in
        for 1.6; signed off
+   * - 1.8
+     - 3 (474D4503)
+     - 1ceb6b3, taps-1 and compact-1, release-1.8
+     - release 1.7's layout as the standard outline, and a compact outline
+       of the same block at 66% utilization; both signed off
+
+What changes for the chip with release 1.8:
+
+- Standard outline: nothing. Its layout and views are release 1.7's
+  (run taps-1, the same final DEF).
+- Compact outline: a new abstract at 192.078 by 230.040 um for chips that
+  take it instead of the standard one (Compact outline below). Firmware,
+  ``ID`` and registers are release 1.7's, and so are the constraints but
+  for the reference pins.
 
 What changes for the chip with release 1.7:
 

@@ -1,11 +1,12 @@
 Releases
 ########
 
-Every release of ``gme_top`` has the outline, pins, supply straps and ring
-x offsets of release 1.1, so each drops in where the releases before it
-stood (``make check-pins``). All have the same function and the same cycle
-timing at the ports. Releases 1.7 and 1.6 are version 3 (``ID``
-474D4503). Releases 1.5, 1.4.1 and 1.3 are version 2 (``ID`` 474D4502), in
+Every release of ``gme_top`` in the standard outline has the outline,
+pins, supply straps and ring x offsets of release 1.1, so each drops in
+where the releases before it stood (``make check-pins``). Release 1.8 adds
+a compact outline of the same block, which has its own abstract. All have
+the same function and the same cycle timing at the ports. Releases 1.8,
+1.7 and 1.6 are version 3 (``ID`` 474D4503). Releases 1.5, 1.4.1 and 1.3 are version 2 (``ID`` 474D4502), in
 two speed grades: 1.2 GHz (833 ps) from release 1.4 on, and 1.06 GHz
 (943 ps) up to release 1.3.
 
@@ -22,6 +23,12 @@ release below), and the records of the runs named here are in ``runs/``.
      - commit
      - runs
      - verdict
+   * - 1.8
+     - 3
+     - 833 ps
+     - 1ceb6b3
+     - taps-1 (standard), compact-1, release-1.8
+     - SIGNOFF PASS, both outlines
    * - 1.7
      - 3
      - 833 ps
@@ -76,6 +83,29 @@ release below), and the records of the runs named here are in ``runs/``.
      - b411499
      - route-4, release-1
      - SIGNOFF PASS
+
+Release 1.8
+===========
+
+Release 1.8 is release 1.7's design in two outlines. Its commit is
+1ceb6b3, and a fresh clone for each outline (run release-1.8) gave
+SIGNOFF PASS with the release bars and every own check passing.
+
+The standard outline is release 1.7's layout, byte for byte: the flow
+that now takes the outline as a setting builds the final DEF of run
+taps-1 again, and its figures are taps-1's. It drops in where every
+earlier release stood.
+
+The compact outline (specification, section 17, record compact-1) lays
+the same RTL out at 66% utilization on a die of 192.078 by 230.040 um
+(44,186 um2, 13.6% less), for chips where the area of the eight copies
+counts more than drop-in with earlier releases. It meets every target of
+release 1.7 and the die goal of 45,000 um2: +26.0 ps of setup slack at
+SS, +3.5 ps of hold at FF, 50.55 mW, 409 hold cells, 1.26% of drop, and
+a ring joint that allows a lag of 128 ps and a lead of 228 ps. Its ring
+pins step 0.384 um, so compact and standard copies cannot share a column.
+The integration notes (Compact outline) list what equals release 1.7 and
+what does not.
 
 Release 1.7
 ===========

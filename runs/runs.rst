@@ -484,3 +484,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,206
      - :doc:`compact-1`
+   * - release-1.8
+     - 1ceb6b3
+     - release 1.8 from two fresh clones with the release bars: standard SIGNOFF PASS (30 passed, faults 25 of 25, record 17 of 17), compact SIGNOFF PASS (30 passed, faults 10 of 10, record 17 of 17), every own check passing, DEFs and LEFs equal to taps-1's and compact-1's
+     - +29.0 and +26.0 (sign-off, SS)
+     - 0
+     - +3.4 and +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 9,166 and 9,206
+     - :doc:`release-1.8`

@@ -15,46 +15,45 @@ a 64-bit ring.
 ## Targets and measured results
 
 The standard outline is release 1.7's layout, measured in run taps-1
-(commit fb31f46, `make signoff SIGNOFF_ARGS=--record`) unless another run
-is named. The compact outline (specification, section 17) is the same block at
-about 65% utilization, with its own outline and ring pin offsets, and is
-being laid out.
+(commit fb31f46, `make signoff SIGNOFF_ARGS=--record`). The compact
+outline (specification, section 17) is the same block at 66% utilization,
+with its own outline and ring pin offsets, measured in run compact-1
+(commit 6c4e0b1, `make signoff-compact SIGNOFF_ARGS=--record`).
 
-| target | specification | standard outline (release 1.7 layout, run taps-1) | compact outline (run compact-N) |
+| target | specification | standard outline (release 1.7 layout, run taps-1) | compact outline (run compact-1) |
 |---|---|---|---|
-| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +29.0 ps | to be measured |
-| hold at FF and SS, 8 ps uncertainty | slack not negative, at least +3 ps at FF for this grade | +3.4 ps at FF, +15.4 ps at SS | to be measured |
-| power, workload at TT | at most 55.0 mW | 50.21 mW, estimate | to be measured |
-| cell area | at most 9,430 um2 | 9,165.9 um2 | to be measured |
-| hold cells | at most 600 | 325 | to be measured |
-| SLVT share | at most 32% | 6.3% | to be measured |
-| clock insertion and skew at SS, SRAM pins counted | at most 350 ps and 80 ps | 290.1 ps, 52.9 ps | to be measured |
-| SRAM clock lead over the mean register | 15 to 50 ps at SS | 21.4 to 37.6 ps | to be measured |
-| north and south ring registers | within 30 ps | 6.6 ps at SS | to be measured |
-| static IR drop | at most 2% per rail | 1.21% (8.5 mV), estimate | to be measured |
-| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | to be measured |
-| two-high stack across the ring joint | setup at SS and hold at FF met | +185.5 ps, +125.5 ps | to be measured |
-| utilization | 56% within a point (compact 64 to 67%) | 56.9% | to be measured |
-| die area | at most 51,700 um2, release 1.1's for a drop-in (compact at most 45,000 um2) | 51,153 um2 | to be measured |
-| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us), bench `workload` | to be measured |
-| DRC, LVS, antenna | clean | DRC and LVS pass, 0 router violations, antenna N/A (the kit has no antenna rules) | to be measured |
-| spare cells | groups by the plan, tied, free, off the tree and the chains | 24 groups, 696 of 696 cells free | to be measured |
-| sign-off verdict | SIGNOFF PASS, the only verdict that is signed off | SIGNOFF PASS (29 checks), and again with the release bars in run release-1.7 | to be measured |
+| setup at 833 ps, SS, 28 ps uncertainty, 5% OCV | slack not negative | +29.0 ps | +26.0 ps |
+| hold at FF and SS, 8 ps uncertainty | slack not negative, at least +3 ps at FF for this grade | +3.4 ps at FF, +15.4 ps at SS | +3.5 ps at FF, +9.4 ps at SS |
+| power, workload at TT | at most 55.0 mW | 50.21 mW, estimate | 50.55 mW, estimate |
+| cell area | at most 9,430 um2 | 9,165.9 um2 | 9,205.7 um2 |
+| hold cells | at most 600 | 325 | 409 |
+| SLVT share | at most 32% | 6.3% | 6.1% |
+| clock insertion and skew at SS, SRAM pins counted | at most 350 ps and 80 ps | 290.1 ps, 52.9 ps | 296.6 ps, 48.5 ps |
+| SRAM clock lead over the mean register | 15 to 50 ps at SS | 21.4 to 37.6 ps | 17.8 to 34.1 ps |
+| north and south ring registers | within 30 ps | 6.6 ps at SS | 6.7 ps at SS |
+| static IR drop | at most 2% per rail | 1.21% (8.5 mV), estimate | 1.26% (8.8 mV), estimate |
+| Liberty models, SS, TT, FF | every port arc within 10 ps of the routed block | worst 1.4 ps | worst 1.1 ps |
+| two-high stack across the ring joint | setup at SS and hold at FF met | +185.5 ps, +125.5 ps | +239.9 ps, +134.5 ps |
+| utilization | 56% within a point (compact 64 to 67%) | 56.9% | 66.0% |
+| die area | at most 51,700 um2, release 1.1's for a drop-in (compact at most 45,000 um2) | 51,153 um2 | 44,186 um2 |
+| throughput | at most 26,000 cycles a pair | 24,704 (20.6 us), bench `workload` | 24,704, bench `workload` |
+| DRC, LVS, antenna | clean | DRC and LVS pass, 0 router violations, antenna N/A (the kit has no antenna rules) | DRC and LVS pass, 0 router violations, antenna N/A |
+| spare cells | groups by the plan, tied, free, off the tree and the chains | 24 groups, 696 of 696 cells free | 24 groups, 696 of 696 cells free |
+| sign-off verdict | SIGNOFF PASS, the only verdict that is signed off | SIGNOFF PASS (29 checks), and again with the release bars in run release-1.7 | SIGNOFF PASS (29 checks, `gme_compact`) |
 
-Figures on SRAM paths rest on the typical-only SRAM views and are
-estimates. So are power and drop, which take the macro power from the
-limits file.
+Figures on SRAM paths, power and drop rest on the typical-only SRAM
+views and the limits' macro power, and are estimates.
 
 ## Status
 
-Release 1.7 (commit 6ae0a76, version 3, `ID` 474D4503) is signed off. A
-fresh clone gave SIGNOFF PASS with the release bars (run release-1.7), and
-its layout is run taps-1's at release 1.1's outline, pins, supply straps
-and ring x offsets (`make check-pins`), so it drops in where the earlier
-releases stood. Only a `signoff` run that ends in SIGNOFF PASS signs a
-layout off, and the compact outline has no such run yet. Earlier
-releases and their figures are in the release history (Releases, in
-`doc/`).
+Release 1.8 (commit 1ceb6b3, version 3, `ID` 474D4503) is signed off in
+two outlines, each from a fresh clone with the release bars (run
+release-1.8). The standard outline is release 1.7's layout, byte for byte,
+and drops in where the earlier releases stood (`make check-pins`). The
+compact outline has the same RTL at 66% utilization on a die of
+44,186 um2, with its own abstract (run compact-1). Only a `signoff` run
+that ends in SIGNOFF PASS signs a layout off. Earlier releases are in
+the release history (Releases, in `doc/`).
 
 ## Open items
 
@@ -72,23 +71,25 @@ Releases (Open items) in `doc/` gives the detail of each.
   of their units, not on `gme_top` whole (record mutants-4).
 - The tree step's estimate misses the routed tree by -5 to +8 ps a unit,
   and the trim of a lead above its ceiling has never run (record taps-1).
-- Hold slack at FF is +3.4 ps, near the route ECO's repair aim of 4 ps.
-- The ring joint tolerates a lag of 119 ps and a lead of 176 ps, against
-  330 ps in release 1.1 (integration notes, Clocks).
+- Hold slack at FF is +3.4 ps (compact +3.5 ps), near the route ECO's
+  aim of 4 ps.
+- The ring joint tolerates a lag of 119 ps and a lead of 176 ps (compact
+  128 and 228 ps), against 330 ps in release 1.1 (integration notes).
 - The static drop is computed over every M9 strap, as the bumps are not
   known.
 - The timing models leave out the reset pins' bounds (integration notes,
   Resets).
-- Sign-off's `rtl` check compares 986 of 39,561 points on random cycles,
-  not by proof.
+- Sign-off's `rtl` check compares 986 (compact 553) of 39,561 points on
+  random cycles, not by proof.
 - Release 1.6's close picture shows the used spares but not the new wires.
-- The compact outline is not measured and not signed off.
+- Compact and standard copies cannot share a column (the ring pins
+  differ).
 
 ## Use
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts
-with the ASAP7 platform, Verilator, Yosys with SymbiYosys and Yices (for
-the mutant proofs), Python 3, and the tools under Tools below.
+with ASAP7, Verilator, Yosys with SymbiYosys and Yices (mutant proofs),
+Python 3, and the tools under Tools below.
 
 The test command, which CI runs through `.ci/run` (`make test` runs the
 same):
@@ -96,10 +97,9 @@ same):
     signoff run signoff/gme.toml --only lock,design,bench,mutants,coverage
 
 - `make signoff` builds the layout (`make gds`) and the hand-off views
-  (`make views`, see integration notes, Hand-off views), then runs the
-  whole sign-off, the power and hold-cell reports and the own checks.
-  `make signoff-compact` and `make views-compact` build and sign off the
-  compact outline, and `-compact` after any other target runs it there.
+  (`make views`), then runs the whole sign-off, the reports and the own
+  checks. `make signoff-compact` and `make views-compact` do the same for
+  the compact outline, and `-compact` after any target runs it there.
 - `make ci-flow` runs synthesis, floorplan, placement, equivalence, the
   early sign-off check and the floorplan check. `make cases` regenerates
   the test cases, and `make selftest` runs the model's self-test.
@@ -111,13 +111,13 @@ same):
   `make version3-mutants`, `make mutant-proofs` and
   `make mutant-proofs-check`.
 - Reports: `make power-report`, `make power-stage POWER_STAGE=place|cts|grt`,
-  `make hold-report`, `make census`, `make spare-rehearsal`, and
+  `make hold-report`, `make census`, `make congestion-picture`,
+  `make spare-rehearsal`, and
   `make check-grid REF_BUILD=DIR` and `make views-diff REF_VIEWS=DIR`
   against an earlier release's build.
 
-Each own check has a fault in the sign-off configuration, which plants a
-bad input in a copy and must make the check fail with its own message. The
-whole sign-off runs them, and the slow Liberty fault only at a release.
+Each own check has a fault in the sign-off configuration that must make
+it fail with its own message.
 
 ## Layout of the repository
 
