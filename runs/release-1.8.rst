@@ -95,9 +95,13 @@ checks that read the RTL alone (gate monitors, register unit bench,
 mutants of version 3 and their proofs, events runs) ran in the standard
 clone, on the same RTL and bench.
 
-Not run
-=======
+The release bars add the slow Liberty fault in both clones, so the
+faults are 25 and 10, one more each than in the record runs.
 
-- The release bars' slow Liberty fault ran in both clones (faults 25 and
-  10, one more each than without the bars); no other fault was left out.
-- CI ran on its own fresh clone after this record's commit (runs table).
+CI
+==
+
+``.ci/run`` on another fresh clone (commit dc8fda6, which changes only
+documents after 1ceb6b3), with an empty environment, passed 15 of 15
+steps in 11 minutes 10 seconds, the compact outline's flow through
+global placement among them.
