@@ -509,6 +509,50 @@ registers were 40 ps late, and the skew with the SRAM pins counted was
 speed-2). Power rises with the clock: what switches draws 943/833 times
 as much, and the SRAMs' fixed 21.0 mW stays (record speed-3).
 
+The 1.2 GHz grade at 943 ps
+---------------------------
+
+The requirements set the core clock at 1.06 GHz (943 ps). Release 1.3 is
+the last release signed off there (run release-1.3). The locked limits
+have set 833 ps since release 1.4, with the uncertainty (28 ps setup, 8 ps
+hold), the 5% OCV derates, the port delays (425 ps stream, 330 ps ring,
+5.0 ns APB) and the clock targets unchanged, so sign-off now runs at
+833 ps only. What a layout closed at 833 ps gives at 943 ps follows from
+the constraints, and was not measured:
+
+- Every setup check on ``clk`` compares the same arrivals with a
+  capturing edge 110 ps later, with the same uncertainty and derates, so
+  each gains 110 ps. Run taps-1's worst setup slack at SS, +29.0 ps on a
+  ``clk`` path, becomes +139.0 ps (compact-1: +26.0 ps, so +136.0 ps). Port
+  paths and clock gate enables gain the same, since the port delays are
+  absolute.
+- The crossing bounds and the reset bounds are one ``clk`` period
+  (constraints, exceptions file), so they are 110 ps longer at 943 ps.
+- ``pclk`` and the shift mode run at 10 ns in both grades. The worst
+  ``pclk`` path at SS has +4.61 ns (taps-1's layout, signed off again
+  at 508e0b9, record release-1.8).
+- Hold and removal checks, insertion delay, skew, the SRAM leads, the
+  ring registers and the Liberty arcs do not depend on the period. The
+  port register window (5% of the period or 30 ps) and the minimum pulse
+  widths are wider at 943 ps.
+- At the ring joint, setup at SS limits the lead and hold at FF the lag,
+  so the lead allowed grows by 110 ps and the lag stays at 119 ps
+  (compact 128 ps).
+- The design's behaviour in ``clk`` cycles does not depend on the
+  period, except where ``pclk`` crosses in. The testbench runs at 833 ps
+  in sign-off, and the ``events`` run, which depends on the ratio of
+  ``clk`` to ``pclk``, also passes at 943 ps (``make events-periods``).
+  ``make apb-unit`` and ``make reset-xcheck`` run at 943 ps. A pair
+  takes 24,704 cycles in both grades, 23.3 us at 943 ps.
+- Power and static drop fall at 943 ps, since the logic switches less
+  often and the SRAMs' fixed share stays. Neither was measured there.
+
+One goal does not carry over. Release 1.3's limits held the cell area to
+9,140 um2, and the present limits hold it to 9,430 um2. Release 1.7's
+9,165.9 um2 (compact 9,205.7 um2) is within the present goal but above
+the earlier one. Release 1.3 remains the layout that meets
+the 943 ps grade's own area goal.
+
 Releases 1.1, 1.2 and 1.3 (943 ps)
 ==================================
 
