@@ -59,7 +59,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow timing picture census
 .PHONY: do-synth do-floorplan do-place do-equivalence
-.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report layout-picture congestion-picture power-report power-stage
+.PHONY: cts grt route final gds signoff check-clocks check-vt hold-report scan-enable-timing layout-picture congestion-picture power-report power-stage
 .PHONY: do-cts do-grt do-route do-final do-gds
 
 # A flow setting as the outline's settings give it, the last one read winning
@@ -198,6 +198,21 @@ hold-report: final
 	  CHECK_DESIGN=$(ROUTED_DESIGN) > /dev/null 2>&1; status=$$?; \
 	grep -h '^Hold cells' $(LOGS)/6_hold_cells.log || echo "Hold cells: FAIL, the session stopped"; \
 	exit $$status
+
+# How long scan_en must settle before a rising clock edge and stay after it, with its case
+# analysis lifted, at SS and FF on the routed design (integration notes, Test).
+SCAN_ENABLE_CORNERS := SS FF
+scan-enable-timing: final
+	@failed=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/scan_enable_timing.tcl) \
+	    RUN_LOG_NAME_STEM=6_scan_enable_$$corner CHECK_DESIGN=$(ROUTED_DESIGN) \
+	    CHECK_SPEF=$(ROUTED_SPEF) CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(abspath constraints)/gme_func.sdc > /dev/null 2>&1 || failed=1; \
+	  grep -h '^Scan enable' $(LOGS)/6_scan_enable_$$corner.log \
+	    || echo "Scan enable: $$corner FAIL, the session stopped"; \
+	done; \
+	exit $$failed
 
 # SPARE CELLS
 # The spare groups of a layout against flow/spare_groups.csv and flow/spare_mix.csv. It reads what
