@@ -432,10 +432,34 @@ cannot be carried:
   clock pin, so the chip's clock latency always enters it. A bound counted
   from the pin without any clock tree has no arc type that expresses it.
 
-The chip therefore treats both pins as asynchronous. It sets a false path
-to ``rst_n`` and ``presetn`` of every copy, for setup and hold, since each
-copy synchronizes the release itself and its own bound is met inside. The
-chip then only has to meet the minimum lengths.
+Each copy synchronizes the release itself and meets its own bounds inside,
+so the paths from the pins into the block need no timing at the chip. Two
+outputs, however, fall asynchronously when a pin asserts, with no clock
+edge in between: ``s_axis_tready`` when ``rst_n`` falls, and
+``apb_pready`` when ``rst_n`` or ``presetn`` falls. Each is its ready
+register ANDed with the reset synchronizers' outputs, so that no port
+accepts a transfer while the logic behind it is in reset. If a copy's
+``rst_n`` falls while its stream master runs on, the fall of
+``s_axis_tready`` reaches the master's registers at a time set by the
+chip's reset wiring, and the master can count a beat that the block did
+not take, or the reverse; an APB master can likewise see ``apb_pready``
+fall in the cycle in which it would complete a transfer. Meeting the
+minimum lengths does not prevent that. For each pin the chip chooses one
+of two ways:
+
+- reset the copy's stream master and APB master together with the copy,
+  as AXI4-Stream and APB expect of a shared reset, and set a false path to
+  the pin for setup and hold; or
+- drive the pin from a register in the clock of the master that sees the
+  output, ``rst_n`` from a ``clk`` register for ``s_axis_tready`` and
+  ``presetn`` from a ``pclk`` register for ``apb_pready``, and time the
+  path from that register through the pin to the output instead of
+  setting a false path. The timing models have no arc from a reset pin to
+  an output, so this path is timed on the netlist with its parasitics.
+
+The fall of ``apb_pready`` when ``rst_n`` asserts is asynchronous to
+``pclk`` either way, so the APB master is reset with ``rst_n`` or has no
+transfer open when it asserts. The minimum lengths hold in every case.
 
 Constraints
 ===========

@@ -12,8 +12,9 @@ Tile stream
 
 The stream is an AXI4-Stream slave in the ``clk`` domain. A beat transfers
 in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both high at
-the rising edge. ``s_axis_tready`` comes from a register and does not depend
-on ``s_axis_tvalid`` in the same cycle.
+the rising edge. ``s_axis_tready`` comes from a register, which only the
+core reset gates after it, and does not depend on ``s_axis_tvalid`` in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +26,10 @@ on ``s_axis_tvalid`` in the same cycle.
    * - ``CONTROL.ENABLE`` = 0
      - low
    * - a soft reset requested or running
-     - low, from the cycle the core takes the request to the end of the
-       pulse
+     - low, from the cycle after the core takes the request to the end of
+       the pulse
    * - a rotation job holds the ingest (from beat 0 of a selected pair to
-       the end of its maps' pass 2)
+       the end of its maps' pass 2, or until the pair is dropped)
      - low between pairs; the selected pair itself is received whole
    * - no pixel slot free
      - low between pairs
@@ -55,9 +56,9 @@ Framing outcomes:
      - pair dropped at beat ``k``, ``DROP_COUNT`` + 1; the next beat is
        beat 0
    * - beat 511 without ``s_axis_tlast``
-     - pair dropped, ``DROP_COUNT`` + 1; beats are accepted and discarded
-       up to and including the next beat with ``s_axis_tlast``; the beat
-       after it is beat 0
+     - pair dropped at beat 511, ``DROP_COUNT`` + 1; beats are accepted
+       and discarded up to and including the next beat with
+       ``s_axis_tlast``; the beat after it is beat 0
    * - ``rst_n`` or soft reset during a pair
      - the partial pair is lost without a count; the first beat accepted
        after the reset is beat 0
@@ -93,8 +94,10 @@ with the head of the result queue if the queue holds a message, else empty.
    * - a rotation result while the queue is full
      - it waits in the peak unit, and the next pair's pass 6 waits for it
    * - ``rst_n`` low
-     - the ring registers clear; slots in flight through this instance
-       are lost, and ``ring_out_valid`` is low until the reset ends
+     - the ring registers clear at the first ``clk`` edge after ``rst_n``
+       falls; slots in flight through this instance, and slots that
+       arrive before the third ``clk`` edge after ``rst_n`` rises, are
+       lost
    * - soft reset
      - the ring node keeps forwarding; the queue is cleared, so messages
        not yet on the ring are lost
@@ -111,9 +114,9 @@ The APB4 slave is in the ``pclk`` domain. Every transfer has wait states:
 ``apb_pready`` rises only after the access has been performed on the
 registers in the ``clk`` domain and its acknowledge has returned, about
 four ``pclk`` cycles plus four ``clk`` cycles after the access phase
-begins. ``apb_pslverr`` is valid with ``apb_pready``. ``apb_prdata`` is
-valid with ``apb_pready`` in a read; at other times it holds the last value
-captured and is not defined after reset.
+begins. ``apb_pslverr`` is valid with ``apb_pready``. ``apb_prdata``
+changes only as ``apb_pready`` rises. It is valid in a read, and is not
+defined after reset or after a write.
 
 .. list-table::
    :header-rows: 1
@@ -128,16 +131,17 @@ captured and is not defined after reset.
    * - a write to ``CONTROL`` while a pair is being received
      - ``ENABLE`` = 0 lowers ``s_axis_tready`` a few ``clk`` cycles after the
        write reaches the core, also within a pair; the pair continues when
-       ``ENABLE`` returns to 1. ``CHANNEL`` applies to every message built
-       after the write
+       ``ENABLE`` returns to 1. ``CHANNEL`` goes into each message formed
+       after the write (specification, section 5); a translation message
+       can be formed one message before the queue takes it
    * - a read of ``STATUS`` or a counter while it changes
      - the value sampled in the ``clk`` cycle that performs the access
    * - a write to ``SOFT_RESET`` during a pair
-     - ``s_axis_tready`` falls in the cycle the core takes the request; the
-       transfer completes; then the core runs a pulse of 128 cycles that
-       clears the job state, both slots, the queue and the ingest; the pair
-       being received and all pairs not yet reported are lost; one write
-       gives one pulse
+     - ``s_axis_tready`` is low from the cycle after the core takes the
+       request; the transfer completes; then the core runs a pulse of 128
+       cycles that clears the job state, both slots, the queue and the
+       ingest; the pair being received and all pairs not yet reported are
+       lost; one write gives one pulse
    * - a write to ``SOFT_RESET`` while a soft reset runs
      - a second pulse follows the first
    * - ``rst_n`` falls during a transfer

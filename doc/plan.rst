@@ -182,8 +182,9 @@ pixel ``16*(k%4)+i`` in bits ``8i+7:8i``. ``s_axis_tuser`` is read on beat
 Beat 511 must carry ``s_axis_tlast``. A beat with ``s_axis_tlast`` before
 beat 511 ends the pair early, and a beat 511 without ``s_axis_tlast``
 starts a discard that ends with the next beat that has ``s_axis_tlast``. In
-both cases the pair is dropped, ``DROP_COUNT`` increments once, and the next
-beat after the ``s_axis_tlast`` is beat 0 of a new pair. A dropped pair
+both cases the pair is dropped, ``DROP_COUNT`` increments once, at the
+early ``s_axis_tlast`` or at beat 511, and the next beat after the
+``s_axis_tlast`` is beat 0 of a new pair. A dropped pair
 leaves no result, and its slot stays free.
 
 ``s_axis_tready`` is high exactly when all of these hold: ``rst_n`` is high
@@ -293,8 +294,10 @@ Candidate 0 is the largest.
 
 The shift of a candidate is ``dx = x`` for ``x < 32``, else ``x - 64``, and
 ``dy`` likewise from ``y``, each in -32 to 31. A current window that shows
-the reference content moved by (dx, dy), ``cur(x, y) = ref(x - dx, y - dy)``,
-peaks at that shift.
+the reference content moved by (dx, dy), ``cur(x, y) = ref(x - dx, y - dy)``
+with the indices taken modulo 64, peaks at that shift. For windows cut from
+a larger picture this holds while the two windows share most of their
+content.
 
 4.5 Verifier
 ------------
@@ -361,7 +364,10 @@ and 1/16 octave.
 5. Results
 ==========
 
-Every message is 64 bits. The channel is ``CONTROL.CHANNEL``.
+Every message is 64 bits. The channel is ``CONTROL.CHANNEL`` as it stands
+when the message is formed. A translation message takes the channel when
+the verifier unit forms it, which can be one message before the queue
+takes it. A rotation message takes it when its maps' pass 6 ends.
 
 Translation, one a candidate, in rank order 0 to 3:
 
@@ -452,7 +458,13 @@ through a four-phase handshake (section 9). Addresses are byte addresses;
      - RO
      -
      - 0 slot 0 full; 1 slot 1 full; 2 FFT passes running; 3 verifier
-       busy; 4 rotation job pending; 8:5 queue count (0 to 8)
+       busy; 4 rotation job pending; 8:5 queue count (0 to 8). A slot bit
+       is 1 from the second cycle after the last beat of the pair that
+       fills the slot, or from the start of the log-polar job that writes
+       the maps into it, until the slot is free again (its verification
+       ends, or the maps' pass 2 ends); a slot being received reads 0.
+       Bit 4 is 1 from the second cycle after a selected pair's last beat
+       until its rotation message enters the result queue
    * - 010
      - PAIR_COUNT
      - RO
@@ -566,8 +578,8 @@ gap is a multiple of 64.
 - For the maps, candidate 0 of pass 6 makes the rotation message. The
   maps' slot is free at the end of their pass 2.
 - From the acceptance of a selected pair's beat 0 until its maps' pass 2
-  ends, the ingest accepts no new pair. That keeps the other slot for the
-  maps.
+  ends, or until the pair is dropped, the ingest accepts no new pair. That
+  keeps the other slot for the maps.
 - A full result queue holds the verifier. A busy verifier holds pass 6,
   which holds the next pair's pass 1, the slots and so the ingest.
 
