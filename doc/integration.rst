@@ -500,8 +500,9 @@ design, its parasitics and the functional constraints. The constraints are
 read without their port drivers, so no arc counts a driver; the chip's own
 driver is timed at the chip. The models carry the block's derates in their
 port checks, but not in their clock-to-output arcs, which take the chip's
-derates like any cell. ``scan_en`` has no arc, since the functional mode
-holds it at 0. No port path passes an SRAM.
+derates like any cell. ``scan_en`` has no arc, since both modes hold it by
+case analysis; its settling times are under Test. No port path passes an
+SRAM.
 
 ``make check-views`` times every port arc of each model against the
 routed netlist with its parasitics, both in OpenSTA, at three pairs of
@@ -575,6 +576,50 @@ applied at ``scan_in``. ``scan_out_inverted`` is 1 where ``scan_out`` shows
 the complement of the last flop's value. The scan flops have only an
 inverted output (``QN``), which is why the polarity is listed for every
 flop.
+
+Both modes hold ``scan_en`` by case analysis, so sign-off times no path
+from it. ``make scan-enable-timing`` lifts the case in the functional
+constraints and times ``scan_en`` on the routed design as an input with no
+external delay, against each clock, with the sign-off's uncertainty and
+derates. Times count from the arrival at the pin (run scan-enable-1, on
+taps-1's layout; the compact outline's are under Compact outline):
+
+.. list-table:: ``scan_en`` to the SE pins of 12,889 scan flops and the 18 clock gates
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - longest delay
+     - settled before the rising edge at the clock pin
+     - steady after that edge
+   * - SS
+     - ``clk``
+     - 1,487.5 ps
+     - 1,512.0 ps
+     - 271.7 ps
+   * - SS
+     - ``pclk``
+     - 660.0 ps
+     - 710.8 ps
+     - none
+   * - FF
+     - ``clk``
+     - 735.4 ps
+     - 750.4 ps
+     - 162.7 ps
+   * - FF
+     - ``pclk``
+     - 344.9 ps
+     - 385.0 ps
+     - none
+
+So ``scan_en`` changes at least 1,520 ps before the next rising edge of
+``clk`` and 720 ps before that of ``pclk``, and no sooner than 280 ps after
+a rising edge of ``clk``. The longest delay ends at the test enable of the
+verifier's clock gate. The tree was repaired for slew and load alone and
+is not timed in sign-off. At 100 MHz these windows leave most of each
+cycle, but at 833 ps ``scan_en`` cannot settle within one ``clk`` cycle,
+so it changes with the clocks stopped or slowed.
 
 Power
 =====
@@ -690,6 +735,13 @@ What differs:
   since their last flops stand elsewhere. Every arc stays within its
   budget (sign-off's port checks), and the models stand within 1.1 ps of
   the routed block.
+- The settling times of ``scan_en`` (see Test; run scan-enable-1 on
+  compact-1's layout): at SS it settles 1,081.3 ps before a rising edge of
+  ``clk`` at its pin and 861.9 ps before one of ``pclk``, and stays
+  290.5 ps after a rising edge of ``clk`` (169.8 ps at FF). So ``scan_en``
+  changes at least 1,090 ps before the next rising edge of ``clk`` and
+  870 ps before that of ``pclk``, and no sooner than 300 ps after a rising
+  edge of ``clk``.
 - The static drop, 1.26% (8.8 mV) on ``VDD`` against 1.21%, with the same
   assumption of every M9 strap fed from above. The chip's own drop to the
   M9 straps comes on top, so the compact block leaves the chip grid

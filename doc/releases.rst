@@ -353,6 +353,12 @@ item give its failing case and the reason.
 - The timing models leave out the bounds on ``rst_n`` and ``presetn``.
   The integration notes give the reason and how the chip constrains the
   pins.
+- ``scan_en`` is held by case analysis in both modes, so sign-off does not
+  time its tree, which was repaired for slew and load alone. With the case
+  lifted on taps-1's layout it must settle 1,512 ps before a rising edge
+  of ``clk`` at SS, more than one 833 ps period, and stay 272 ps after one
+  (compact 1,081 ps and 291 ps; run scan-enable-1, integration notes,
+  Test).
 - Sign-off's ``rtl`` check compares 986 of 39,561 points on 20,000
   random cycles rather than by proof (the cross-power unit's wide
   products).

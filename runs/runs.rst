@@ -494,3 +494,13 @@ eight SRAMs add 19,166 um2.
      - 0
      - 9,166 and 9,206
      - :doc:`release-1.8`
+   * - scan-enable-1
+     - 879e1e7
+     - ``scan_en`` timed with its case lifted on taps-1's and compact-1's layouts: at SS settled 1,512.0 and 1,081.3 ps before a rising ``clk`` edge and 710.8 and 861.9 ps before a ``pclk`` edge, steady 271.7 and 290.5 ps after a ``clk`` edge; the tree is not timed in sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`scan-enable-1`

@@ -85,6 +85,9 @@ Releases (Open items) in `doc/` gives the detail of each.
 - The static drop is fed from every M9 strap (the bumps are unknown).
 - The timing models leave out the reset pins' bounds (integration notes,
   Resets).
+- Sign-off does not time `scan_en`: it must settle 1,512 ps before a
+  `clk` edge at SS and stay 272 ps after it (compact 1,081 and 291 ps;
+  integration notes, Test).
 - Sign-off's `rtl` check compares 986 (compact 553) of 39,561 points on
   random cycles, not by proof.
 - Release 1.6's close picture shows the used spares, not the new wires.
@@ -116,7 +119,7 @@ same):
   `make version3-mutants`, `make mutant-proofs` and
   `make mutant-proofs-check`.
 - Reports: `make power-report`, `make power-stage`,
-  `make hold-report`, `make census`, `make congestion-picture`,
+  `make hold-report`, `make scan-enable-timing`, `make census`, `make congestion-picture`,
   `make spare-rehearsal`, and
   `make check-grid REF_BUILD=DIR` and `make views-diff REF_VIEWS=DIR`
   against an earlier release's build.
