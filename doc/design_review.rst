@@ -136,7 +136,7 @@ Second review
        first beats are taken and then cleared, and the pair is split and
        dropped.
      - medium
-     - ``s_axis_tready`` is low from the cycle in which the ``clk`` side
+     - ``s_axis_tready`` is low from the cycle after the ``clk`` side
        takes the soft-reset request until the pulse has ended.
      - bench ``soft_reset``
    * - 12
